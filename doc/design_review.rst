@@ -1,0 +1,187 @@
+=============
+Design review
+=============
+
+Before design work the architecture was reviewed against the customer's requirements by working
+concrete cases through it: traffic, limits, errors and resets, and the area, routing, timing and
+power budgets. Each fault below was shown with a failing case, and the design was changed where
+a fix is listed. The refined specification was then reviewed again in the same way (R12 to R16).
+The last column names the testbench run (``+test=NAME``) or flow run that covers each case.
+Results are recorded with the runs, not here.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The reference is stream 3 of panel 0, and panel 0 sends streams 0 to 7 in order. Streams 0
+       to 2 of panel 0, and of all panels level with it, fetch their PRBs thousands of cycles
+       before the capture sees stream 3, so all fetches miss and those streams are not
+       corrected. Waiting instead would deadlock, because the reference sits behind the waiting
+       data.
+     - high
+     - The reference panel must send the reference stream first in each symbol. The capture
+       counts symbols that break this (``REF_ORDER_ERRORS``).
+     - ``ref_order``
+   * - R2
+     - A core reset during an AXI read of a partition window clears the coefficient bus path, so
+       ``cb_rvalid`` never comes. The slave, reset only by the AXI reset, waits for ever and
+       ``s_axi_arready`` stays low.
+     - high
+     - The AXI slave sees the synchronized core reset, answers each accepted transaction with
+       SLVERR (read data zero) and holds its ready outputs low until the core reset ends.
+     - ``reset_round_trip``
+   * - R3
+     - A stream sends PRBs 0 to 131 in slot n after all 273 in slot n-2 of the same bank, so
+       groups 22 to 45 still hold old sums and the tracker uses them. After power-up the loop
+       state and the reference tags are unknown, and four-state simulation shows X on the
+       coefficients and on ``ref_rsp_hit``.
+     - high
+     - Written masks per bank and stream, cleared when the bank opens and at a core reset, with
+       zero read for unwritten groups. A valid mask over the loop state. A tag scrub of the
+       reference store after a core reset, with the ingress held.
+     - ``partial_band``, the four-state reset simulation
+   * - R4
+     - A core reset in the middle of a 141-beat section. The source keeps sending beat 61, and the
+       cleared ingress parses it as a header, with a false slot boundary, PRB 400 addressing
+       another stream's words, and on the reference panel a false region that evicts a late
+       panel's reference.
+     - high
+     - After a core reset the ingress and the capture discard beats through the first ``last``.
+       Each header is range-checked, and a failing section is discarded and counted.
+     - ``core_reset``, ``bad_header``
+   * - R5
+     - At a slot boundary the coefficients were swapped only after the last old-slot write, 27
+       cycles after the last old PRB. That is a 27-cycle bubble per stream and boundary
+       (``prb_cycles`` 12.05), or else the first new-slot subcarriers are rotated with the old set.
+     - medium
+     - Each PRB carries its stream's slot parity. The ramp has one coefficient set and the
+       accumulator one bank per parity, and the slot event follows the last old-parity write.
+     - ``workload``
+   * - R6
+     - ``I = Q = 32,640`` rotated by 45 degrees gives ``Q = 46,160``, which wraps to -19,376 in a
+       16-bit CORDIC. The beamforming block gets a sign-flipped sample and the correlator sums it
+       with the wrong sign.
+     - medium
+     - Two guard bits through the stages, saturation to 16 bits after the gain correction, and
+       truncation to 8 bits from the saturated value.
+     - ``full_scale``
+   * - R7
+     - Software writes a converged stream's phase over AXI. The tracker, forming updates from its
+       own loop state only, overwrites it one slot later and then steps by the same amount.
+     - medium
+     - The tracker reads the partition's coefficient word over the coefficient bus just before
+       each update and adds its correction to it. The loop state holds only the filter's state.
+     - ``coef_write``
+   * - R8
+     - At a line through the middle reference SRAMs only M6 crosses over the macros, and M2 and M4
+       only in a 12 um strip. About 1,730 wires must cross there, which would take all M4 and M6
+       tracks at the line.
+     - high
+     - Hub band 110 um high with a 26 um strip, die about 406 x 254 um, and one PRB assembler
+       beside each SRAM pair, so that only the beat stream runs along the band.
+     - ``dpa_top`` placement and routing (global route with the partition abstracts), ``signoff``
+       run of ``dpa_top``
+   * - R9
+     - With one source point per 50 um bump the drop at 1.6 W/mm2 is estimated at 2.7% in this
+       kit. The reference SRAMs alone draw about 2.9 W/mm2, so the top would exceed its share and
+       near the SRAMs the whole 3%.
+     - high
+     - Each bump is given as the points on every M9 strap under its 16 um pad. Bump sites over the
+       SRAM clusters, with wider M8 and M9 there. The 3% is split into 0.5% in the partition and
+       2.5% in the top.
+     - ``signoff`` runs of ``dpa_panel`` and ``dpa_top`` (IR)
+   * - R10
+     - ``prb_cycles`` taken from the first to the last output over paced symbols includes the idle
+       third of each symbol, so a correct design prints about 17.6 against the limit of 12.0.
+     - medium
+     - The figure is taken per panel and symbol over the burst of back-to-back sections, and the
+       worst burst is printed. The run stays paced, so it still gives the activity for power.
+     - ``workload`` (12.0), ``backpressure`` (about 12.5)
+   * - R11
+     - After a core reset the first header carries a new slot number, so a slot event closes a
+       bank with no write since the reset and the tracker takes the angle of zero sums. A stream
+       whose fetches all missed for a slot does the same.
+     - medium
+     - The slot event carries the number of written groups. The tracker uses written groups
+       only, needs two adjacent ones for the slope and one for the phase, and otherwise leaves the
+       stream alone. The first header after a core reset opens a bank without a slot event.
+     - ``partial_band``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - Each parity has its own coefficient set, and a write goes to one of them. The two sets are
+       never brought together, so after a few updates alternate slots of a stream rotate
+       differently.
+     - high
+     - Each stream has one pending word, written by AXI and the tracker. The first PRB of a slot
+       copies it into the set of its parity as it enters the ramp, so each slot starts from the
+       latest word.
+     - ``coef_write``
+   * - R13
+     - A silent slot (all-zero reference, all sums zero) has enough written groups to pass the
+       checks. The vectoring CORDIC, fed a zero vector, returns about 99.9 degrees and the
+       tracker steps the stream by that.
+     - high
+     - A lag sum or derotated sum below the minimum magnitude in Slot tracker algorithm gives no
+       estimate, and the event counts in ``TRK_SKIPS``.
+     - ``silent_slot``
+   * - R14
+     - An AXI write to a ``COEF`` word that lands between the tracker's read and write of it is
+       overwritten by the tracker and lost.
+     - medium
+     - ``coef_bus`` holds AXI accesses to that partition from the tracker's read until its write,
+       so the AXI write follows and stands.
+     - ``coef_write``
+   * - R15
+     - The slave accepts a write address, a core reset comes before the write data, and the slave
+       answers the write with SLVERR. The master's write data then pairs with the next address,
+       and later writes go to the wrong registers.
+     - high
+     - The slave accepts the write address and the write data only together, in one cycle.
+     - ``reset_round_trip``
+   * - R16
+     - A reference selection change in traffic starts the capture in the middle of a section and
+       of a slot, so the capture misaligns and one slot's sums mix two references.
+     - medium
+     - The capture stops at the old stream's slot end, aligns to ``last`` on the new panel and
+       starts at the new stream's next slot boundary.
+     - ``ref_order``
+
+Checked and found sound
+=======================
+
+The 28-bit sum width, the 207 words per reference bank, the 184 words per accumulator SRAM, three
+regions for a panel two symbols late, the 6-cycle fetch and the 10 cycles under contention against
+the 12-cycle lead, the capture write ahead of the reference panel's own fetch, the 46th group of
+three PRBs, the tracker's cycle budget, the partition's pin counts per edge, and the register at
+the reference SRAM pins. The derivations are in Zwickau-DPA specification, section Budgets, and
+in Floorplan and clocking.
+
+Not adopted
+===========
+
+Turning the reference SRAMs by 90 degrees to open M2 and M4 across the band (the other proposal
+for R8). The kit's 256x256 abstract has its signal pins on M4 along its 84 um west edge. Turned by
+90 degrees they would lie along a horizontal edge on a horizontal layer, with the macro blocking
+M1 to M4 behind them, and pin access would rest on vias from M5 into pins at the macro edge, which
+no step of our flow is known to handle. The taller band was chosen instead.
