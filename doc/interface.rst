@@ -588,7 +588,7 @@ core reset only. Bits not listed read as zero and ignore writes.
      - ``TRK_OVERRUNS``
      - RO
      - estimates dropped because a second slot event for the stream came first, 16 bits,
-       saturating
+       wrapping
    * - 0x001C
      - ``TRK_UPDATES``
      - RO
@@ -596,7 +596,7 @@ core reset only. Bits not listed read as zero and ignore writes.
    * - 0x0020
      - ``TRK_SKIPS``
      - RO
-     - slot events that gave no estimate, 16 bits, saturating
+     - slot events that gave no estimate, 16 bits, wrapping
    * - 0x1000 + 0x400*j + 4*a
      - ``PANELj``
      - RW
