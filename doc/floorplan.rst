@@ -375,3 +375,156 @@ partition's SRAM cluster. Each pad is 16 um wide, and each bump is given to the 
 the points on every M9 strap of its rail under its pad, not as one point and not as whole straps.
 The M9 straps of each rail are therefore at most 8 um apart, so that at least two lie under each
 pad.
+
+Partition outline
+=================
+
+The outline is sized from the first synthesis of the complete partition RTL (``CORDIC_STAGES`` = 16,
+slow corner, LVT, RVT and SLVT cells) and replaces the first numbers in Partition area above. We
+add what the flow inserts after synthesis and size the core so that cells, taps and SRAMs fill 54%
+of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Item
+     - um2
+     - Basis
+   * - Standard cells after synthesis
+     - 5,787
+     - 34,810 cells, 11,567 of them flip-flops
+   * - Scan flip-flops
+     - 843
+     - each DFFHQNx1 (0.292 um2) becomes an SDFHx1 (0.365 um2)
+   * - Port, repair, clock tree and hold buffers
+     - 332
+     - 5% of the scan netlist
+   * - Spare cells
+     - 116
+     - 2% of the synthesized cells
+   * - Tap and end cells
+     - 137
+     - 672 rows, a tap every 25 um
+   * - SRAMs
+     - 2,809
+     - four 16.72 x 42 um
+   * - Total
+     - 10,024
+     -
+
+The core is then ``10,024 / 0.54``, about 18,560 um2. The buffer allowance is split between the
+stages. Placement alone adds about 3% of the scan netlist (port buffers and repair), and the clock
+tree and hold repair add roughly another 5%. The placed partition therefore sits at about 53% and
+the routed one at about 56%, both within two points of the target. The first placement measured
+52.9% (9,842 um2 in a core of 18,596 um2). The routed figure has not been measured yet.
+
+The partition is 1.65 times the first estimate, so we also changed its shape to keep the die at
+1.6 to 1 with the hub band at 110 um. With partitions of core width ``w`` and height ``h``, 1.08 um
+between core and die edge, 10 um channels and 14 um ends, the die is ``4 (w + 2.16) + 58`` wide and
+``h + 116`` high, so 1.6 to 1 needs ``w = 0.4 h + 29.8``. Together with ``w h = 18,560`` this gives
+``h`` of about 181.4 um. On the site grid (0.054 x 0.27 um), rounded up, the core is 1,898 sites by
+672 rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+   * - Die
+     - 0, 0
+     - 104.652, 183.6
+   * - Core
+     - 1.08, 1.08
+     - 103.572, 182.52
+
+The die of the top grows to about ``4 x 104.65 + 58 = 477`` by ``4 + 183.6 + 110 = 298`` um.
+
+The four SRAMs form a 2 x 2 cluster against the east edge of the core. The east column is placed R0,
+so its pins (all on the west edge, on M4) face west. The west column is mirrored (MY), so its pins
+face east. The two pin edges share a channel of 13 um that holds the read-add-write registers and
+the hold buffers of the SRAM inputs. Bank A (SRAMs 0 and 1) forms the upper row and bank B (SRAMs 2
+and 3) the lower one. The cluster ends 20 um below the north edge of the core, which leaves a strip
+for the accumulator, slot and coefficient pin registers above it. Rows are cut 1.08 um around each
+SRAM, so no cell is placed in that halo, and the 1.08 um gap between the rows of the cluster holds
+no cells either. The macro script finds the SRAMs by their master and sorts them by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - SRAM
+     - Lower left (um)
+     - Orientation
+     - Bank
+   * - 0
+     - 57.132, 120.42
+     - MY
+     - A
+   * - 1
+     - 86.852, 120.42
+     - R0
+     - A
+   * - 2
+     - 57.132, 77.22
+     - MY
+     - B
+   * - 3
+     - 86.852, 77.22
+     - R0
+     - B
+
+The pins are on M5. The 537 north pins are spread evenly from 2 um after the west corner to 2 um
+before the east corner, one every 0.186 um (about four M5 tracks), in groups from west to east:
+ingress, reference fetch, core and test, coefficient bus, slot events, accumulator read. One empty
+place separates neighbouring groups, and each bus runs from bit 0 in the west. The ingress and the
+reference data thus enter above the datapath column, and the accumulator and slot pins end above
+the SRAM cluster. The 62 egress pins are spread on the south edge from 2 um to the west edge of the
+SRAM cluster, under the end of the datapath.
+
+Partition port budgets
+======================
+
+Every partition port is registered inside the partition next to its pin, and the top drives or
+receives every one from a station register within 100 um of the pin. A port path is therefore one
+register-to-register path of one cycle, split at the pin. The budget is the part outside, written
+in the partition SDC as a port delay from the mean clock arrival at the partition's registers.
+
+We started from 55% of the period outside, 497 ps. The 30 ps of setup uncertainty then leave
+377 ps inside. The outside needs the station's clock-to-output (about 65 ps at the slow corner),
+up to 100 um of M4 or M5 with one buffer (about 50 ps) and the skew between the station and the
+pin register, for which we allow 50 ps, about 165 ps in all. The inside needs the port buffer,
+a few microns of wire and the register's setup time. On the first placement the worst input took
+167 ps of its 377 ps (``ref_rsp_valid``: 122 ps to the pin register, 45 ps setup) and the worst
+output 215 ps (``acc_rsp_data[23]``: clock-to-output and output buffer into 10 fF). Both sides
+keep more than 150 ps, so the split stays at 55%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Mode
+     - Maximum (ps)
+     - Minimum (ps)
+   * - every data input and output, ``rst_n``, ``scan_in``, ``scan_out``
+     - func
+     - 497.2
+     - 0
+   * - the same
+     - shift
+     - 5,500
+     - 0
+   * - ``scan_en``
+     - all
+     - 0
+     - 0
+
+The minimum is 0 in both directions, because the station register may stand right at the pin. Hold
+is then repaired inside the partition, at the cost of a few buffers on the pin registers' inputs.
+``scan_en`` changes only between shift and capture, so it has the whole period for its buffer tree
+to the 11,567 scan flip-flops. Sign-off holds it constant in each mode, and only the layout flow,
+which runs without a mode, times it at all. Each port is driven by a BUFx4 of the LVT library and
+loaded with 10 fF.

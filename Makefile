@@ -1,0 +1,6 @@
+# Zwickau-DPA build
+
+.PHONY: all
+all: place-panel
+
+include flow/flow.mk
