@@ -1,8 +1,9 @@
 // Shared sizes and record types
 package dpa_pkg;
 
-  // CORDIC depth, chosen from trial synthesis within 13 to 18
-  localparam int CORDIC_STAGES = 16;
+  // CORDIC depth: 13 brings the partition nearest its planned 25,000 cells
+  // (33,549 cells at 13 stages, 34,814 at 16, 35,501 at 18)
+  localparam int CORDIC_STAGES = 13;
 
   localparam int PRBS_PER_BAND = 273;
   localparam int GROUPS = 46;
