@@ -53,3 +53,9 @@ else
 endif
 	cd $(EQUIVALENCE_DIR) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; \
 	  grep -h "Verdict" $(EQUIVALENCE_DIR)/run.log; exit $$status
+
+# every tool the flow calls must be installed
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(EQUIVALENCE_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
