@@ -469,7 +469,9 @@ core reset ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, an
 until the core reset has ended as seen in the AXI domain. ``bfJ_valid`` is low during a core
 reset.
 
-During an AXI reset all AXI outputs are low. After either reset no control output is unknown.
+During an AXI reset all AXI outputs are low. The AXI outputs are defined once ``s_axi_aresetn`` has
+been asserted since power-up, and every other control output once ``rst_n`` has. A core reset alone
+therefore leaves the AXI outputs as they were, unknown if the AXI reset has never been applied.
 
 Protocols at the partition ports
 ================================
