@@ -1,0 +1,1065 @@
+// Self-checking top-level testbench of dpa_top, driven by the vectors in tests/cases/<test>/
+`timescale 1ns/1ps
+
+module dpa_tb;
+
+  localparam int PANELS = 4;
+  localparam int BEAT_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 16384;
+  localparam int COMMAND_DEPTH = 16384;
+  localparam int STEP_DEPTH = 4096;
+  localparam int AXI_TIMEOUT = 40000;
+  localparam int RESET_SETTLE = 8;
+  localparam int RESET_HOLD = 24;
+
+  // command codes
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WAIT = 8'h01;
+  localparam logic [7:0] OP_AXI_WR = 8'h02;
+  localparam logic [7:0] OP_AXI_RD = 8'h03;
+  localparam logic [7:0] OP_STEP = 8'h04;
+  localparam logic [7:0] OP_BARRIER = 8'h05;
+  localparam logic [7:0] OP_TRK_WAIT = 8'h06;
+  localparam logic [7:0] OP_CORE_RESET = 8'h07;
+  localparam logic [7:0] OP_AXI_RESET = 8'h08;
+  localparam logic [7:0] OP_BF_MODE = 8'h09;
+  localparam logic [7:0] OP_VALID_MODE = 8'h0A;
+  localparam logic [7:0] OP_FIGURE = 8'h0B;
+  localparam logic [7:0] OP_STATS_CLEAR = 8'h0C;
+  localparam logic [7:0] OP_RT = 8'h0D;
+  localparam logic [7:0] OP_AW_ONLY = 8'h0E;
+  localparam logic [7:0] OP_SPRAY = 8'h0F;
+  localparam logic [7:0] OP_SPRAY_STOP = 8'h10;
+  localparam logic [7:0] OP_WAIT_OUT = 8'h11;
+  localparam logic [7:0] OP_AXI_RD_NB = 8'h12;
+  localparam logic [7:0] OP_AXI_WR_NB = 8'h13;
+  localparam logic [7:0] OP_AXI_JOIN = 8'h14;
+  localparam logic [7:0] MAGIC = 8'hA5;
+
+  // beat and expectation entries
+  localparam logic [7:0] BEAT = 8'h00;
+  localparam logic [7:0] BEAT_LAST = 8'h01;
+  localparam logic [7:0] MARK_STEP = 8'h10;
+  localparam logic [7:0] MARK_RESET = 8'h20;
+  localparam logic [7:0] MARK_END = 8'hFF;
+  localparam logic [3:0] EXP_PRB = 4'h0;
+  localparam logic [3:0] EXP_EPOCH = 4'h1;
+  localparam logic [3:0] EXP_STEP = 4'h2;
+  localparam logic [3:0] EXP_END = 4'hF;
+  localparam logic [3:0] EXP_MAGIC = 4'hA;
+
+  localparam logic [15:0] ADDR_STATUS = 16'h0010;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // clocks, resets
+  logic clk = 1'b0;
+  logic s_axi_aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic s_axi_aresetn = 1'b0;
+  real period_ns;
+  string test_name;
+  longint unsigned cycle = 0;
+  int reset_low_cycles = 0;
+  int axi_reset_low_cycles = 0;
+  logic started = 1'b0;
+
+  // AXI4-Lite master
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic [2:0] s_axi_awprot = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  logic [2:0] s_axi_arprot = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  // panel and beamforming ports
+  logic [63:0] pnl_data [PANELS];
+  logic pnl_valid [PANELS];
+  logic pnl_last [PANELS];
+  logic pnl_ready [PANELS];
+  logic [31:0] bf_data [PANELS];
+  logic [27:0] bf_tag [PANELS];
+  logic bf_valid [PANELS];
+  logic bf_ready [PANELS];
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  dpa_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axi_aclk    (s_axi_aclk),
+    .s_axi_aresetn (s_axi_aresetn),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .pnl0_data     (pnl_data[0]),
+    .pnl0_valid    (pnl_valid[0]),
+    .pnl0_last     (pnl_last[0]),
+    .pnl0_ready    (pnl_ready[0]),
+    .pnl1_data     (pnl_data[1]),
+    .pnl1_valid    (pnl_valid[1]),
+    .pnl1_last     (pnl_last[1]),
+    .pnl1_ready    (pnl_ready[1]),
+    .pnl2_data     (pnl_data[2]),
+    .pnl2_valid    (pnl_valid[2]),
+    .pnl2_last     (pnl_last[2]),
+    .pnl2_ready    (pnl_ready[2]),
+    .pnl3_data     (pnl_data[3]),
+    .pnl3_valid    (pnl_valid[3]),
+    .pnl3_last     (pnl_last[3]),
+    .pnl3_ready    (pnl_ready[3]),
+    .bf0_data      (bf_data[0]),
+    .bf0_tag       (bf_tag[0]),
+    .bf0_valid     (bf_valid[0]),
+    .bf0_ready     (bf_ready[0]),
+    .bf1_data      (bf_data[1]),
+    .bf1_tag       (bf_tag[1]),
+    .bf1_valid     (bf_valid[1]),
+    .bf1_ready     (bf_ready[1]),
+    .bf2_data      (bf_data[2]),
+    .bf2_tag       (bf_tag[2]),
+    .bf2_valid     (bf_valid[2]),
+    .bf2_ready     (bf_ready[2]),
+    .bf3_data      (bf_data[3]),
+    .bf3_tag       (bf_tag[3]),
+    .bf3_valid     (bf_valid[3]),
+    .bf3_ready     (bf_ready[3]),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // vectors
+  logic [135:0] commands [COMMAND_DEPTH];
+  logic [71:0] beats [PANELS * BEAT_DEPTH];
+  logic [411:0] expects [PANELS * EXPECT_DEPTH];
+
+  // error reporting and statistics
+  int errors = 0;
+  int samples_checked = 0;
+  int reads_checked = 0;
+  int writes_checked = 0;
+  int slverr_seen = 0;
+  int error_limit = 40;
+
+  task automatic report(input string message);
+    errors++;
+    if (errors <= error_limit)
+      $display("ERROR %0.3f ns cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  // Clocks. s_axi_aclk rises on every other rising edge of clk, in the same time step. The bench
+  // samples the ports at a strobe shortly before each rising edge and drives them at the falling
+  // edge, so no bench process runs at a rising edge and the result does not depend on how the
+  // simulator orders processes within that time step.
+  logic clk_sample = 1'b0;
+  logic axi_sample = 1'b0;
+
+  initial begin
+    real strobe_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.904;
+    strobe_ns = period_ns / 16.0;
+    forever begin
+      #(period_ns / 2.0 - strobe_ns);
+      clk_sample = 1'b1;
+      axi_sample = !s_axi_aclk;
+      #(strobe_ns);
+      clk = 1'b1;
+      s_axi_aclk = ~s_axi_aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      clk_sample = 1'b0;
+      axi_sample = 1'b0;
+    end
+  end
+
+  always @(posedge clk_sample) begin
+    cycle = cycle + 1;
+    reset_low_cycles = rst_n ? 0 : reset_low_cycles + 1;
+  end
+
+  always @(posedge axi_sample)
+    axi_reset_low_cycles = s_axi_aresetn ? 0 : axi_reset_low_cycles + 1;
+
+  // watchdog
+  longint unsigned max_cycles = 64'd2000000;
+
+  always @(posedge clk_sample) begin
+    if (cycle > max_cycles) begin
+      $display("ERROR watchdog: %0d cycles reached in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // shared state of sequencer, sources and sinks
+  int step_released = -1;
+  longint unsigned step_start [STEP_DEPTH];
+  int reset_index = 0;
+  int epoch = 0;
+  logic [1:0] bf_mode [PANELS];
+  logic valid_mode [PANELS];
+
+  function automatic logic [31:0] lfsr_next(input logic [31:0] value);
+    return {value[30:0], value[31] ^ value[21] ^ value[1] ^ value[0]};
+  endfunction
+
+  // panel sources
+  int beat_ptr [PANELS];
+  int handshakes [PANELS];
+  logic beat_taken [PANELS];
+  logic source_idle [PANELS];
+  logic source_done [PANELS];
+  logic [31:0] source_lfsr [PANELS];
+
+  initial begin
+    for (int j = 0; j < PANELS; j++) begin
+      beat_ptr[j] = 1;
+      handshakes[j] = 0;
+      beat_taken[j] = 1'b0;
+      source_idle[j] = 1'b1;
+      source_done[j] = 1'b0;
+      source_lfsr[j] = 32'h1234_5678 + 32'(j) * 32'h0101_0101;
+      pnl_valid[j] = 1'b0;
+      pnl_last[j] = 1'b0;
+      pnl_data[j] = '0;
+      bf_mode[j] = 2'd0;
+      valid_mode[j] = 1'b0;
+      bf_ready[j] = 1'b0;
+    end
+  end
+
+  // the scrub of the reference store takes 207 cycles after the core reset
+  localparam int SCRUB_CYCLES = 207;
+  int since_release = 1 << 20;
+
+  always @(posedge clk_sample)
+    since_release = rst_n ? since_release + 1 : 0;
+
+  always @(posedge clk_sample) begin
+    for (int j = 0; j < PANELS; j++) begin
+      if (pnl_valid[j] && pnl_ready[j]) begin
+        if (!rst_n && reset_low_cycles >= RESET_SETTLE)
+          report($sformatf("pnl%0d: beat taken during core reset", j));
+        if (rst_n && since_release < SCRUB_CYCLES)
+          report($sformatf("pnl%0d: beat taken %0d cycles after the core reset, before the scrub can have ended",
+                           j, since_release));
+        beat_taken[j] = 1'b1;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int j = 0; j < PANELS; j++) begin
+      logic [71:0] entry;
+      logic moved;
+      logic gap;
+
+      if (beat_taken[j]) begin
+        beat_ptr[j] = beat_ptr[j] + 1;
+        handshakes[j] = handshakes[j] + 1;
+        beat_taken[j] = 1'b0;
+      end
+
+      source_lfsr[j] = lfsr_next(source_lfsr[j]);
+      gap = valid_mode[j] && (source_lfsr[j][2:0] == 3'd0);
+      moved = 1'b1;
+      for (int hop = 0; hop < 4 && moved; hop++) begin
+        entry = beats[j * BEAT_DEPTH + beat_ptr[j]];
+        moved = 1'b0;
+        case (entry[71:64])
+          BEAT, BEAT_LAST: begin
+            pnl_valid[j] = !gap && started;
+            pnl_data[j] = entry[63:0];
+            pnl_last[j] = entry[64];
+            source_idle[j] = 1'b0;
+          end
+          MARK_STEP: begin
+            pnl_valid[j] = 1'b0;
+            source_idle[j] = 1'b1;
+            if (step_released >= int'(entry[31:0]) &&
+                cycle >= step_start[entry[11:0]] + longint'(entry[63:32])) begin
+              beat_ptr[j] = beat_ptr[j] + 1;
+              moved = 1'b1;
+            end
+          end
+          MARK_RESET: begin
+            pnl_valid[j] = 1'b0;
+            source_idle[j] = 1'b1;
+            // the source goes on presenting beats once the ready has dropped inside the reset
+            if (reset_index >= int'(entry[31:0]) && !rst_n &&
+                reset_low_cycles >= RESET_SETTLE && !pnl_ready[j]) begin
+              beat_ptr[j] = beat_ptr[j] + 1;
+              moved = 1'b1;
+            end
+          end
+          MARK_END: begin
+            pnl_valid[j] = 1'b0;
+            source_idle[j] = 1'b1;
+            source_done[j] = 1'b1;
+          end
+          default: begin
+            pnl_valid[j] = 1'b0;
+            report($sformatf("pnl%0d: bad beat entry %0h at %0d", j, entry[71:64], beat_ptr[j]));
+            beat_ptr[j] = beat_ptr[j] + 1;
+          end
+        endcase
+      end
+    end
+  end
+
+  function automatic logic source_at_reset(input int j, input int index);
+    logic [71:0] entry;
+    entry = beats[j * BEAT_DEPTH + beat_ptr[j]];
+    return entry[71:64] == MARK_RESET && int'(entry[31:0]) == index && !pnl_valid[j];
+  endfunction
+
+  // beamforming sinks and output checks
+  int exp_ptr [PANELS];
+  int sample_index [PANELS];
+  int sink_epoch [PANELS];
+  int epoch_prbs [PANELS];
+  int bf_counter = 0;
+  logic [31:0] sink_lfsr [PANELS];
+
+  // throughput per panel and symbol burst
+  logic [11:0] burst_key [PANELS];
+  longint unsigned burst_first [PANELS];
+  longint unsigned burst_last [PANELS];
+  int burst_samples [PANELS];
+  real worst_prb_cycles;
+  int bursts_measured;
+  logic stats_on = 1'b0;
+
+  initial begin
+    for (int j = 0; j < PANELS; j++) begin
+      exp_ptr[j] = 1;
+      sample_index[j] = 0;
+      sink_epoch[j] = 0;
+      epoch_prbs[j] = 0;
+      burst_samples[j] = 0;
+      sink_lfsr[j] = 32'h0BAD_F00D + 32'(j);
+    end
+    worst_prb_cycles = 0.0;
+    bursts_measured = 0;
+  end
+
+  task automatic close_burst(input int j);
+    real value;
+    if (burst_samples[j] == 0)
+      return;
+    if (stats_on && burst_samples[j] >= 12) begin
+      value = real'(burst_last[j] - burst_first[j] + 1) / (real'(burst_samples[j]) / 12.0);
+      bursts_measured++;
+      if (value > worst_prb_cycles)
+        worst_prb_cycles = value;
+    end
+    burst_samples[j] = 0;
+  endtask
+
+  function automatic logic sink_idle(input int j);
+    logic [411:0] entry;
+    entry = expects[j * EXPECT_DEPTH + exp_ptr[j]];
+    if (sample_index[j] != 0)
+      return 1'b0;
+    if (entry[411:408] == EXP_STEP)
+      return int'(entry[407:384]) > step_released;
+    return entry[411:408] == EXP_EPOCH || entry[411:408] == EXP_END;
+  endfunction
+
+  always @(posedge clk_sample) begin
+    for (int j = 0; j < PANELS; j++) begin
+      logic [411:0] entry;
+      logic [31:0] expected_data;
+      logic [27:0] expected_tag;
+
+      // leave the previous epoch after a core reset
+      if (sink_epoch[j] != epoch) begin
+        for (int guard = 0; guard < EXPECT_DEPTH; guard++) begin
+          entry = expects[j * EXPECT_DEPTH + exp_ptr[j]];
+          if (entry[411:408] == EXP_END)
+            break;
+          exp_ptr[j] = exp_ptr[j] + 1;
+          if (entry[411:408] == EXP_EPOCH && int'(entry[407:384]) == epoch)
+            break;
+        end
+        sample_index[j] = 0;
+        sink_epoch[j] = epoch;
+        epoch_prbs[j] = 0;
+        close_burst(j);
+      end
+
+      // released step marks
+      for (int guard = 0; guard < 4; guard++) begin
+        entry = expects[j * EXPECT_DEPTH + exp_ptr[j]];
+        if (entry[411:408] == EXP_STEP && int'(entry[407:384]) <= step_released)
+          exp_ptr[j] = exp_ptr[j] + 1;
+      end
+
+      if (bf_valid[j] && bf_ready[j] && rst_n && started) begin
+        entry = expects[j * EXPECT_DEPTH + exp_ptr[j]];
+        if (entry[411:408] != EXP_PRB) begin
+          report($sformatf("bf%0d: unexpected sample data %08h tag %07h, no sample expected",
+                           j, bf_data[j], bf_tag[j]));
+        end else begin
+          expected_data = entry[383 - 32 * sample_index[j] -: 32];
+          samples_checked++;
+          expected_tag = {entry[407:384], 4'(sample_index[j])};
+          if (bf_data[j] !== expected_data || bf_tag[j] !== expected_tag)
+            report($sformatf("bf%0d: PRB entry %0d sample %0d: expected data %08h tag %07h, seen data %08h tag %07h",
+                             j, exp_ptr[j], sample_index[j], expected_data, expected_tag,
+                             bf_data[j], bf_tag[j]));
+          if (burst_samples[j] != 0 && burst_key[j] != bf_tag[j][27:16])
+            close_burst(j);
+          if (burst_samples[j] == 0) begin
+            burst_key[j] = bf_tag[j][27:16];
+            burst_first[j] = cycle;
+          end
+          burst_last[j] = cycle;
+          burst_samples[j] = burst_samples[j] + 1;
+          sample_index[j] = sample_index[j] + 1;
+          if (sample_index[j] == 12) begin
+            sample_index[j] = 0;
+            exp_ptr[j] = exp_ptr[j] + 1;
+            epoch_prbs[j] = epoch_prbs[j] + 1;
+          end
+        end
+      end
+    end
+  end
+
+  // sink readiness: always, low one cycle in 24, or pseudo-random
+  always @(negedge clk) begin
+    bf_counter = (bf_counter == 23) ? 0 : bf_counter + 1;
+    for (int j = 0; j < PANELS; j++) begin
+      sink_lfsr[j] = lfsr_next(sink_lfsr[j]);
+      case (bf_mode[j])
+        2'd0: bf_ready[j] = 1'b1;
+        2'd1: bf_ready[j] = (bf_counter != 0);
+        2'd2: bf_ready[j] = (sink_lfsr[j][1:0] != 2'd0);
+        default: bf_ready[j] = 1'b0;
+      endcase
+    end
+  end
+
+  // port behaviour during resets
+  always @(posedge clk_sample) begin
+    if (started && !rst_n && reset_low_cycles >= RESET_SETTLE) begin
+      for (int j = 0; j < PANELS; j++) begin
+        if (pnl_ready[j])
+          report($sformatf("pnl%0d_ready high during core reset", j));
+        if (bf_valid[j])
+          report($sformatf("bf%0d_valid high during core reset", j));
+      end
+    end
+  end
+
+  logic trace_axi = 1'b0;
+
+  always @(posedge axi_sample) begin
+    if (trace_axi)
+      $display("%0d aw %b%b w %b%b b %b%b %0d ar %b%b r %b%b %0d %08h", cycle, s_axi_awvalid, s_axi_awready,
+               s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_arvalid,
+               s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rresp, s_axi_rdata);
+    if (started && s_axi_aresetn && s_axi_awready !== s_axi_wready)
+      report($sformatf("s_axi_awready %b differs from s_axi_wready %b", s_axi_awready, s_axi_wready));
+    if (started && s_axi_awvalid && s_axi_awready && !s_axi_wvalid)
+      report("write address accepted without write data");
+    if (started && !s_axi_aresetn && axi_reset_low_cycles >= 4 &&
+        (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid))
+      report("AXI output high during AXI reset");
+  end
+
+  // sequencer helpers; every driving step happens at a falling edge of clk
+  task automatic fall();
+    @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      @(negedge clk);
+  endtask
+
+  // the falling edge just before a rising edge of s_axi_aclk
+  task automatic to_axi_slot();
+    do
+      @(negedge clk);
+    while (s_axi_aclk);
+  endtask
+
+  // AXI master; callers are at a falling edge of clk
+  logic write_busy = 1'b0;
+  logic read_busy = 1'b0;
+  logic axi_abort = 1'b0;
+  int pending_nb = 0;
+  longint unsigned write_accept_cycle;
+  longint unsigned read_accept_cycle;
+
+  task automatic axi_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           output logic [1:0] resp, output logic done);
+    int count;
+    while (write_busy)
+      fall();
+    write_busy = 1'b1;
+    done = 1'b0;
+    resp = 2'b11;
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    count = 0;
+    do begin
+      @(posedge axi_sample);
+      count++;
+    end while (!(s_axi_awready && s_axi_wready) && count < AXI_TIMEOUT && !axi_abort);
+    write_accept_cycle = cycle;
+    fall();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    if (axi_abort || count >= AXI_TIMEOUT) begin
+      if (!axi_abort)
+        report($sformatf("AXI write to %04h not accepted", addr));
+      write_busy = 1'b0;
+      return;
+    end
+    s_axi_bready = 1'b1;
+    count = 0;
+    do begin
+      @(posedge axi_sample);
+      count++;
+    end while (!s_axi_bvalid && count < AXI_TIMEOUT && !axi_abort);
+    if (!axi_abort) begin
+      if (count >= AXI_TIMEOUT)
+        report($sformatf("AXI write to %04h got no response", addr));
+      else begin
+        resp = s_axi_bresp;
+        done = 1'b1;
+      end
+    end
+    fall();
+    s_axi_bready = 1'b0;
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output logic done);
+    int count;
+    while (read_busy)
+      fall();
+    read_busy = 1'b1;
+    done = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    count = 0;
+    do begin
+      @(posedge axi_sample);
+      count++;
+    end while (!s_axi_arready && count < AXI_TIMEOUT && !axi_abort);
+    read_accept_cycle = cycle;
+    fall();
+    s_axi_arvalid = 1'b0;
+    if (axi_abort || count >= AXI_TIMEOUT) begin
+      if (!axi_abort)
+        report($sformatf("AXI read of %04h not accepted", addr));
+      read_busy = 1'b0;
+      return;
+    end
+    s_axi_rready = 1'b1;
+    count = 0;
+    do begin
+      @(posedge axi_sample);
+      count++;
+    end while (!s_axi_rvalid && count < AXI_TIMEOUT && !axi_abort);
+    if (!axi_abort) begin
+      if (count >= AXI_TIMEOUT)
+        report($sformatf("AXI read of %04h got no data", addr));
+      else begin
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        done = 1'b1;
+      end
+    end
+    fall();
+    s_axi_rready = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  task automatic checked_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               input logic [1:0] expected_resp);
+    logic [1:0] resp;
+    logic done;
+    axi_write(addr, data, strb, resp, done);
+    writes_checked++;
+    if (done && resp !== expected_resp)
+      report($sformatf("AXI write %04h <= %08h strobe %h: expected response %0d, seen %0d",
+                       addr, data, strb, expected_resp, resp));
+  endtask
+
+  task automatic checked_read(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask,
+                              input logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    axi_read(addr, data, resp, done);
+    reads_checked++;
+    if (done && (resp !== expected_resp || (data & mask) !== (expected & mask)))
+      report($sformatf("AXI read %04h: expected %08h (mask %08h) response %0d, seen %08h response %0d",
+                       addr, expected, mask, expected_resp, data, resp));
+  endtask
+
+  // core reset: assert, hold, release just before a rising edge of s_axi_aclk
+  longint unsigned assert_cycle;
+  longint unsigned release_cycle;
+
+  task automatic core_reset_pulse(input int hold);
+    rst_n = 1'b0;
+    assert_cycle = cycle;
+    reset_index = reset_index + 1;
+    epoch = epoch + 1;
+    wait_cycles(hold);
+    to_axi_slot();
+    rst_n = 1'b1;
+    release_cycle = cycle;
+  endtask
+
+  function automatic logic all_idle();
+    for (int j = 0; j < PANELS; j++)
+      if (!source_idle[j] || !sink_idle(j))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] add_fields(input logic [31:0] word, input logic [31:0] delta);
+    return {word[31:16] + delta[31:16], word[15:0] + delta[15:0]};
+  endfunction
+
+  // Repeated write and read-back of a coefficient word around a tracker update. Each read-back
+  // must return the value just written, or that value plus the tracker's correction when the
+  // tracker's read-modify-write came in between. A write lost inside that read-modify-write
+  // shows as an older value plus the correction.
+  logic spray_stop = 1'b0;
+  logic spray_running = 1'b0;
+  int spray_count;
+  int spray_updates;
+
+  task automatic spray(input logic [15:0] addr, input logic [31:0] base, input logic [31:0] delta);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    spray_running = 1'b1;
+    spray_count = 0;
+    spray_updates = 0;
+    while (!spray_stop) begin
+      value = base + 32'(spray_count);
+      axi_write(addr, value, 4'hF, resp, done);
+      if (!done || resp !== OKAY)
+        report($sformatf("spray write to %04h: response %0d", addr, resp));
+      axi_read(addr, data, resp, done);
+      if (!done || resp !== OKAY)
+        report($sformatf("spray read of %04h: response %0d", addr, resp));
+      else if (data === add_fields(value, delta))
+        spray_updates++;
+      else if (data !== value)
+        report($sformatf("spray: COEF %08h after writing %08h, expected it or %08h with the tracker's correction",
+                         data, value, add_fields(value, delta)));
+      spray_count++;
+    end
+    spray_running = 1'b0;
+  endtask
+
+  // One access with a core reset at a given cycle of its round trip. Kind bit 0 selects a write,
+  // bit 1 a register whose read can only return the value from before the reset once the read
+  // was accepted before it (a partition word: its bus answers no request from before its reset).
+  task automatic reset_round_trip(input logic [3:0] kind, input int offset, input logic [15:0] addr,
+                                  input logic [31:0] value, input logic [31:0] reset_value);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic accepted_after;
+    logic accepted_before;
+    longint unsigned present_cycle;
+    to_axi_slot();
+    present_cycle = cycle;
+    fork
+      begin
+        if (!kind[0])
+          axi_read(addr, data, resp, done);
+        else
+          axi_write(addr, value, 4'hF, resp, done);
+      end
+      begin
+        while (cycle < present_cycle + longint'(offset))
+          fall();
+        core_reset_pulse(RESET_HOLD);
+      end
+    join
+    if (!done) begin
+      report($sformatf("reset at offset %0d: access to %04h never completed", offset, addr));
+      return;
+    end
+    if (resp == SLVERR)
+      slverr_seen++;
+    if (!kind[0]) begin
+      accepted_after = read_accept_cycle > release_cycle;
+      accepted_before = read_accept_cycle <= assert_cycle;
+      if (accepted_after) begin
+        if (resp != OKAY || data !== reset_value)
+          report($sformatf("reset at offset %0d: read %04h accepted after the reset gave %08h response %0d, expected %08h",
+                           offset, addr, data, resp, reset_value));
+      end else if (resp == OKAY) begin
+        if (data !== value && (data !== reset_value || (kind[1] && accepted_before)))
+          report($sformatf("reset at offset %0d: read %04h gave %08h, expected %08h%s",
+                           offset, addr, data, value,
+                           (kind[1] && accepted_before) ? "" : $sformatf(" or %08h", reset_value)));
+      end else if (resp == SLVERR) begin
+        if (data !== 32'h0)
+          report($sformatf("reset at offset %0d: SLVERR read %04h with data %08h", offset, addr, data));
+      end else
+        report($sformatf("reset at offset %0d: read %04h response %0d", offset, addr, resp));
+    end else begin
+      accepted_after = write_accept_cycle > release_cycle;
+      if (resp != OKAY && resp != SLVERR)
+        report($sformatf("reset at offset %0d: write %04h response %0d", offset, addr, resp));
+      if (accepted_after && resp != OKAY)
+        report($sformatf("reset at offset %0d: write %04h accepted after the reset got response %0d",
+                         offset, addr, resp));
+      checked_read(addr, (accepted_after && resp == OKAY) ? value : reset_value, 32'hFFFF_FFFF, OKAY);
+    end
+  endtask
+
+  // write address without data, with an optional core reset meanwhile
+  task automatic address_only(input logic [15:0] addr, input logic [31:0] data, input int hold,
+                              input logic with_reset);
+    int count;
+    while (write_busy)
+      fall();
+    write_busy = 1'b1;
+    s_axi_awaddr = addr;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b0;
+    repeat (hold) begin
+      @(posedge axi_sample);
+      if (s_axi_awready)
+        report("write address ready without write data");
+    end
+    if (with_reset) begin
+      fall();
+      core_reset_pulse(RESET_HOLD);
+      repeat (hold) begin
+        @(posedge axi_sample);
+        if (s_axi_awready)
+          report("write address ready without write data after a core reset");
+      end
+    end
+    fall();
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_wvalid = 1'b1;
+    count = 0;
+    do begin
+      @(posedge axi_sample);
+      count++;
+    end while (!(s_axi_awready && s_axi_wready) && count < AXI_TIMEOUT);
+    fall();
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    count = 0;
+    do begin
+      @(posedge axi_sample);
+      count++;
+    end while (!s_axi_bvalid && count < AXI_TIMEOUT);
+    if (count >= AXI_TIMEOUT)
+      report($sformatf("address-only write to %04h never completed", addr));
+    else if (s_axi_bresp != OKAY)
+      report($sformatf("address-only write to %04h: response %0d", addr, s_axi_bresp));
+    fall();
+    s_axi_bready = 1'b0;
+    write_busy = 1'b0;
+    checked_read(addr, data, 32'hFFFF_FFFF, OKAY);
+  endtask
+
+  task automatic fail_now(input string message);
+    report(message);
+    $display("BENCH FAIL");
+    $finish;
+    @(negedge clk);
+  endtask
+
+  // sequencer
+  initial begin
+    logic [135:0] command;
+    logic [7:0] op;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    int ptr;
+    longint unsigned deadline;
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+
+    if (!$value$plusargs("test=%s", test_name))
+      fail_now("no +test=NAME given");
+    for (int n = 0; n < COMMAND_DEPTH; n++)
+      commands[n] = '0;
+    for (int n = 0; n < PANELS * BEAT_DEPTH; n++)
+      beats[n] = {MARK_END, 64'h0};
+    for (int n = 0; n < PANELS * EXPECT_DEPTH; n++)
+      expects[n] = {EXP_END, 408'h0};
+    $readmemh($sformatf("tests/cases/%s/commands.hex", test_name), commands);
+    for (int j = 0; j < PANELS; j++) begin
+      $readmemh($sformatf("tests/cases/%s/beats%0d.hex", test_name, j), beats, j * BEAT_DEPTH);
+      $readmemh($sformatf("tests/cases/%s/expect%0d.hex", test_name, j), expects, j * EXPECT_DEPTH);
+    end
+    if (commands[0][135:128] != MAGIC)
+      fail_now($sformatf("vectors of test %s missing or unreadable", test_name));
+    for (int j = 0; j < PANELS; j++)
+      if (beats[j * BEAT_DEPTH][71:64] != MAGIC || expects[j * EXPECT_DEPTH][411:408] != EXP_MAGIC)
+        fail_now($sformatf("vectors of panel %0d of test %s missing or unreadable", j, test_name));
+    max_cycles = longint'(commands[0][127:96]);
+    if ($test$plusargs("trace_axi"))
+      trace_axi = 1'b1;
+    void'($value$plusargs("error_limit=%d", error_limit));
+    $display("test %s, clk period %0.3f ns, limit %0d cycles", test_name, period_ns, max_cycles);
+
+    // power-up: both resets together
+    rst_n = 1'b0;
+    s_axi_aresetn = 1'b0;
+    wait_cycles(32);
+    to_axi_slot();
+    rst_n = 1'b1;
+    s_axi_aresetn = 1'b1;
+    started = 1'b1;
+
+    ptr = 1;
+    forever begin
+      command = commands[ptr];
+      ptr++;
+      op = command[135:128];
+      a = command[127:96];
+      b = command[95:64];
+      c = command[63:32];
+      d = command[31:0];
+      case (op)
+        OP_WAIT:
+          wait_cycles(int'(a));
+        OP_AXI_WR:
+          checked_write(a[15:0], b, c[3:0], c[9:8]);
+        OP_AXI_RD:
+          checked_read(a[15:0], b, c, d[1:0]);
+        OP_AXI_WR_NB: begin
+          pending_nb++;
+          fork
+            automatic logic [31:0] fa = a;
+            automatic logic [31:0] fb = b;
+            automatic logic [31:0] fc = c;
+            begin
+              checked_write(fa[15:0], fb, fc[3:0], fc[9:8]);
+              pending_nb--;
+            end
+          join_none
+        end
+        OP_AXI_RD_NB: begin
+          pending_nb++;
+          fork
+            automatic logic [31:0] fa = a;
+            automatic logic [31:0] fb = b;
+            automatic logic [31:0] fc = c;
+            automatic logic [31:0] fd = d;
+            begin
+              checked_read(fa[15:0], fb, fc, fd[1:0]);
+              pending_nb--;
+            end
+          join_none
+        end
+        OP_AXI_JOIN: begin
+          while (pending_nb != 0)
+            fall();
+        end
+        OP_STEP: begin
+          step_start[a[11:0]] = cycle;
+          step_released = int'(a);
+          while (cycle < step_start[a[11:0]] + longint'(b))
+            fall();
+        end
+        OP_BARRIER: begin
+          deadline = cycle + longint'(c);
+          wait_cycles(2);
+          while (!all_idle() && cycle < deadline)
+            fall();
+          if (!all_idle()) begin
+            for (int j = 0; j < PANELS; j++)
+              report($sformatf("barrier timeout: panel %0d source idle %b at beat %0d, sink at entry %0d sample %0d",
+                               j, source_idle[j], beat_ptr[j], exp_ptr[j], sample_index[j]));
+            fail_now("barrier not reached");
+          end
+          wait_cycles(int'(a));
+        end
+        OP_TRK_WAIT: begin
+          deadline = cycle + longint'(a);
+          data = 32'h1;
+          while (data[0] && cycle < deadline) begin
+            axi_read(ADDR_STATUS, data, resp, done);
+            if (!done || resp != OKAY) begin
+              report("STATUS read failed while waiting for the tracker");
+              data = 32'h0;
+            end
+            if (data[0])
+              wait_cycles(64);
+          end
+          if (data[0])
+            report("tracker still busy at the end of its wait");
+        end
+        OP_CORE_RESET: begin
+          deadline = cycle + 200000;
+          while (cycle < deadline && !(source_at_reset(0, reset_index + 1) && source_at_reset(1, reset_index + 1) &&
+                                       source_at_reset(2, reset_index + 1) && source_at_reset(3, reset_index + 1)))
+            fall();
+          if (cycle >= deadline)
+            report("sources never reached the reset mark");
+          core_reset_pulse(int'(a));
+        end
+        OP_AXI_RESET: begin
+          if (b[0]) begin
+            fork
+              automatic logic [31:0] fc = c;
+              begin
+                logic [31:0] lost_data;
+                logic [1:0] lost_resp;
+                logic lost_done;
+                axi_read(fc[15:0], lost_data, lost_resp, lost_done);
+              end
+            join_none
+            repeat (d)
+              @(posedge axi_sample);
+            fall();
+          end
+          s_axi_aresetn = 1'b0;
+          axi_abort = 1'b1;
+          repeat (a)
+            @(posedge axi_sample);
+          fall();
+          axi_abort = 1'b0;
+          while (read_busy || write_busy)
+            fall();
+          to_axi_slot();
+          s_axi_aresetn = 1'b1;
+        end
+        OP_BF_MODE: begin
+          for (int j = 0; j < PANELS; j++)
+            if (a[j])
+              bf_mode[j] = b[1:0];
+        end
+        OP_VALID_MODE: begin
+          for (int j = 0; j < PANELS; j++)
+            if (a[j])
+              valid_mode[j] = b[0];
+        end
+        OP_STATS_CLEAR: begin
+          worst_prb_cycles = 0.0;
+          bursts_measured = 0;
+          stats_on = 1'b1;
+        end
+        OP_FIGURE: begin
+          for (int j = 0; j < PANELS; j++)
+            close_burst(j);
+          if (bursts_measured == 0)
+            report("no burst measured for prb_cycles");
+          $display("bursts measured %0d", bursts_measured);
+          $display("FIGURE prb_cycles %0.3f", worst_prb_cycles);
+          if (b != 0 && (worst_prb_cycles < real'(a) / 1000.0 || worst_prb_cycles > real'(b) / 1000.0))
+            report($sformatf("prb_cycles %0.3f outside %0.3f..%0.3f", worst_prb_cycles,
+                             real'(a) / 1000.0, real'(b) / 1000.0));
+        end
+        OP_RT:
+          reset_round_trip(a[3:0], int'(a[31:16]), b[15:0], c, d);
+        OP_AW_ONLY:
+          address_only(a[15:0], b, int'(c), d[0]);
+        OP_SPRAY: begin
+          spray_stop = 1'b0;
+          fork
+            automatic logic [31:0] fa = a;
+            automatic logic [31:0] fb = b;
+            automatic logic [31:0] fc = c;
+            spray(fa[15:0], fb, fc);
+          join_none
+          fall();
+        end
+        OP_SPRAY_STOP: begin
+          spray_stop = 1'b1;
+          while (spray_running)
+            fall();
+          $display("spray: %0d writes, tracker update seen between write and read-back %0d times",
+                   spray_count, spray_updates);
+          if (spray_count == 0)
+            report("spray made no write");
+        end
+        OP_WAIT_OUT: begin
+          deadline = cycle + 200000;
+          while (epoch_prbs[a[1:0]] < int'(b) && cycle < deadline)
+            fall();
+          if (epoch_prbs[a[1:0]] < int'(b))
+            report($sformatf("panel %0d: only %0d of %0d PRBs arrived", a, epoch_prbs[a[1:0]], b));
+        end
+        OP_END: begin
+          for (int j = 0; j < PANELS; j++) begin
+            if (!source_done[j])
+              report($sformatf("panel %0d source stopped at beat %0d", j, beat_ptr[j]));
+            if (expects[j * EXPECT_DEPTH + exp_ptr[j]][411:408] != EXP_END || sample_index[j] != 0)
+              report($sformatf("panel %0d: samples missing from expectation entry %0d", j, exp_ptr[j]));
+          end
+          $display("test %s: %0d cycles, %0d samples, %0d reads and %0d writes checked, %0d SLVERR in reset round trips, %0d errors",
+                   test_name, cycle, samples_checked, reads_checked, writes_checked, slverr_seen, errors);
+          if (errors == 0)
+            $display("BENCH PASS");
+          else
+            $display("BENCH FAIL");
+          $finish;
+        end
+        default:
+          fail_now($sformatf("unknown command %02h at %0d", op, ptr - 1));
+      endcase
+    end
+  end
+
+endmodule
