@@ -1,4 +1,4 @@
-# gatesyn script for dpa_panel; settings come from tools.mk through the environment
+# Synthesis script of both levels: the partition, and the top with the partition as a hardened block
 
 set_thread_count $::env(SYNTH_THREADS)
 

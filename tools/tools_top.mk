@@ -1,0 +1,7 @@
+# Tool command lines of the top's flow; the rules that use them are in flow/top.mk
+
+TOOLS_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis of the top: the partition's script, with dpa_panel bound to its
+# timing view, so that the four partitions stay hardened blocks
+SYNTHESIS_TOP = $(SYNTHESIS_EXE) $(TOOLS_TOP_DIR)/synth_panel.tcl
