@@ -1,6 +1,12 @@
 # Zwickau-DPA build
 
-.PHONY: all
-all: place-panel
+.PHONY: all test
+all: place-panel place-top
 
 include flow/flow.mk
+include flow/top.mk
+-include scripts/checks.mk
+
+# the landing test, as the README names it
+test:
+	scripts/ci_test.sh

@@ -1,0 +1,75 @@
+# dpa_top: hub band over a row of four hardened dpa_panel partitions
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_SCRIPTS := $(TOP_ROOT)/flow/scripts
+
+export DESIGN_NAME = dpa_top
+export DESIGN_NICKNAME = dpa_top
+export PLATFORM = asap7
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_PANEL_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_PANEL_FAST_LIB)
+export REFERENCE_SRAM = fakeram7_256x256
+export STATE_SRAM = fakeram_32x46
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(REFERENCE_SRAM).lef $(PLATFORM_DIR)/lef/$(STATE_SRAM).lef \
+  $(TOP_PANEL_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(REFERENCE_SRAM).lib $(PLATFORM_DIR)/lib/NLDM/$(STATE_SRAM).lib
+
+# Plain flops in their smaller sizes, so that each has a scan twin. The reset
+# synchronizers keep the asynchronous flop. The platform sets this list with a
+# plain assignment after the design's file, hence override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFFHQx4_ASAP7* DFFLQx4_ASAP7* DFFLQN*_ASAP7* DHL*_ASAP7* DLL*_ASAP7*
+
+# synthesis
+export SDC_FILE = $(TOP_ROOT)/constraints/dpa_top.sdc
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+
+# floorplan: outline and macro places derived in the floorplan document
+export PANEL_MASTER = dpa_panel
+export PANEL_CHANNEL = 10.0
+export PANEL_END = 14.0
+export PANEL_SOUTH = 4.0
+# strip of band stations between the partitions and the reference SRAMs,
+# sized by the crossing count in the floorplan document
+export STRIP_HEIGHT = 26.0
+export PAIR_CHANNEL = 20.0
+export PAIR_BACK_GAP = 2.16
+export STATE_SRAM_GAP = 4.0
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_floorplan.tcl
+export FOOTPRINT_TCL = $(TOP_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_SCRIPTS)/top_post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# pins: tracks between neighbouring pins of a group
+export PANEL_PIN_TRACKS = 12
+export BEAMFORMER_PIN_TRACKS = 6
+export WEST_PIN_TRACKS = 4
+export WEST_PIN_TOP = 8.0
+
+# macros
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/top_macros.tcl
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# power grid
+export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(TOP_SCRIPTS)/top_panel_power.tcl
+
+# placement: the top registers at each partition's pins stay in fences, above
+# the partition for its north pins and at the channel foot for its egress pins
+export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_fences.tcl
+export STATION_DEPTH = 8.0
+export STATION_GAP = 1.08
+export EGRESS_DEPTH = 12.0
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
