@@ -544,6 +544,20 @@ def run_core_reset():
     sc.check_coefficients(streams=range(0, 8, 2), words=(dm.CB_COEF,))
     sc.check_counters()
     sc.check_sums(streams=range(0, 8, 2), extra_groups=0)
+
+    # The scrub: PRBs 12 to 23 of one symbol are captured into region 0, a core reset follows,
+    # and the same symbol is captured into region 0 again with PRBs 0 to 11 only. Fetches of
+    # PRBs 12 to 23 must miss, which they would not if the old tags had survived the reset.
+    slot += 3
+    sc.core_reset()
+    sc.step({0: [sc.section(0, 0, slot, 0, 0, 24)]})
+    sc.core_reset()
+    sc.write(dm.ADDR_CTRL, 1)
+    sc.step({0: [sc.section(0, 0, slot, 0, 0, 12)],
+             1: [sc.section(1, 2, slot, 0, 12, 12), sc.section(1, 4, slot, 0, 0, 12)]},
+            offsets={1: 100})
+    assert sc.model.partitions[1].misses[2] == 12 and sc.model.partitions[1].misses[4] == 0
+    sc.check_counters(panels=(1,), streams=(2, 4))
     sc.end()
     return sc
 
