@@ -5,49 +5,55 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+status_dir=build/ci
+rm -rf "$status_dir"
+mkdir -p "$status_dir"
 
+# one step: its log, and a status file that the tally reads
 step() {
   local name=$1
   shift
-  local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+  if "$@" > "$status_dir/$name.log" 2>&1; then
+    echo "PASS  $name ($((SECONDS - start)) s)" | tee "$status_dir/$name.status"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/      /'
+    echo "FAIL  $name ($((SECONDS - start)) s)" | tee "$status_dir/$name.status"
+    tail -n 30 "$status_dir/$name.log" | sed 's/^/      /'
   fi
 }
 
-# sign-off verdicts: --only leaves PARTIAL at best, so the verdict line decides
+# With --only or --early the best verdict is PARTIAL; FAIL or ERROR stop the step.
 signoff_partial() {
-  local config=$1
-  shift
-  signoff run "$config" "$@" | tee /dev/stderr | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
+  local out
+  out=$(signoff run "$@" 2>&1)
+  local code=$?
+  echo "$out"
+  [ "$code" -eq 0 ] && echo "$out" | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
 }
 
-# function checks of both levels run beside the partition's flow
-step function_panel signoff_partial signoff/dpa_panel.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_panel &
-function_panel_pid=$!
-wait $function_panel_pid
-step function_top signoff_partial signoff/dpa_top.toml --only lock,design,bench -j 4 --out build/ci/signoff_top
+# function checks of both levels, beside the layout steps
+step function_panel signoff_partial signoff/dpa_panel.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_panel &
+step function_top signoff_partial signoff/dpa_top.toml --only lock,design,bench -j 2 --out build/ci/signoff_top &
 
+# the partition through placement, its checks and its early sign-off
 step place_panel make place-panel FLOW_THREADS=8
-step floorplan_panel make check-panel
+step floorplan_panel make check-panel FLOW_THREADS=8
 step equivalence_panel make equiv-panel FLOW_THREADS=8
-step early_panel signoff_partial signoff/dpa_panel.toml --early build/dpa_panel/place.def -j 8 --out build/ci/early_panel
+step early_panel signoff_partial signoff/dpa_panel.toml --early build/dpa_panel/results/asap7/dpa_panel/base/3_place.def -j 8 --out build/ci/early_panel
+
+# the top's netlist, bound to the placed partition's views, and its early sign-off
+step views_panel make views-panel FLOW_THREADS=8
 step synth_top make synth-top FLOW_THREADS=8
 step early_top signoff_partial signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v -j 8 --out build/ci/early_top
 
-if [ "$failed" -gt 0 ]; then
-  echo "failed: ${failures[*]}"
+wait
+
+passed=$(cat "$status_dir"/*.status | grep -c "^PASS")
+failed=$(cat "$status_dir"/*.status | grep -c "^FAIL")
+expected=9
+if [ $((passed + failed)) -ne "$expected" ]; then
+  echo "only $((passed + failed)) of $expected steps reported"
+  failed=$((expected - passed))
 fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -10,6 +10,15 @@ gds = "build/dpa_panel/final/dpa_panel.gds"
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
+# the top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.v"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpa_panel.sdc"]
