@@ -167,16 +167,16 @@ Events, scheduling and overruns
 
 A slot event sets the stream's pending flag and remembers its bank and whether its group count is
 at least 2. Several partitions can send events in one cycle. A scan pointer steps through the 32
-flags and hands the next pending stream to the estimation engine whenever the engine is idle. A
-stream whose event carries fewer than 2 groups is skipped without any read, which gives the same
-result as pass 1 would.
+flags and moves the next pending stream into a staging register, from which the estimation
+engine takes it when it is idle. A staged stream counts as pending. A stream whose event carries
+fewer than 2 groups is skipped without any read, which gives the same result as pass 1 would.
 
-A second event for a stream whose estimate has not been decided drops the older one and counts
-one overrun. This holds both for a stream that is still pending (its bank is replaced) and for
-the stream in the engine, up to the cycle before the coefficient write is committed. The engine
-then stops issuing reads, lets its outstanding reads return and discards them, releases the lock
-if it holds it, and the stream is processed again later with the new bank. An event that arrives
-once the write is committed or the skip is decided is an ordinary new event.
+A second event for a stream whose estimate has not been decided drops the older one and counts one
+overrun. This holds both for a stream that is still pending or staged (its bank is replaced) and
+for the stream in the engine, up to the cycle before the coefficient write is committed. The engine
+then stops issuing reads, lets its outstanding reads return and discards them, releases the lock if
+it holds it, and the stream is processed again later with the new bank. An event that arrives once
+the write is committed or the skip is decided is an ordinary new event.
 
 Every event taken is therefore counted exactly once, as an update, a skip or an overrun, once the
 tracker is idle again. Events that arrive while CTRL bit 0 is clear are ignored and not counted. A
@@ -197,17 +197,18 @@ while any stream is pending or the engine is working.
 Accumulator reads and the register window
 -----------------------------------------
 
-The tracker holds one request register per partition and may keep a request waiting in it while
-the previous one is outstanding, so a new read is sent in the first cycle in which the top's
-station allows it. Reads of the active stream have priority. An AXI read of the accumulator
-window is sent on its partition's lane in a cycle in which the engine has no request for that lane,
-and its response goes back to the register file. Because the engine reads its lane almost
-continuously during its read passes, a window read to the partition under estimate can wait until
-the engine's reads are done (up to about 1,400 cycles).
+The tracker holds one request register per partition, which takes a new read only when it is empty.
+The station allows the next read of a partition only once the previous one has been answered, so by
+then the next read is already waiting in the register and is sent in the first cycle in which the
+station allows it. Reads of the active stream have priority. An AXI read of the accumulator window
+is taken into a holding register and sent on its partition's lane in a cycle in which the engine
+has no request for that lane, and its response goes back to the register file. Because the engine
+reads its lane almost continuously during its read passes, a window read to the partition under
+estimate can wait until the engine's reads are done (up to about 1,600 cycles).
 
 Pass 2 reads only the groups that belong to an adjacent written pair, and pass 3 only the written
-groups. The engine keeps at most two reads reserved ahead of its arithmetic, and every response
-goes through a two-entry queue.
+groups. The engine keeps at most four reads reserved ahead of its arithmetic, and every response
+goes through a four-entry queue, so that the reads of pass 3 go on while the lag angle is taken.
 
 Implementation
 --------------
@@ -219,11 +220,13 @@ the test enable. The event flags, the read lanes and the counters run on the fre
 ======================  ========================================================================
 module                  content
 ======================  ========================================================================
-``tracker``             events, scan pointer, counters, read lanes, window, clock gate
+``tracker``             event registers, scan pointer, staging register, counters, read lanes,
+                        window, clock gate
 ``tracker_engine``      sequencing, read issue, passes 1 to 3, loop-state SRAM and valid mask,
                         coefficient-bus client
-``tracker_lag``         12x12 lag multiplier as two 12x6 partial products, accumulators
-``tracker_lane``        one CORDIC lane (lane 0 also does the vectoring)
+``tracker_lag``         radix-4 Booth lag multiplier, carry-save accumulators of the lag and
+                        derotated sums
+``tracker_lane``        one CORDIC lane, three vectors interleaved (lane 0 also does the vectoring)
 ``tracker_filter``      errors, gains, integrators, new loop and coefficient words
 ======================  ========================================================================
 
@@ -233,17 +236,59 @@ measured shift turns out to be the same, these products are exactly those of pas
 left out and pass 3 follows at once. Otherwise the lag sum is cleared and pass 2 runs as described
 above. The result is the same either way, and only the read count changes.
 
-The lag products of a group pair take four multiplier issues and are in the sums three cycles
-after the last issue. The rotations of pass 3 run two groups at a time on two lanes, 17 cycles a
-pair, while the reads of the next groups go on.
+Pipelining
+^^^^^^^^^^
 
-The estimate of a stream is bound by the read round trip. It takes about ``n * L + 90`` cycles,
+Synthesis builds every adder as cheaply as its own timing estimate allows, which for a sum with
+slack is a ripple-carry chain, and placement then costs 50 to 130 ps more than that estimate. A
+stage is therefore only safe when even its cheapest form fits the clock with room to spare. In
+placed ASAP7 at the slow corner a ripple carry costs about 70 ps a bit, so no stage of the tracker
+carries over more than eleven bits (most over nine or fewer, and the 16-bit counters add in blocks
+of five), and the wider sums are split into pieces or held in carry-save form. Signals between the
+tracker's top level and the engine go from a register to a register with little logic in between,
+because the two are placed far apart.
+
+* Slot events pass two registers. The second holds one bit per stream, so that the checks
+  against the pending, staged and active streams are ANDs of 32-bit words. An overrun reaches
+  TRK_OVERRUNS two cycles after it is found, and an update or a skip reaches its counter one
+  cycle after the engine decides it. STATUS bit 0 stays set until the counters have it.
+* The engine checks the event bits against its own stream, from a copy of the stream index,
+  and drives one request bit per read lane. The tracker reports a taken read one cycle late.
+* Handshakes with the far units go through registers. A read transfer on an accumulator lane is
+  noted one cycle late, which the response, several cycles later, does not notice. Response data
+  are taken every cycle from the lane of the engine's reads and from the window's lane, so that
+  the valid bits from the stations select nothing. A
+  coefficient-bus transfer is also noted one cycle late, and the request drops in that cycle, so
+  ``cb_lock`` stays high for one cycle after the write is accepted. A window read is taken into
+  a holding register at once, with ``win_req_ready`` from a register, and goes to its lane from
+  there.
+* The lag multiplier forms the Booth digits in its operand register and compresses the seven
+  rows to two in the next stage. The accumulators are carry-save, so a product is in the sums
+  two cycles after its issue, and resolving a sum takes five steps of six bits before an angle
+  is taken.
+* A CORDIC micro-rotation takes three stages: shift, then the low seven bits together with each
+  upper piece formed with and without a carry in, then the selection of the upper pieces. Three
+  vectors share a lane in turn, so 16 iterations take 48 cycles and a vector's result is there
+  51 cycles after its load. A negated input (a quarter turn, or the fold of the vectoring) is
+  loaded as its inverse with a carry of one into the lane's adder, so a load needs no negation.
+  Pass 3 loads up to six groups at a time, three on each lane, and a batch takes 52 cycles,
+  about 8.7 cycles a group.
+* The walk angle steps in two cycles, the low nine bits first.
+* The filter splits each sum into pieces of up to nine bits, one stage each. The corrections are
+  ready 13 cycles after the phase angle, and the new coefficient word three cycles after the
+  COEF word is read.
+
+Cycle counts
+^^^^^^^^^^^^
+
+The estimate of a stream is bound by the read round trip. It takes about ``n * L + 170`` cycles,
 where ``n`` is the number of reads and ``L`` is the round trip of one read, from the cycle it is
 sent to the cycle the next one can go. A full band needs 92 reads when the block shift is
 unchanged and 138 when it has changed. In the unit testbench, whose responder answers after 4 to
-14 cycles (``L`` of about 10), a full band took 940 to 1,000 cycles with the shift unchanged and up
-to 1,476 cycles with it changed. With responses after 3 to 5 cycles the figures were about 770 and
-1,130.
+14 cycles (``L`` of about 10), a full band took 1,030 to 1,170 cycles with the shift unchanged
+and up to 1,630 cycles with it changed. With responses after 3 to 5 cycles the figures were about
+940 and 1,310, and pass 3 is then bound by the rotations rather than by the reads. Of the cycles
+above the read time, about 100 go to the two vectorings.
 
 Verification
 ------------
@@ -255,5 +300,7 @@ checks every COEF word and loop word bit for bit, the counters, the lock and the
 cases are a closed loop on a ramp with noise, a silent slot, sums of a few units, a single written
 group, two written groups that are not adjacent, a partial band, full-scale sums, a software write
 to COEF, integral gains that saturate both integrators and the slope, four events in one cycle,
-an overrun of the active stream and one of a pending stream, and an event while the tracker is
-disabled.
+an overrun of the active stream and one of a pending stream, a second event for a stream at every
+delay from 0 to 40 cycles after the first and at six positions of the scan pointer before it (so
+that the second event meets the stream pending, staged, starting and in the engine), and an event
+while the tracker is disabled.

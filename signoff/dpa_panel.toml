@@ -55,3 +55,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement"
+
+# The fetch response carries the whole store word. The partition uses the
+# mantissas; the exponent and the tag (bits 255:216) are checked by the top.
+[[allow]]
+what = "unread_input"
+names = ["ref_rsp_data[216]", "ref_rsp_data[217]", "ref_rsp_data[218]", "ref_rsp_data[219]", "ref_rsp_data[220]", "ref_rsp_data[221]", "ref_rsp_data[222]", "ref_rsp_data[223]", "ref_rsp_data[224]", "ref_rsp_data[225]", "ref_rsp_data[226]", "ref_rsp_data[227]", "ref_rsp_data[228]", "ref_rsp_data[229]", "ref_rsp_data[230]", "ref_rsp_data[231]", "ref_rsp_data[232]", "ref_rsp_data[233]", "ref_rsp_data[234]", "ref_rsp_data[235]", "ref_rsp_data[236]", "ref_rsp_data[237]", "ref_rsp_data[238]", "ref_rsp_data[239]", "ref_rsp_data[240]", "ref_rsp_data[241]", "ref_rsp_data[242]", "ref_rsp_data[243]", "ref_rsp_data[244]", "ref_rsp_data[245]", "ref_rsp_data[246]", "ref_rsp_data[247]", "ref_rsp_data[248]", "ref_rsp_data[249]", "ref_rsp_data[250]", "ref_rsp_data[251]", "ref_rsp_data[252]", "ref_rsp_data[253]", "ref_rsp_data[254]", "ref_rsp_data[255]"]
+reason = "the exponent and tag bits of the reference word are not used inside the partition"
