@@ -456,7 +456,9 @@ access. ``awprot`` and ``arprot`` are ignored.
      - SLVERR, read data zero
 
 A write to a partition window is answered after the partition's ``cb_rvalid``, so once its
-response has been given the write is in the partition. The latency of AXI accesses is
+response has been given the write is in the partition. A read of a top register has
+``s_axi_rvalid`` high 4 AXI cycles after its address handshake, and a read of a partition window
+8 AXI cycles after it when the coefficient bus is free. Other latencies of AXI accesses are
 variable, because accesses wait behind the tracker on the coefficient bus and on the
 accumulator port.
 
@@ -494,7 +496,22 @@ Egress push
 
 A sample is transferred in each cycle in which ``out_valid`` is high. The partition may push in
 cycle ``t`` only if ``out_ready`` was high at its port in cycle ``t-1``. The top's egress station
-holds 16 samples and lowers ``out_ready`` while it has fewer than 6 free entries.
+stores 8 samples ahead of its ``bfJ`` output register and keeps ``out_ready`` high while at most 4
+of them are taken.
+
+The station sets ``out_ready`` from the count of stored samples after each edge. A push that this
+permits reaches the count four edges later: the partition's pin register takes ``out_ready`` at
+the next edge, the partition's output register pushes at the one after, the station's push
+register takes the sample, and the sample is stored and counted. Two bounds follow from that
+round trip of four edges.
+
+* Once the count has passed 4, the three pushes already permitted can still arrive, so the count
+  never exceeds 4 + 1 + 3 = 8, the depth.
+* When the count falls to 4 while ``bfJ_ready`` stays high and the partition has samples waiting,
+  three more samples leave before the next push arrives, and one is still stored. The output
+  therefore keeps one sample a cycle.
+
+A limit of 3 leaves a gap of one cycle in that case, and a limit of 5 needs 9 entries.
 
 Reference fetch
 ---------------
@@ -504,14 +521,17 @@ so the port has no ready.
 
 ::
 
-   cycle          0    1    2    3    4    5    6
-   ref_req_valid  1    0    0    0    0    0    0
-   ref_rsp_valid  0    0    0    0    0    0    1   (hit, data)
+   cycle          0    1    2    3    4    5    6    7
+   ref_req_valid  1    0    0    0    0    0    0    0
+   ref_rsp_valid  0    0    0    0    0    0    0    1   (hit, data)
 
-Without contention the response is at the partition port 6 cycles after the request, against a
-limit of 9. Under contention at the bank it comes at most 4 cycles later, 10 cycles after the
-request. Each request gets one response, and a miss is answered at the same time as a hit
-would be. The partition sends its next request no earlier than the cycle after a response.
+Without contention the response is at the partition port 7 cycles after the request, against a
+limit of 9. Under contention at the bank it comes at most 4 cycles later, 11 cycles after the
+request. The partition keeps one PRB every 12 cycles for responses within 10 cycles, so the
+worst case, all four partitions on one bank in one cycle together with a capture write to it,
+costs the partition served last one cycle. Each request gets one response, and a miss is answered
+at the same time as a hit would be. The partition sends its next request no earlier than the
+cycle after a response, and the top keeps each request until then.
 
 Slot events
 -----------

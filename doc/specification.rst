@@ -79,7 +79,7 @@ A panel's beats enter at its north port, pass a top station and enter its partit
 taps the handshake of the selected reference panel and writes the reference stream's PRBs into the
 reference store. Each partition fetches the reference PRB for each PRB it processes, so the
 reference mantissas travel beside the data through the pipeline. The aligned samples leave at the
-south edge through a 16-entry station per panel.
+south edge through an 8-entry station per panel.
 
 Data formats
 ============
@@ -382,7 +382,7 @@ Top units
    * - Unit
      - Function
    * - ``panel_station``
-     - registers for all partition ports, each within 100 um of its pin, and the 16-entry egress
+     - registers for all partition ports, each within 100 um of its pin, and the 8-entry egress
        FIFO per panel
    * - ``ref_capture``
      - taps the selected reference panel's handshake, runs the reference selection, keeps the
@@ -391,10 +391,11 @@ Top units
      - one per reference SRAM pair, parses the tapped beats and writes the reference stream's PRBs
        of its two banks
    * - ``ref_store``
-     - four 256x256 SRAMs banked by PRB, one arbiter per bank, the tag scrub after a core reset
+     - the request stage that finds each fetch's region, four 256x256 SRAMs banked by PRB, one
+       arbiter per bank, the tag scrub after a core reset
    * - ``ref_xbar``
-     - registers each bank's read data at the SRAM, selects it for the requesting partition in a
-       second register and drives the partition's port from a third
+     - registers each bank's read data and its tag check at the SRAM, selects it for the
+       requesting partition in a second register and drives the partition's port from a third
    * - ``tracker``
      - the slot tracker with its loop state in the 32x46 SRAM
    * - ``axi_regs``
@@ -413,7 +414,7 @@ The capture takes the selected panel's beats from the port handshake (data, vali
 assemblers, one beside each SRAM pair. Each assembler parses headers with the same checks and the
 same alignment after a core reset as the ingress, keeps the PRBs of the reference stream and
 writes each PRB of its banks (``bank = prb % 4``) at word ``region*69 + prb/4`` with its tag. A PRB
-is written at most 3 cycles after the handshake of its last beat at the top port.
+is written at most 4 cycles after the handshake of its last beat at the top port.
 
 The store keeps three regions of 69 words in each bank, 207 words of the 256, because a panel can
 arrive up to two symbols after the reference panel. The region table has three entries of
@@ -485,7 +486,7 @@ listed in Zwickau-DPA interface, section Where requests meet.
 
 1. **Reference first.** The reference panel must send the reference stream first in each symbol.
    A partition fetches a PRB only after the PRB's last beat has been accepted at its own port, and
-   the capture writes that PRB within 3 cycles of the same beat's handshake at the top port. A
+   the capture writes that PRB within 4 cycles of the same beat's handshake at the top port. A
    capture write and a read of the same bank in one cycle are served write first. All streams of
    a panel level with the reference panel, or up to two symbols behind it, therefore find their
    PRBs captured. The capture counts each symbol of the reference panel in which another stream
@@ -602,7 +603,8 @@ insertion.
 Clock gates are the kit's ``ICGx1`` behind the ``clock_gate`` wrapper, with the test enable on
 ``scan_en``. The gated groups are the CORDIC pipeline (enabled while a sample is in it or entering
 it), the coefficient registers (enabled on a write or a reset), the egress FIFO storage (enabled
-on a push) and the tracker datapath (enabled while the tracker is busy or an event is pending).
+on a push), the egress station's output register (enabled when a sample moves into it) and the
+tracker datapath (enabled while the tracker is busy or an event is pending).
 
 In the RTL, ``scan_out`` is driven to zero and ``scan_in`` is unused. The chains are inserted and
 stitched by the flow.
@@ -641,39 +643,55 @@ Reference fetch
    * - 0
      - request in the partition's pin register, at the port
    * - 1
-     - request in the band register
+     - request in the band station
    * - 2
-     - arbitration won, SRAM clocked
+     - region found and request held in the request stage beside the store
    * - 3
-     - read data in the register at the SRAM pins
+     - arbitration won, SRAM clocked
    * - 4
-     - selected for the partition in the crossbar register
+     - read data in the register at the SRAM pins
    * - 5
-     - in the band station
+     - selected for the partition in the crossbar register
    * - 6
+     - in the band station
+   * - 7
      - in the partition's pin register, at the port
 
-That is 6 cycles against the limit of 9. The worst wait at a bank is 4 cycles, a capture write
+That is 7 cycles against the limit of 9. The worst wait at a bank is 4 cycles, a capture write
 and the three other partitions ahead of the request. A capture write to one bank comes at most
 once in 14 beats (a PRB is 3.5 beats and every fourth PRB is in the bank), so it cannot come twice
-during one wait. A fetch therefore takes at most 10 cycles. It is sent when the previous PRB
-starts serializing, 12 cycles before its data is needed. Those 12 cycles cover the worst 10
-between the ports and one register on each side inside the partition, so contention costs no
-bubble, but there is no cycle to spare.
+during one wait. A fetch therefore takes at most 11 cycles. It is sent when the previous PRB
+starts serializing, 12 cycles before its data is needed. Those 12 cycles cover 10 between the
+ports and one register on each side inside the partition, so a wait of up to 3 cycles costs no
+bubble. The wait of 4 needs all four partitions on one bank in one cycle and a capture write to
+that bank in the same few cycles, and then the partition served last starts its PRB one cycle
+late. The workload run, in which the panels are in step, still measures ``prb_cycles`` 12.0.
 
 The capture is also ahead of the reference panel's own partition. A beat accepted at the top port
 in cycle ``h`` is in the top station at ``h+1`` and in the partition's pin register at ``h+2``, so
 the fetch of a PRB ending with it is at the partition port at ``h+3`` at the earliest and clocks
-the SRAM at ``h+5`` at the earliest. The capture has written the PRB by ``h+3``.
+the SRAM at ``h+6`` at the earliest. The capture takes the beat into its two registers at ``h+2``
+and ``h+3`` and presents the write of the PRB in cycle ``h+4``, so the bank takes the write at
+least one cycle before that read.
 
 Reference SRAM path
 -------------------
 
 A 256x256 read leaves little of the 904 ps period once its data must reach any partition. The
 SRAM output therefore goes only into a register at the SRAM pins (240 ps clock-to-output plus the
-setup and 30 ps uncertainty leave about 600 ps for the wire in the channel). The bank select goes
-into a second register in the channel, and the third register, in the band station, may be up to
-200 um away and drives the partition pin.
+setup and 30 ps uncertainty leave about 600 ps for the wire in the channel). The tag check is made
+there too, against the fetch's tag, which the bank registers beside the SRAM with the read, so
+that only the hit bit leaves the bank. The bank select goes into a second register in the
+channel, and the third register, in the band station, may be up to 200 um away and drives the
+partition pin.
+
+The request takes the same care on its way in. The band station takes the partition's fetch
+straight into a register, because the partition's output arrives about 190 ps after the clock,
+and holds it until the next fetch. The request stage finds the region in the cycle after, while
+the request crosses the band, and forms the word address of each of the three regions from the
+PRB alone. Each bank keeps the waiting fetches in registers beside it and arbitrates from them, and
+only then picks the region's word address, so no path from a station reaches an SRAM pin in one
+cycle.
 
 Tracker
 -------

@@ -277,32 +277,44 @@ module axi_regs (
   logic [1:0]  write_agent;
   logic [1:0]  read_agent;
   logic        engine_busy;
-  logic        engine_write;
   logic        engine_window;
   logic        engine_half;
   logic        finish;
   logic [31:0] finish_data;
+  logic        write_next;
   logic        start_write;
   logic        start_read;
   logic [31:0] top_value;
 
-  assign start_write = !engine_busy && write_agent == AGENT_PENDING && write_request;
+  assign write_next = write_agent == AGENT_PENDING && write_request;
+  assign start_write = !engine_busy && write_next;
   assign start_read = !engine_busy && !start_write && read_agent == AGENT_PENDING && read_request;
 
   // top register read
+  // The register is chosen one cycle ahead, from copies of read_addr's decode. read_addr is
+  // loaded on the AXI side at least three clk cycles before start_read, so the copies have
+  // settled by then.
+  logic [8:0] top_select;
+  logic       read_top;
+
+  always_ff @(posedge clk) begin
+    read_top <= is_top(read_addr[15:2]);
+    for (int k = 0; k < 9; k++) begin
+      top_select[k] <= read_addr[5:2] == 4'(k);
+    end
+  end
+
   always_comb begin
-    case (read_addr[5:2])
-      4'd0: top_value = ID_VALUE;
-      4'd1: top_value = {31'd0, trk_enable};
-      4'd2: top_value = {27'd0, ref_stream, ref_panel};
-      4'd3: top_value = trk_gain;
-      4'd4: top_value = {23'd0, active_stream, active_panel, 1'b0, capture_active, scrub_done,
-                         trk_busy};
-      4'd5: top_value = {16'd0, order_errors};
-      4'd6: top_value = {16'd0, trk_overruns};
-      4'd7: top_value = {16'd0, trk_updates};
-      default: top_value = {16'd0, trk_skips};
-    endcase
+    top_value = {32{top_select[0]}} & ID_VALUE;
+    top_value = top_value | {31'd0, top_select[1] & trk_enable};
+    top_value = top_value | {27'd0, {5{top_select[2]}} & {ref_stream, ref_panel}};
+    top_value = top_value | ({32{top_select[3]}} & trk_gain);
+    top_value = top_value | {23'd0, {9{top_select[4]}} & {active_stream, active_panel, 1'b0,
+                                                         capture_active, scrub_done, trk_busy}};
+    top_value = top_value | {16'd0, {16{top_select[5]}} & order_errors};
+    top_value = top_value | {16'd0, {16{top_select[6]}} & trk_overruns};
+    top_value = top_value | {16'd0, {16{top_select[7]}} & trk_updates};
+    top_value = top_value | {16'd0, {16{top_select[8]}} & trk_skips};
   end
 
   // coefficient bus and window responses
@@ -352,7 +364,7 @@ module axi_regs (
           if (!read_request) begin
             read_agent <= AGENT_IDLE;
           end else if (start_read) begin
-            read_agent <= is_top(read_addr[15:2]) ? AGENT_DONE : AGENT_EXECUTE;
+            read_agent <= read_top ? AGENT_DONE : AGENT_EXECUTE;
           end
         end
         AGENT_EXECUTE: begin
@@ -374,59 +386,72 @@ module axi_regs (
   assign read_busy = read_agent != AGENT_IDLE;
   assign read_done = read_agent == AGENT_DONE;
 
+  // read_result follows the engine's response data while the engine runs the read, which ends
+  // with the cycle of the response, and otherwise the top register named by read_addr. The AXI
+  // side copies it in the first AXI cycle after the read agent is done, so a top register read
+  // returns its value from within the transaction. read_running is the read agent's execute
+  // state, kept apart so that the 32 selects do not load the agent.
+  logic read_running;
+
   always_ff @(posedge clk) begin
-    if (start_read && is_top(read_addr[15:2])) begin
-      read_result <= top_value;
-    end else if (finish && !engine_write) begin
+    if (!handshake_rst_n) begin
+      read_running <= 1'b0;
+    end else if (start_read && !read_top) begin
+      read_running <= 1'b1;
+    end else if (finish) begin
+      read_running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_running) begin
       read_result <= finish_data;
+    end else if (read_top) begin
+      read_result <= top_value;
     end
   end
 
   // engine for partition windows and the accumulator window
+  // cb_ready and win_ready come late, so each only selects the next value of its valid bit.
+  logic start_bus;
+  logic start_window;
+
+  assign start_bus = (start_write && is_panel(write_addr[15:12]))
+                     || (start_read && is_panel(read_addr[15:12]));
+  assign start_window = start_read && !read_top && !is_panel(read_addr[15:12]);
+
+  // engine_idle is the inverted copy of engine_busy that enables the request fields below.
+  logic engine_idle;
+
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       engine_busy <= 1'b0;
+      engine_idle <= 1'b1;
       cb_valid <= 1'b0;
       win_valid <= 1'b0;
     end else begin
-      if (start_write && is_panel(write_addr[15:12])) begin
+      if (start_bus || start_window) begin
         engine_busy <= 1'b1;
-        cb_valid <= 1'b1;
-      end else if (start_read && is_panel(read_addr[15:12])) begin
-        engine_busy <= 1'b1;
-        cb_valid <= 1'b1;
-      end else if (start_read && !is_top(read_addr[15:2])) begin
-        engine_busy <= 1'b1;
-        win_valid <= 1'b1;
-      end else begin
-        if (cb_valid && cb_ready) begin
-          cb_valid <= 1'b0;
-        end
-        if (win_valid && win_ready) begin
-          win_valid <= 1'b0;
-        end
-        if (finish) begin
-          engine_busy <= 1'b0;
-        end
+        engine_idle <= 1'b0;
+      end else if (finish) begin
+        engine_busy <= 1'b0;
+        engine_idle <= 1'b1;
       end
+      cb_valid <= cb_valid ? !cb_ready : start_bus;
+      win_valid <= win_valid ? !win_ready : start_window;
     end
   end
 
+  // The request fields follow the access that would start next while the engine is idle and
+  // hold once it has started, so that the start decision reaches only the valid bits.
   always_ff @(posedge clk) begin
-    if (start_write) begin
-      engine_write <= 1'b1;
-      engine_window <= 1'b0;
-      cb_write <= 1'b1;
-      cb_panel <= write_addr[11:10];
-      cb_addr <= write_addr[9:2];
-      cb_wdata <= write_wdata;
-    end else if (start_read) begin
-      engine_write <= 1'b0;
-      engine_window <= read_addr[15];
+    if (engine_idle) begin
+      engine_window <= !write_next && read_addr[15];
       engine_half <= read_addr[2];
-      cb_write <= 1'b0;
-      cb_panel <= read_addr[11:10];
-      cb_addr <= read_addr[9:2];
+      cb_write <= write_next;
+      cb_panel <= write_next ? write_addr[11:10] : read_addr[11:10];
+      cb_addr <= write_next ? write_addr[9:2] : read_addr[9:2];
+      cb_wdata <= write_wdata;
       win_panel <= read_addr[14:13];
       win_bank <= read_addr[12];
       win_stream <= read_addr[11:9];
@@ -434,19 +459,35 @@ module axi_regs (
     end
   end
 
-  // register file
+  // register file, written in the cycle after the write starts
+  logic [3:1] file_write;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      file_write <= 3'b0;
+    end else begin
+      for (int k = 1; k < 4; k++) begin
+        file_write[k] <= start_write && !is_panel(write_addr[15:12]) && write_addr[3:2] == 2'(k);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       trk_enable <= 1'b0;
       ref_panel <= 2'd0;
       ref_stream <= 3'd0;
       trk_gain <= gain_reset_value;
-    end else if (start_write && !is_panel(write_addr[15:12])) begin
-      case (write_addr[3:2])
-        2'd1: trk_enable <= write_wdata[0];
-        2'd2: {ref_stream, ref_panel} <= write_wdata[4:0];
-        default: trk_gain <= write_wdata;
-      endcase
+    end else begin
+      if (file_write[1]) begin
+        trk_enable <= write_wdata[0];
+      end
+      if (file_write[2]) begin
+        {ref_stream, ref_panel} <= write_wdata[4:0];
+      end
+      if (file_write[3]) begin
+        trk_gain <= write_wdata;
+      end
     end
   end
 

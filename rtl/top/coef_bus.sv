@@ -64,18 +64,31 @@ module coef_bus (
   end
 
   // issue registers
+  // They follow the requests while the partition is free and hold once it has been granted, so
+  // the late grant only reaches the valid bit. The tracker's request is taken whenever it names
+  // the partition, because the AXI side is never granted a partition that the tracker requests.
+  // free is a copy of the inverted outstanding bit, which keeps these enables off the grant.
+  logic [3:0] free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= 4'hF;
+    end else begin
+      free <= ~((outstanding | trk_grant | axi_grant) & ~bus_rvalid);
+    end
+  end
+
   for (genvar j = 0; j < 4; j++) begin : g_issue
+    logic tracker_here;
+
+    assign tracker_here = trk_valid && trk_panel == 2'(j);
+
     always_ff @(posedge clk) begin
-      if (trk_grant[j]) begin
-        owner_tracker[j] <= 1'b1;
-        bus_write[j] <= trk_write;
-        bus_addr[8*j +: 8] <= trk_addr;
-        bus_wdata[32*j +: 32] <= trk_wdata;
-      end else if (axi_grant[j]) begin
-        owner_tracker[j] <= 1'b0;
-        bus_write[j] <= axi_write;
-        bus_addr[8*j +: 8] <= axi_addr;
-        bus_wdata[32*j +: 32] <= axi_wdata;
+      if (free[j]) begin
+        owner_tracker[j] <= tracker_here;
+        bus_write[j] <= tracker_here ? trk_write : axi_write;
+        bus_addr[8*j +: 8] <= tracker_here ? trk_addr : axi_addr;
+        bus_wdata[32*j +: 32] <= tracker_here ? trk_wdata : axi_wdata;
       end
     end
   end

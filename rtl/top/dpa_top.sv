@@ -141,8 +141,6 @@ module dpa_top (
 
   // station to top units
   logic [3:0]    fetch_valid;
-  logic [3:0]    fetch_found;
-  logic [7:0]    fetch_region;
   logic [31:0]   fetch_slot;
   logic [15:0]   fetch_symbol;
   logic [35:0]   fetch_prb;
@@ -168,9 +166,6 @@ module dpa_top (
   logic [3:0]    bus_rvalid;
   logic [127:0]  bus_rdata;
   logic          scrub_done;
-  logic [2:0]    region_valid;
-  logic [23:0]   region_slot;
-  logic [11:0]   region_symbol;
 
   // external panel ports
   logic [255:0]  pnl_data;
@@ -239,12 +234,7 @@ module dpa_top (
       .cb_wdata        (cb_wdata[32*j +: 32]),
       .cb_rvalid       (cb_rvalid[j]),
       .cb_rdata        (cb_rdata[32*j +: 32]),
-      .region_valid    (region_valid),
-      .region_slot     (region_slot),
-      .region_symbol   (region_symbol),
       .fetch_valid     (fetch_valid[j]),
-      .fetch_found     (fetch_found[j]),
-      .fetch_region    (fetch_region[2*j +: 2]),
       .fetch_slot      (fetch_slot[8*j +: 8]),
       .fetch_symbol    (fetch_symbol[4*j +: 4]),
       .fetch_prb       (fetch_prb[9*j +: 9]),
@@ -440,6 +430,9 @@ module dpa_top (
   // reference capture, store and crossbar
   logic [1:0]   ref_panel;
   logic [2:0]   ref_stream;
+  logic [2:0]   region_valid;
+  logic [23:0]  region_slot;
+  logic [11:0]  region_symbol;
   logic [1:0]   write_valid;
   logic [1:0]   write_bank;
   logic [15:0]  write_addr;
@@ -482,9 +475,10 @@ module dpa_top (
     .write_bank    (write_bank),
     .write_addr    (write_addr),
     .write_data    (write_data),
+    .region_valid  (region_valid),
+    .region_slot   (region_slot),
+    .region_symbol (region_symbol),
     .fetch_valid   (fetch_valid),
-    .fetch_found   (fetch_found),
-    .fetch_region  (fetch_region),
     .fetch_slot    (fetch_slot),
     .fetch_symbol  (fetch_symbol),
     .fetch_prb     (fetch_prb),

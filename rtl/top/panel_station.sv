@@ -1,7 +1,7 @@
 // Top registers at one partition's ports, with the egress station FIFO.
 // Every partition-side signal passes through a register placed next to the partition pins.
-// The egress FIFO (16 entries plus the output register) lowers out_ready while fewer than six
-// entries are free, which covers the pushes still in flight through the port registers.
+// The egress FIFO (8 entries plus the output register) keeps out_ready high while at most 4
+// entries are taken, which covers the pushes still on their way round the port registers.
 module panel_station (
   input  logic         clk,
   input  logic         rst_n,
@@ -64,12 +64,7 @@ module panel_station (
   input  logic [31:0]  cb_rdata,
 
   // reference store side
-  input  logic [2:0]   region_valid,
-  input  logic [23:0]  region_slot,
-  input  logic [11:0]  region_symbol,
   output logic         fetch_valid,
-  output logic         fetch_found,
-  output logic [1:0]   fetch_region,
   output logic [7:0]   fetch_slot,
   output logic [3:0]   fetch_symbol,
   output logic [8:0]   fetch_prb,
@@ -100,9 +95,9 @@ module panel_station (
   output logic [31:0]  bus_rdata
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 8;
   localparam int ENTRY_WIDTH = 60;
-  localparam int READY_FREE = 6;
+  localparam int READY_LIMIT = 4;
 
   // ingress
   always_ff @(posedge clk) begin
@@ -120,12 +115,19 @@ module panel_station (
     in_last <= pnl_last;
   end
 
+  // egress reset, taken again at the south end of the channel
+  logic egress_rst_n;
+
+  always_ff @(posedge clk) begin
+    egress_rst_n <= rst_n;
+  end
+
   // egress port register
   logic                   push;
   logic [ENTRY_WIDTH-1:0] push_entry;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!egress_rst_n) begin
       push <= 1'b0;
     end else begin
       push <= out_valid;
@@ -138,15 +140,16 @@ module panel_station (
 
   // egress FIFO storage, one clock gate per entry
   logic [ENTRY_WIDTH-1:0] entries [DEPTH];
-  logic [3:0]             write_pointer;
-  logic [3:0]             read_pointer;
-  logic [4:0]             count;
+  logic [2:0]             write_pointer;
+  logic [DEPTH-1:0]       sample_pointer;
+  logic [DEPTH-1:0]       tag_pointer;
+  logic [3:0]             count;
   logic [DEPTH-1:0]       entry_clk;
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == 4'(k)),
+      .enable      (push && write_pointer == 3'(k)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[k])
     );
@@ -160,63 +163,89 @@ module panel_station (
     assign entries[k] = entry;
   end
 
-  // output register
+  // output register and permission
   // bf_ready arrives late in the cycle, so it only selects between values prepared from
-  // registers: the count and read pointer after a pop, and whether anything is stored.
+  // registers. out_ready follows the count after this edge, and a push that it permits is
+  // counted four edges later (partition pin, partition output, push register, count).
   logic       stored;
   logic       load;
-  logic [4:0] count_keep;
-  logic [4:0] count_pop;
+  logic [3:0] count_keep;
+  logic [3:0] count_pop;
+  logic       ready_keep;
+  logic       ready_pop;
+  logic       ready_taken;
+  logic       ready_held;
 
   assign load = stored && (!bf_valid || bf_ready);
-  assign count_keep = count + 5'(push);
-  assign count_pop = count_keep - 5'd1;
+  assign count_keep = count + 4'(push);
+  assign count_pop = count_keep - 4'd1;
+  assign ready_keep = count_keep <= 4'(READY_LIMIT);
+  assign ready_pop = count_pop <= 4'(READY_LIMIT);
+  assign ready_taken = stored ? ready_pop : ready_keep;
+  assign ready_held = (stored && !bf_valid) ? ready_pop : ready_keep;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      count <= 5'd0;
+    if (!egress_rst_n) begin
+      write_pointer <= 3'd0;
+      sample_pointer <= DEPTH'(1);
+      tag_pointer <= DEPTH'(1);
+      count <= 4'd0;
       stored <= 1'b0;
       bf_valid <= 1'b0;
       out_ready <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 3'd1;
       end
       if (load) begin
-        read_pointer <= read_pointer + 4'd1;
+        sample_pointer <= {sample_pointer[DEPTH-2:0], sample_pointer[DEPTH-1]};
+        tag_pointer <= {tag_pointer[DEPTH-2:0], tag_pointer[DEPTH-1]};
         count <= count_pop;
-        stored <= count_pop != 5'd0;
+        stored <= count_pop != 4'd0;
         bf_valid <= 1'b1;
       end else begin
         count <= count_keep;
-        stored <= count_keep != 5'd0;
+        stored <= count_keep != 4'd0;
         if (bf_ready) begin
           bf_valid <= 1'b0;
         end
       end
-      out_ready <= count <= 5'(DEPTH - READY_FREE);
+      out_ready <= bf_ready ? ready_taken : ready_held;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      {bf_data, bf_tag} <= entries[read_pointer];
-    end
-  end
-
-  // reference fetch, with the region lookup ahead of the station register
-  logic [2:0] region_match;
+  // the oldest entry, by a one-hot read pointer
+  // The pointer is kept twice, one copy for the sample and one for the tag, because a single
+  // one drives too many gates along the channel.
+  logic [31:0] oldest_sample;
+  logic [27:0] oldest_tag;
 
   always_comb begin
-    for (int r = 0; r < 3; r++) begin
-      region_match[r] = region_valid[r]
-                        && region_slot[8*r +: 8] == ref_req_slot
-                        && region_symbol[4*r +: 4] == ref_req_symbol;
+    oldest_sample = '0;
+    oldest_tag = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      oldest_sample = oldest_sample | ({32{sample_pointer[k]}} & entries[k][ENTRY_WIDTH-1 -: 32]);
+      oldest_tag = oldest_tag | ({28{tag_pointer[k]}} & entries[k][27:0]);
     end
   end
 
+  // The output register has a clock gate of its own, so that the late bf_ready reaches one gate
+  // and not an enable at every bit.
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    bf_data <= oldest_sample;
+    bf_tag <= oldest_tag;
+  end
+
+  // reference fetch, held from the request until the next one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_valid <= 1'b0;
@@ -228,11 +257,14 @@ module panel_station (
   end
 
   always_ff @(posedge clk) begin
-    fetch_found <= region_match != 3'b0;
-    fetch_region <= {region_match[2], region_match[1]};
-    fetch_slot <= ref_req_slot;
-    fetch_symbol <= ref_req_symbol;
-    fetch_prb <= ref_req_prb;
+    if (ref_req_valid) begin
+      fetch_slot <= ref_req_slot;
+      fetch_symbol <= ref_req_symbol;
+      fetch_prb <= ref_req_prb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     ref_rsp_hit <= fetch_rsp_hit;
     ref_rsp_data <= fetch_rsp_data;
   end

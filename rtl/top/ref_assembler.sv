@@ -107,10 +107,17 @@ module ref_assembler (
   end
 
   // store write
+  // The section's region is copied here, a cycle after its header, so that the address adder
+  // works from registers beside it. The first write of a section comes several beats later.
+  logic [1:0] region;
   logic [7:0] base;
 
+  always_ff @(posedge clk) begin
+    region <= section_region;
+  end
+
   always_comb begin
-    case (section_region)
+    case (region)
       2'd1: base = 8'd69;
       2'd2: base = 8'd138;
       default: base = 8'd0;
@@ -125,10 +132,19 @@ module ref_assembler (
     end
   end
 
+  // only the fields of the word are registered, its constant bits are added after
+  logic [20:0]  write_tag;
+  logic [3:0]   write_exponent;
+  logic [215:0] write_mant;
+
   always_ff @(posedge clk) begin
     write_bank <= prb[0];
     write_addr <= base + {1'b0, prb[8:2]};
-    write_data <= {1'b1, 9'b0, slot, symbol, prb, 1'b0, 4'b0, bytes[3:0], mant};
+    write_tag <= {slot, symbol, prb};
+    write_exponent <= bytes[3:0];
+    write_mant <= mant;
   end
+
+  assign write_data = {1'b1, 9'b0, write_tag, 1'b0, 4'b0, write_exponent, write_mant};
 
 endmodule

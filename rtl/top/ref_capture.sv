@@ -39,59 +39,113 @@ module ref_capture (
   localparam logic [1:0] MODE_WAIT = 2'd2;
 
   logic [1:0]  mode;
+  logic [1:0]  tap_panel;
+  logic [2:0]  tap_stream;
   logic        expect_header;
   logic        slot_known;
   logic [7:0]  current_slot;
   logic [7:0]  first_slot;
   logic        switch_now;
 
-  // beat stream of the active panel
+  // beat stream of the active panel, in two registers
+  // The first takes the beat from its station and the second holds it for the header logic
+  // below, with the header checks made on the way. A selection change drops the beats of the
+  // old panel in both, so the stream comparison made on the way never meets one of them.
+  logic        early_valid;
+  logic        early_last;
+  logic [63:0] early_data;
   logic        tap_valid;
   logic        tap_last;
   logic [63:0] tap_data;
+  logic        header_ok;
+  logic        header_selected;
+
+  // The beat that enters the first register as the selection changes is still from the old
+  // panel, so the second register drops it a cycle later. The first register's lane is chosen
+  // by a one-hot copy of tap_panel, which keeps its 66 selects off the control state.
+  logic [3:0] lane;
+  logic       switched;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      lane <= 4'b0001;
+      early_valid <= 1'b0;
       tap_valid <= 1'b0;
+      switched <= 1'b0;
     end else begin
-      tap_valid <= beat_valid[active_panel] && !switch_now;
+      if (switch_now) begin
+        lane <= 4'b0001 << request_panel;
+      end
+      early_valid <= |(beat_valid & lane);
+      tap_valid <= early_valid && !switch_now && !switched;
+      switched <= switch_now;
     end
   end
 
+  logic        lane_last;
+  logic [63:0] lane_data;
+
+  always_comb begin
+    lane_last = 1'b0;
+    lane_data = 64'd0;
+    for (int j = 0; j < 4; j++) begin
+      lane_last = lane_last | (lane[j] & beat_last[j]);
+      lane_data = lane_data | ({64{lane[j]}} & beat_data[64*j +: 64]);
+    end
+  end
+
+  logic [9:0] early_end;
+
+  assign early_end = {1'b0, early_data[40:32]} + {1'b0, early_data[56:48]};
+
   always_ff @(posedge clk) begin
-    tap_last <= beat_last[active_panel];
-    tap_data <= beat_data[64*active_panel +: 64];
+    early_last <= lane_last;
+    early_data <= lane_data;
+    tap_last <= early_last;
+    tap_data <= early_data;
+    header_ok <= early_data[7:3] == 5'd0
+                 && early_data[19:16] <= 4'd13
+                 && early_data[56:48] != 9'd0
+                 && early_end <= 10'd273;
+    header_selected <= early_data[2:0] == tap_stream;
   end
 
   // header fields and checks
   logic       header;
-  logic       header_ok;
-  logic [2:0] header_stream;
   logic [7:0] header_slot;
   logic [3:0] header_symbol;
-  logic [8:0] header_first;
-  logic [8:0] header_count;
-  logic [9:0] header_end;
 
   assign header = tap_valid && expect_header;
-  assign header_stream = tap_data[2:0];
   assign header_slot = tap_data[15:8];
   assign header_symbol = tap_data[19:16];
-  assign header_first = tap_data[40:32];
-  assign header_count = tap_data[56:48];
-  assign header_end = {1'b0, header_first} + {1'b0, header_count};
-  assign header_ok = tap_data[7:3] == 5'd0
-                     && header_symbol <= 4'd13
-                     && header_count != 9'd0
-                     && header_end <= 10'd273;
 
   // selection
-  logic pending;
-  logic reference_header;
-  logic take;
+  // The requested selection is copied here, and whether it differs from the active one is kept
+  // in a register of its own, so that neither comparison lies in the loop from one header to
+  // the next.
+  logic [1:0] request_panel;
+  logic [2:0] request_stream;
+  logic       pending;
+  logic       reference_header;
+  logic       take;
 
-  assign pending = select_panel != active_panel || select_stream != active_stream;
-  assign reference_header = header && header_ok && header_stream == active_stream;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_panel <= 2'd0;
+      request_stream <= 3'd0;
+      pending <= 1'b0;
+    end else begin
+      request_panel <= select_panel;
+      request_stream <= select_stream;
+      if (switch_now) begin
+        pending <= select_panel != request_panel || select_stream != request_stream;
+      end else begin
+        pending <= select_panel != tap_panel || select_stream != tap_stream;
+      end
+    end
+  end
+
+  assign reference_header = header && header_ok && header_selected;
   assign switch_now = pending
                       && (!slot_known || (reference_header && header_slot != current_slot));
 
@@ -111,14 +165,14 @@ module ref_capture (
       mode <= MODE_CAPTURE;
       expect_header <= 1'b0;
       slot_known <= 1'b0;
-      active_panel <= 2'd0;
-      active_stream <= 3'd0;
+      tap_panel <= 2'd0;
+      tap_stream <= 3'd0;
     end else if (switch_now) begin
       mode <= MODE_FIRST;
       expect_header <= 1'b0;
       slot_known <= 1'b0;
-      active_panel <= select_panel;
-      active_stream <= select_stream;
+      tap_panel <= request_panel;
+      tap_stream <= request_stream;
     end else begin
       if (tap_valid) begin
         expect_header <= tap_last;
@@ -142,7 +196,18 @@ module ref_capture (
     end
   end
 
-  assign capture_active = mode == MODE_CAPTURE && slot_known;
+  // status, from copies so that the register file's read mux stays off the control state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active_panel <= 2'd0;
+      active_stream <= 3'd0;
+      capture_active <= 1'b0;
+    end else begin
+      active_panel <= tap_panel;
+      active_stream <= tap_stream;
+      capture_active <= mode == MODE_CAPTURE && slot_known;
+    end
+  end
 
   // region table
   // A new region is written one cycle after its header, from a copy of the header fields, so the
@@ -240,7 +305,7 @@ module ref_capture (
       end else if (header && header_ok) begin
         previous_known <= 1'b1;
       end
-      order_error <= header && header_ok && previous_known && header_stream != active_stream
+      order_error <= header && header_ok && previous_known && !header_selected
                      && (header_slot != previous_slot || header_symbol != previous_symbol);
       if (order_error && order_errors != 16'hFFFF) begin
         order_errors <= order_errors + 16'd1;

@@ -1,8 +1,8 @@
 // Reference store: four banks of one 256x256 SRAM each, bank = PRB mod 4, word =
-// region * 69 + PRB / 4. A fetch arrives with its region already looked up by the panel
-// station and waits in the partition's request slot until its bank is free; capture writes go
-// first, partitions take turns. After the core reset every bank's 207 used words are written
-// with an empty tag.
+// region * 69 + PRB / 4. A fetch comes from the panel station as the partition sent it. The
+// request stage beside the store looks up its region and keeps the result, with the tag, until
+// the response has left; capture writes go first, partitions take turns. After the core reset
+// every bank's 207 used words are written with an empty tag.
 module ref_store (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,10 +13,13 @@ module ref_store (
   input  logic [15:0]  write_addr,
   input  logic [511:0] write_data,
 
+  // region table
+  input  logic [2:0]   region_valid,
+  input  logic [23:0]  region_slot,
+  input  logic [11:0]  region_symbol,
+
   // fetches from the panel stations
   input  logic [3:0]   fetch_valid,
-  input  logic [3:0]   fetch_found,
-  input  logic [7:0]   fetch_region,
   input  logic [31:0]  fetch_slot,
   input  logic [15:0]  fetch_symbol,
   input  logic [35:0]  fetch_prb,
@@ -48,81 +51,77 @@ module ref_store (
     end
   end
 
-  // word address of arriving fetches
-  logic [3:0]  new_found;
-  logic [31:0] new_addr;
-  logic [83:0] new_tag;
+  // request stage: region lookup
+  // The lookup only finds the region, one-hot. The word addresses of the second and third
+  // region are formed beside it from the PRB alone, and the bank picks among all of them.
+  logic [3:0]  lookup_found;
+  logic [11:0] lookup_base;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      logic [7:0] quarter;
-      quarter = {1'b0, fetch_prb[9*j+2 +: 7]};
-      new_found[j] = fetch_found[j];
-      case (fetch_region[2*j +: 2])
-        2'd1: new_addr[8*j +: 8] = quarter + 8'd69;
-        2'd2: new_addr[8*j +: 8] = quarter + 8'd138;
-        default: new_addr[8*j +: 8] = quarter;
-      endcase
-      new_tag[21*j +: 21] = {fetch_slot[8*j +: 8], fetch_symbol[4*j +: 4], fetch_prb[9*j +: 9]};
+      logic [2:0] match;
+      for (int r = 0; r < 3; r++) begin
+        match[r] = region_valid[r]
+                   && region_slot[8*r +: 8] == fetch_slot[8*j +: 8]
+                   && region_symbol[4*r +: 4] == fetch_symbol[4*j +: 4];
+      end
+      lookup_found[j] = match != 3'b0;
+      lookup_base[3*j +: 3] = {match[2], match[1], !match[2] && !match[1]};
     end
   end
 
-  // request slots, one per partition
-  logic [3:0]  slot_valid;
-  logic [3:0]  slot_found;
-  logic [7:0]  slot_bank;
-  logic [31:0] slot_addr;
-  logic [83:0] slot_tag;
-
-  logic [3:0]  request_valid;
+  // The station holds each fetch until the partition sends the next one, which comes only after
+  // the response, so these follow it without an enable.
   logic [3:0]  request_found;
-  logic [7:0]  request_bank;
-  logic [31:0] request_addr;
+  logic [11:0] request_base;
   logic [83:0] request_tag;
+  logic [31:0] request_second;
+  logic [31:0] request_third;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    request_found <= lookup_found;
+    request_base <= lookup_base;
     for (int j = 0; j < 4; j++) begin
-      request_valid[j] = slot_valid[j] || fetch_valid[j];
-      if (slot_valid[j]) begin
-        request_found[j] = slot_found[j];
-        request_bank[2*j +: 2] = slot_bank[2*j +: 2];
-        request_addr[8*j +: 8] = slot_addr[8*j +: 8];
-        request_tag[21*j +: 21] = slot_tag[21*j +: 21];
-      end else begin
-        request_found[j] = new_found[j];
-        request_bank[2*j +: 2] = fetch_prb[9*j +: 2];
-        request_addr[8*j +: 8] = new_addr[8*j +: 8];
-        request_tag[21*j +: 21] = new_tag[21*j +: 21];
-      end
+      request_tag[21*j +: 21] <= {fetch_slot[8*j +: 8], fetch_symbol[4*j +: 4],
+                                  fetch_prb[9*j +: 9]};
+      request_second[8*j +: 8] <= {1'b0, fetch_prb[9*j+2 +: 7]} + 8'd69;
+      request_third[8*j +: 8] <= {1'b0, fetch_prb[9*j+2 +: 7]} + 8'd138;
     end
   end
 
   // bank arbiters
-  logic [15:0] grant;
-  logic [3:0]  granted;
-  logic [15:0] first;
-
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic         write;
     logic [3:0]   want;
+    logic [3:0]   first;
+    logic [3:0]   turn;
     logic [3:0]   pick;
-    logic [7:0]   addr;
     logic [7:0]   grant_addr;
-    logic         grant_found;
-    logic [20:0]  grant_tag;
+    logic [7:0]   addr;
     logic [255:0] wdata;
 
     assign write = scrub_active || (write_valid[b / 2] && write_bank[b / 2] == 1'(b % 2));
 
-    always_comb begin
-      for (int j = 0; j < 4; j++) begin
-        want[j] = request_valid[j] && request_bank[2*j +: 2] == 2'(b);
+    // a partition's fetch waits here, beside its bank, until it is served
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        want <= 4'b0;
+      end else begin
+        for (int j = 0; j < 4; j++) begin
+          if (fetch_valid[j] && fetch_prb[9*j +: 2] == 2'(b)) begin
+            want[j] <= 1'b1;
+          end else if (pick[j]) begin
+            want[j] <= 1'b0;
+          end
+        end
       end
     end
 
     // round robin: one fixed order per starting partition, chosen by the one-hot first
+    // The address is formed from the partition whose turn it is, because a write overrides it
+    // anyway, and only the served pick waits for the write decision.
     always_comb begin
-      pick = 4'b0;
+      turn = 4'b0;
       for (int start = 0; start < 4; start++) begin
         logic [3:0] order_pick;
         logic       taken;
@@ -134,21 +133,20 @@ module ref_store (
             taken = 1'b1;
           end
         end
-        pick = pick | ({4{first[4*b + start]}} & order_pick);
+        turn = turn | ({4{first[start]}} & order_pick);
       end
-      pick = pick & {4{!write}};
     end
 
-    assign grant[4*b +: 4] = pick;
+    assign pick = turn & {4{!write}};
 
+    // the word of the partition in turn, with its region chosen here and not before
     always_comb begin
       grant_addr = 8'd0;
-      grant_found = 1'b0;
-      grant_tag = 21'd0;
       for (int j = 0; j < 4; j++) begin
-        grant_addr = grant_addr | ({8{pick[j]}} & request_addr[8*j +: 8]);
-        grant_found = grant_found | (pick[j] & request_found[j]);
-        grant_tag = grant_tag | ({21{pick[j]}} & request_tag[21*j +: 21]);
+        grant_addr = grant_addr
+                     | ({8{turn[j] & request_base[3*j]}} & {1'b0, request_tag[21*j + 2 +: 7]})
+                     | ({8{turn[j] & request_base[3*j + 1]}} & request_second[8*j +: 8])
+                     | ({8{turn[j] & request_base[3*j + 2]}} & request_third[8*j +: 8]);
       end
     end
 
@@ -162,7 +160,7 @@ module ref_store (
 
     sram_256x256 u_sram (
       .clk   (clk),
-      .ce    (write || pick != 4'b0),
+      .ce    (write || turn != 4'b0),
       .we    (write),
       .addr  (addr),
       .wdata (wdata),
@@ -172,44 +170,31 @@ module ref_store (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_select[4*b +: 4] <= 4'b0;
-        first[4*b +: 4] <= 4'b0001;
+        first <= 4'b0001;
       end else begin
         read_select[4*b +: 4] <= pick;
         if (pick != 4'b0) begin
-          first[4*b +: 4] <= {pick[2:0], pick[3]};
+          first <= {pick[2:0], pick[3]};
         end
       end
     end
 
-    always_ff @(posedge clk) begin
-      read_found[b] <= grant_found;
-      read_tag[21*b +: 21] <= grant_tag;
-    end
-  end
+    // the served partition's region and tag, registered beside the SRAM with its read
+    logic        served_found;
+    logic [20:0] served_tag;
 
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      granted[j] = grant[j] || grant[4 + j] || grant[8 + j] || grant[12 + j];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= 4'b0;
-    end else begin
-      slot_valid <= request_valid & ~granted;
-    end
-  end
-
-  // an empty slot follows the station, so the late fetch_valid only reaches the arbiters
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (!slot_valid[j]) begin
-        slot_found[j] <= new_found[j];
-        slot_bank[2*j +: 2] <= fetch_prb[9*j +: 2];
-        slot_addr[8*j +: 8] <= new_addr[8*j +: 8];
-        slot_tag[21*j +: 21] <= new_tag[21*j +: 21];
+    always_comb begin
+      served_found = 1'b0;
+      served_tag = 21'd0;
+      for (int j = 0; j < 4; j++) begin
+        served_found = served_found | (pick[j] & request_found[j]);
+        served_tag = served_tag | ({21{pick[j]}} & request_tag[21*j +: 21]);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      read_found[b] <= served_found;
+      read_tag[21*b +: 21] <= served_tag;
     end
   end
 

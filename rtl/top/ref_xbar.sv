@@ -1,5 +1,5 @@
-// Reference crossbar: registers each bank's read data at the SRAM, checks the word's tag
-// against the fetch and selects the bank for the requesting partition into a second register.
+// Reference crossbar: registers each bank's read data at the SRAM, with the check of the word's
+// tag against the fetch, and selects the bank for the requesting partition into a second register.
 module ref_xbar (
   input  logic          clk,
   input  logic          rst_n,
@@ -16,11 +16,22 @@ module ref_xbar (
   output logic [1023:0] rsp_data
 );
 
+  // tag check at the SRAM output: valid bit, then {slot, symbol, prb}
+  // The fetch's tag is registered beside the SRAM with the read, so the check stays there.
+  logic [3:0] read_hit;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_hit[b] = read_found[b]
+                    && read_data[256*b + 255]
+                    && read_data[256*b + 225 +: 21] == read_tag[21*b +: 21];
+    end
+  end
+
   // SRAM output registers
   logic [1023:0] bank_data;
   logic [15:0]   bank_select;
-  logic [3:0]    bank_found;
-  logic [83:0]   bank_tag;
+  logic [3:0]    bank_hit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -32,19 +43,7 @@ module ref_xbar (
 
   always_ff @(posedge clk) begin
     bank_data <= read_data;
-    bank_found <= read_found;
-    bank_tag <= read_tag;
-  end
-
-  // tag check: valid bit, then {slot, symbol, prb}
-  logic [3:0] bank_hit;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_hit[b] = bank_found[b]
-                    && bank_data[256*b + 255]
-                    && bank_data[256*b + 225 +: 21] == bank_tag[21*b +: 21];
-    end
+    bank_hit <= read_hit;
   end
 
   // select registers
