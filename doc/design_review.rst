@@ -171,8 +171,8 @@ Checked and found sound
 =======================
 
 The 28-bit sum width, the 207 words per reference bank, the 184 words per accumulator SRAM, three
-regions for a panel two symbols late, the 6-cycle fetch and the 10 cycles under contention against
-the 12-cycle lead, the capture write ahead of the reference panel's own fetch, the 46th group of
+regions for a panel two symbols late, the fetch (6 cycles in the plan, 7 once its request stage was
+added for timing, 11 under full contention) against the 12-cycle lead, the capture write ahead of the reference panel's own fetch, the 46th group of
 three PRBs, the tracker's cycle budget, the partition's pin counts per edge, and the register at
 the reference SRAM pins. The derivations are in Zwickau-DPA specification, section Budgets, and
 in Floorplan and clocking.

@@ -211,8 +211,8 @@ Channels
      - arbiters, read, select and assembler registers
 
 A partition's egress pins lie on its south edge, west of its SRAM cluster. Each top egress
-station (a 16-entry FIFO of 61 bits and its output registers, about 1,050 flip-flops and
-840 um2 at 60% density) fills the lower 84 um of the 10 um channel to the partition's west, with
+station (an 8-entry FIFO of 61 bits and its output registers, about 560 flip-flops and
+450 um2 at 60% density) fills the lower 84 um of the 10 um channel to the partition's west, with
 its input registers at the foot, within 100 um of the pins. The station's outputs drop straight to
 the ``bfJ`` pins below it. The 62 wires along the south strip use 42% of the 146 M4 and M6 tracks
 there. The channels stay within the customer's limit of 12 um.
@@ -442,410 +442,6 @@ number of rows, the core is 1,870 sites by 660 rows:
      - 102.06, 179.28
 
 The die of the top grows to about ``4 x 103.14 + 58 = 471`` by ``178.2 + 116 = 294`` um.
-
-The four SRAMs form a 2 x 2 cluster on the east side with their pin edges
-facing a shared channel, which leaves the west part of the partition to the datapath column.
-
-Die
-===
-
-The width is four partitions, three channels and two wider ends:
-``4 * 87 + 3 * 10 + 2 * 14 = 406`` um. The height is a south strip of 4 um, the partitions and
-the hub band: ``4 + 140 + 110 = 254`` um. That gives 406 x 254 um, 103,000 um2, and a ratio of
-1.60 to 1, within the customer's outline of about 1.6 to 1.
-
-The band is set by wires rather than cells. Its own cells (16,000 at about 0.13 um2) and the five
-top SRAMs (11,240 um2) fill only about 30% of its 44,700 um2.
-
-Hub band height
-===============
-
-The band height comes from the wires that run east and west past the reference SRAMs. We count
-them at a north-south line through the middle of the SRAM block, where S1 and S2 stand back to
-back at the centre of the die. Over the 84 um height of the SRAMs the macros block M1 to M4, so a
-wire can cross there only on M6. In the strip beside the SRAMs it can use M2, M4 and M6. M8 carries
-power, and M3, M5 and M7 run north and south.
-
-Crossing demand
----------------
-
-The crossbar select register of partitions 0 and 1 sits in the west pair channel and that of
-partitions 2 and 3 in the east one, so each side needs the other pair's two read buses. The AXI
-slave is at the west end and the tracker at the east end.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 75 25
-
-   * - Group
-     - Wires
-   * - bank read data to the other pair's select registers, 4 x 256
-     - 1,024
-   * - bank response valid, hit and partition number, 4 x 4
-     - 16
-   * - fetch requests of two partitions to the far pair, each way, 4 x 22
-     - 88
-   * - reference beat stream, once each way, 2 x 66
-     - 132
-   * - accumulator ports of partitions 0 and 1 to the tracker, 2 x 77
-     - 154
-   * - accumulator window from the AXI slave to the tracker, request and response
-     - 47
-   * - coefficient buses, AXI requests east and tracker requests west, 2 x (44 + 33)
-     - 154
-   * - slot events of partitions 0 and 1, 2 x 19
-     - 38
-   * - register file to tracker and capture (gains, enable, selection, status, counts)
-     - 50
-   * - resets, scan chains and scan enable
-     - 24
-   * - **total**
-     - **1,727**
-
-Tracks
-------
-
-The pitches are those of the ASAP7 technology LEF and its track grid. M2 has 7 tracks in each
-0.27 um cell row.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 18 26 26
-
-   * - Layer
-     - Direction
-     - Pitch (um)
-     - Tracks per um
-     - Use at the line
-   * - M2
-     - horizontal
-     - 0.036
-     - 25.9
-     - strip only
-   * - M4
-     - horizontal
-     - 0.048
-     - 20.8
-     - strip only
-   * - M6
-     - horizontal
-     - 0.064
-     - 15.6
-     - over the SRAMs and the strip
-
-M6 over the SRAMs gives ``84 / 0.064 = 1,312`` tracks. The strip gives 62.3 tracks per um on
-M2, M4 and M6 together, or 36.5 per um on M4 and M6 alone. The strip holds the band stations, whose
-cells use most of M2, so we size it on M4 and M6 and keep 20% of those tracks for the power vias
-and detours:
-
-``0.8 * (1,312 + 36.5 * s) >= 1,727``, which gives ``s >= 23.3`` um.
-
-We take a strip of 26 um, so the band is ``84 + 26 = 110`` um high.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
-
-   * - Strip (um)
-     - M4 and M6 tracks
-     - Use
-     - With M2
-     - Use
-   * - 12
-     - 1,750
-     - 99%
-     - 2,061
-     - 84%
-   * - 26
-     - 2,260
-     - 76%
-     - 2,933
-     - 59%
-
-A band with a 12 um strip would need all M4 and M6 tracks at the line, which is case R8 in Design
-review. The top's global route passes with no overflow and at most about 80% gcell use over the
-middle SRAMs. Both figures are to be measured.
-
-Turning the reference SRAMs by 90 degrees would open M2 and M4 across the band, but the kit's
-256x256 abstract has its 523 signal pins on M4 along its west edge, the 84 um side. Turned, those
-pins would lie along a horizontal edge on a horizontal layer, with the macro blocking M1 to M4
-behind them, so we keep the macros upright and the taller band.
-
-Reference SRAM block
-====================
-
-The four 256x256 SRAMs form two facing pairs, S0 mirrored (MY) and S1 upright (R0), then S2 (MY)
-and S3 (R0). Each pair's pin edges face a shared channel that holds the bank arbiters, the read
-registers at the SRAM pins, the crossbar select registers for two partitions and the assembler
-of that pair. The backs of S1 and S2 meet at the centre of the die.
-
-A pair channel holds about 1,300 flip-flops (two 256-bit read registers, two 256-bit select
-registers and the assembler's word) plus the select multiplexers and arbiters, about 800 um2 of
-cells. At about 50% density over the 84 um SRAM height that is about 19 um, so the channels are
-20 um wide. The block is then ``4 * 33.25 + 2 * 20`` plus the halos, about 177 um wide, centred
-on the die at x = 203 um. The SRAMs stand against the north edge, and the 26 um strip lies
-between them and the partitions, so each band station sits directly above its partition's pins.
-
-The tracker and its 32x46 SRAM sit at the east end of the band, next to the east pair. The AXI
-slave, the register file and the reset controller sit at the west end, next to their pins.
-
-Channels
-========
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - Channel
-     - Width (um)
-     - Content
-   * - between partitions
-     - 10
-     - egress station of the partition to the east, its wires to the south pins
-   * - west end
-     - 14
-     - egress station of ``u_panel0``
-   * - east end
-     - 14
-     - no logic, keeps the die width
-   * - south strip
-     - 4
-     - the 62 wires from each partition's south pins west to its station
-   * - reference pair channels
-     - 20
-     - arbiters, read, select and assembler registers
-
-A partition's egress pins lie on its south edge, west of its SRAM cluster. Each top egress
-station (a 16-entry FIFO of 61 bits and its output registers, about 1,050 flip-flops and
-840 um2 at 60% density) fills the lower 84 um of the 10 um channel to the partition's west, with
-its input registers at the foot, within 100 um of the pins. The station's outputs drop straight to
-the ``bfJ`` pins below it. The 62 wires along the south strip use 42% of the 146 M4 and M6 tracks
-there. The channels stay within the customer's limit of 12 um.
-
-Pins
-====
-
-Top
----
-
-Pins on the north and south edges use M5 (vertical, 0.048 um pitch), and pins on the west edge
-use M4 (horizontal, 0.048 um pitch).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 40 12 12 12
-
-   * - Edge
-     - Length (um)
-     - Groups
-     - Pins
-     - Tracks
-     - Share
-   * - north
-     - 406
-     - ``pnl0`` to ``pnl3`` (4 x 67) above their partitions, ``clk`` and ``rst_n`` beside
-       ``pnl0``
-     - 270
-     - 8,458
-     - 3.2%
-   * - south
-     - 406
-     - ``bf0`` to ``bf3`` (4 x 62) below their stations
-     - 248
-     - 8,458
-     - 2.9%
-   * - west
-     - 254
-     - AXI4-Lite (122) within the band, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (18)
-     - 140
-     - 5,291
-     - 2.6%
-   * - east
-     - 254
-     - none
-     - 0
-     -
-     -
-
-The 658 pins use a small share of each edge, so each group can be spread over the width that its
-logic occupies. For example a panel's 67 pins at twelve M5 tracks each take 39 um of the
-87 um above its partition.
-
-Partition
----------
-
-Partition pins use M5. The power pins are the partition's M6 straps.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 12 40 12 12 12
-
-   * - Edge
-     - Length (um)
-     - Groups
-     - Pins
-     - Tracks
-     - Share
-   * - north
-     - 87
-     - ingress 67, reference fetch 280, slot events 19, accumulator read 77, coefficient bus 75,
-       core and test 19
-     - 537
-     - 1,812
-     - 30%
-   * - south
-     - about 40 (west of the SRAM cluster)
-     - egress 62
-     - 62
-     - 833
-     - 7%
-   * - east, west
-     - 140
-     - none
-     - 0
-     -
-     -
-
-The north edge is the tight one. Its 537 pins take one track in 3.4, which leaves two free M5
-tracks between neighbouring pins for access from the partition's side. The exact positions are
-given in Partition outline.
-
-M7 reservation
-==============
-
-One third of the M7 tracks over the whole die is kept free for the accelerator's fabric. M7 is
-vertical at 0.064 um pitch, so the 406 um width holds 6,343 tracks and 2,114 of them are reserved.
-We block them with routing blockages in a regular pattern of 16 tracks (1.024 um) in every 48
-(3.072 um), 132 stripes over the full height of the die. The top's own check measures the
-reserved share on the routed design.
-
-The top needs M7 only for short north-south routes in the band, where M5 is also free over the
-SRAMs. The power via stacks from M6 to M8 over the partitions land on M7 only between the
-stripes.
-
-Clocks
-======
-
-``clk`` enters on the north edge beside ``pnl0``. Its tree runs along the band to the band's
-registers and SRAMs and to the four partitions' clock pins on their north edges. Each partition
-builds its own tree from its pin, so the top balances its tree to the partition pins against the
-partition's insertion delay from the partition's timing model. The insertion delay is to be
-measured. The skew that matters most is at the port registers, the partition's pin registers and
-the top's stations, because each partition port is a one-cycle path across the boundary.
-
-``s_axi_aclk`` enters on the west edge beside the AXI pins and clocks only the AXI slave. Its
-rising edge coincides with every other rising edge of ``clk`` at the ports, and both trees are
-built to the same insertion delay at the registers where the two domains meet, because those
-crossings are timed as ordinary single-cycle paths of 904 ps.
-
-In scan shift both clocks run at 100 MHz through the same pins. ``scan_en`` gets its own buffer
-tree in each partition and in the band.
-
-Power grid
-==========
-
-The partition grid has M1 and M2 rails on the 0.27 um rows, M5 straps 0.12 um wide and M6 straps
-0.288 um wide, both on a 5.4 um pitch per pair. The M5 straps cross the SRAMs' M4 supply pins and
-connect to them. The M6 straps are the partition's power pins.
-
-The top carries power on M8 (horizontal) and M9 (vertical) over the whole die. Over the partition
-row its M8 straps follow the partition's M6 strap pitch, or a multiple of it, so that each one
-lies over a partition strap of its own net and reaches it through a stacked via with small M7
-landings. M7 therefore carries no power straps. In the band the grid has M1 and M2 rails and M5
-straps, which also cross the reference SRAMs' M4 pins, and stacked vias from M5 to M8. The band
-has no M6 straps, so that M6 over the SRAMs stays free for the crossing wires counted above.
-The M8 and M9 straps are widened over the reference SRAM block and over each partition's SRAM
-cluster.
-
-IR drop
--------
-
-The limit of 3% per rail is shared between the levels, because their drops add at each cell of a
-partition. A partition gets 0.5% and the top 2.5%. At the nominal 0.7 V that is 3.5 mV and
-17.5 mV. The partition's current enters through the M8-over-M6 via stacks spread over its area, so
-its own path is short. The top carries the current of all four partitions and the band from the
-bumps through M9 and M8.
-
-For the analysis each 256x64 SRAM draws 3 mW, each 256x256 SRAM 8 mW and the 32x46 SRAM 1 mW,
-81 mW of macros in all. The reference SRAMs are the densest load, 8 mW on 2,793 um2 or about
-2.9 W/mm2, which is why the straps are widened and the bumps centred there. The cell power comes
-from the workload run's activity and is to be measured, as are both drops.
-
-Bump sites
-----------
-
-Each rail has bump sites on a 50 um pitch, about 8 by 5 sites per rail over the die, with the two
-rails interleaved. Sites of both rails are centred over the reference SRAM block and over each
-partition's SRAM cluster. Each pad is 16 um wide, and each bump is given to the IR analysis as
-the points on every M9 strap of its rail under its pad, not as one point and not as whole straps.
-The M9 straps of each rail are therefore at most 8 um apart, so that at least two lie under each
-pad.
-
-Partition outline
-=================
-
-The outline is sized from the first synthesis of the complete partition RTL (``CORDIC_STAGES`` = 16,
-slow corner, LVT, RVT and SLVT cells) and replaces the first numbers in Partition area above. We
-add what the flow inserts after synthesis and size the core so that cells, taps and SRAMs fill 54%
-of it.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 45 15 40
-
-   * - Item
-     - um2
-     - Basis
-   * - Standard cells after synthesis
-     - 5,787
-     - 34,810 cells, 11,567 of them flip-flops
-   * - Scan flip-flops
-     - 843
-     - each DFFHQNx1 (0.292 um2) becomes an SDFHx1 (0.365 um2)
-   * - Port, repair, clock tree and hold buffers
-     - 332
-     - 5% of the scan netlist
-   * - Spare cells
-     - 116
-     - 2% of the synthesized cells
-   * - Tap and end cells
-     - 137
-     - 672 rows, a tap every 25 um
-   * - SRAMs
-     - 2,809
-     - four 16.72 x 42 um
-   * - Total
-     - 10,024
-     -
-
-The core is then ``10,024 / 0.54``, about 18,560 um2. The buffer allowance is split between the
-stages. Placement alone adds about 3% of the scan netlist (port buffers and repair), and the clock
-tree and hold repair add roughly another 5%. The placed partition therefore sits at about 53% and
-the routed one at about 56%, both within two points of the target. The first placement measured
-52.9% (9,842 um2 in a core of 18,596 um2). The routed figure has not been measured yet.
-
-The partition is 1.65 times the first estimate, so we also changed its shape to keep the die at
-1.6 to 1 with the hub band at 110 um. With partitions of core width ``w`` and height ``h``, 1.08 um
-between core and die edge, 10 um channels and 14 um ends, the die is ``4 (w + 2.16) + 58`` wide and
-``h + 116`` high, so 1.6 to 1 needs ``w = 0.4 h + 29.8``. Together with ``w h = 18,560`` this gives
-``h`` of about 181.4 um. On the site grid (0.054 x 0.27 um), rounded up, the core is 1,898 sites by
-672 rows:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Box
-     - Lower left (um)
-     - Upper right (um)
-   * - Die
-     - 0, 0
-     - 104.652, 183.6
-   * - Core
-     - 1.08, 1.08
-     - 103.572, 182.52
-
-The die of the top grows to about ``4 x 104.65 + 58 = 477`` by ``4 + 183.6 + 110 = 298`` um.
 
 The four SRAMs form a 2 x 2 cluster against the east edge of the core. The east column is placed R0,
 so its pins (all on the west edge, on M4) face west. The west column is mirrored (MY), so its pins

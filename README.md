@@ -22,7 +22,7 @@ open items are listed in `signoff/pending` and in the table below.
 | partition size | about 25,000 cells | 33,549 cells after synthesis at `CORDIC_STAGES` = 13 (34,814 at 16, 35,501 at 18) | d76d7fd, synthesis |
 | partition utilization | 54% | 53.3% placed | d76d7fd, floorplan check |
 | SLVT share | at most 25% of cells | 3.3% of the placed partition | 13290cf, placement |
-| reference fetch | at most 9 cycles without contention | 6 cycles by design (measured by the fetch check: to be run) | |
+| reference fetch | at most 9 cycles without contention | 7 cycles on every partition and bank, 11 with all four partitions and a capture write on one bank | 226602f, `make check-fetch` |
 | static IR drop | 3% per rail, 0.5% partition and 2.5% top | not measured | |
 | outline, layers, M7 reservation | 1.6:1, M1-M6 / M2-M7, one third of M7 free | partition 103.14 x 180.36 um, M1-M6; top not placed yet | |
 
