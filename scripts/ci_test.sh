@@ -42,8 +42,8 @@ step equivalence_panel make equiv-panel FLOW_THREADS=8
 step early_panel signoff_partial signoff/dpa_panel.toml --early build/dpa_panel/results/asap7/dpa_panel/base/3_place.def -j 8 --out build/ci/early_panel
 
 # the top's netlist, bound to the placed partition's views, and its early sign-off
-step views_panel make views-panel FLOW_THREADS=8
-step synth_top make synth-top FLOW_THREADS=8
+step views_panel make views-panel-placed FLOW_THREADS=8
+step synth_top make synth-top FLOW_THREADS=8 TOP_PANEL_VIEWS="$PWD/build/dpa_panel/views_placed"
 step early_top signoff_partial signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v -j 8 --out build/ci/early_top
 
 wait

@@ -13,6 +13,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SRAM_MASTER = fakeram_256x64
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
@@ -37,7 +38,7 @@ export MAX_ROUTING_LAYER = M6
 
 # SRAM cluster
 export MACRO_PLACEMENT_TCL = $(PANEL_SCRIPTS)/macros.tcl
-export SRAM_CHANNEL = 12.96
+export SRAM_CHANNEL = 15.12
 export SRAM_NORTH_MARGIN = 20.0
 export SRAM_ROW_GAP = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
@@ -54,3 +55,20 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# clock tree
+# Port budgets and timing repair wait for the tree, so the stock repair after
+# the tree is skipped and cts_post.tcl repairs against the re-read constraints.
+export PRE_CTS_TCL = $(PANEL_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(PANEL_SCRIPTS)/cts_post.tcl
+export PANEL_CONSTRAINTS = $(PANEL_ROOT)/constraints/dpa_panel.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# skew limit at the registers in ps, a third of the 30 ps that port registers
+# may lie from the mean arrival
+export CLOCK_SKEW_LIMIT = 20
+export HOLD_SLACK_MARGIN = 6
+
+# ECO round on the routed database
+# Flat timing across both levels reads hold 4 to 6 ps worse than the partition
+# alone, so the ECO repairs any end left under 4 ps.
+export ECO_HOLD_MARGIN = 4

@@ -8,3 +8,4 @@ foreach place [sram_cluster] {
   set inst [[ord::get_db_block] findInst $name]
   $inst setPlacementStatus FIRM
 }
+

@@ -1,5 +1,26 @@
 # Places of the accumulator SRAMs, shared by the pin and macro scripts
 
+# The lowest y of a cell row, at or below the given row, that also puts the
+# SRAM's M4 pins on M4 tracks. Rows and tracks meet only every 2.16 um (eight
+# rows), and a pin between tracks has no access for the router.
+proc sram_row {master row} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_bottom [[$block getCoreArea] yMin]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set layer [[ord::get_db_tech] findLayer M4]
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set box [lindex [[lindex [[$master findMTerm {addr_in[0]}] getMPins] 0] getGeometry] 0]
+  set pin_offset [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set k [expr {int($row)}]} {$k > int($row) - 16} {incr k -1} {
+    set y [expr {$core_bottom + $k * $row_height}]
+    if {[lsearch -exact -integer -sorted $tracks [expr {$y + $pin_offset}]] >= 0} {
+      return [expr {$y / double($dbu)}]
+    }
+  }
+  error "no row near row $row puts the SRAM pins on M4 tracks"
+}
+
 proc sram_cluster {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -32,9 +53,9 @@ proc sram_cluster {} {
 
   # rows below the band of north pin registers
   set top [expr {$core_top - $::env(SRAM_NORTH_MARGIN) - $height}]
-  set top [expr {$core_bottom + floor(($top - $core_bottom) / $row_height) * $row_height}]
+  set top [sram_row $master [expr {floor(($top - $core_bottom) / $row_height)}]]
   set bottom [expr {$top - $::env(SRAM_ROW_GAP) - $height}]
-  set bottom [expr {$core_bottom + floor(($bottom - $core_bottom) / $row_height) * $row_height}]
+  set bottom [sram_row $master [expr {floor(($bottom - $core_bottom) / $row_height)}]]
 
   # bank A (SRAMs 0 and 1) above bank B (SRAMs 2 and 3)
   set places [list \

@@ -1,0 +1,137 @@
+Runs
+====
+
+Each layout run that decided something, with its records beside this file.
+Slack is the flow's on extracted parasitics (setup at SS, hold at FF) unless
+the row says sign-off, and area is the cell area with taps and fill over the
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - place-1, first placement
+     - dpa_panel
+     - placement
+     - -33.6
+     - -233.6
+     - not run
+     - not run
+     - not run
+     - 52.9%
+   * - place-1, CORDIC reworked
+     - dpa_panel
+     - placement
+     - +9.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 52.9%
+   * - place-1, 13 stages, new outline
+     - dpa_panel
+     - placement
+     - -5.1
+     - -9.7
+     - not run
+     - not run
+     - not run
+     - 53.3%
+   * - route-1, SRAM pins off tracks
+     - dpa_panel
+     - clock tree (global route stopped: no access to the SRAM pins)
+     - +16.1 (placed)
+     - 0
+     - +6.1 (placed)
+     - not run
+     - not run
+     - 54%
+   * - route-1, SRAMs on leaf nets
+     - dpa_panel
+     - detailed route
+     - +16.8 (global route)
+     - 0
+     - +6.3 (global route)
+     - 0
+     - 0
+     - 9,916 um2, 55%
+   * - route-1, SRAM clock buffers
+     - dpa_panel
+     - GDS, sign-off timing
+     - +19.6, sign-off +23.5
+     - 0
+     - +6.2, sign-off +5.0
+     - 1
+     - 0
+     - 9,897 um2, 55%
+   * - route-2, M5 2.7 um, channel capped
+     - dpa_panel
+     - GDS
+     - +29.0
+     - 0
+     - +6.1
+     - 368
+     - 0
+     - 9,989 um2, 56%
+   * - route-2, M5 2.7 um
+     - dpa_panel
+     - GDS
+     - +31.9
+     - 0
+     - +6.0
+     - 7
+     - 0
+     - 9,971 um2, 55%
+   * - route-2, channel 14.04 um
+     - dpa_panel
+     - GDS
+     - +21.0
+     - 0
+     - +4.5
+     - 1
+     - 0
+     - 9,933 um2, 55%
+   * - route-2, channel 15.12 um
+     - dpa_panel
+     - GDS
+     - +21.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 9,949 um2, 55%
+   * - route-2, row-end straps at every halo
+     - dpa_panel
+     - GDS
+     - +20.5
+     - 0
+     - +6.8
+     - 1
+     - 0
+     - 9,949 um2, 55%
+   * - route-2, row-end straps west of the cluster
+     - dpa_panel
+     - GDS, views
+     - +19.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 9,933 um2, 55%
+   * - route-3, full sign-off of the same layout
+     - dpa_panel
+     - sign-off
+     - +28.7 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 7,038 um2 of cells, 55.2%
