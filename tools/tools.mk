@@ -16,6 +16,10 @@ SYNTHESIS_SUMMARY = grep -E "FLOW-04[0-2]"
 # layout: the stock flow with the layout tool in place of OpenROAD
 LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
 
+# The layout tool's tree builder spends skew on timing unless its own option
+# bounds it; the bound is the design's CLOCK_SKEW_LIMIT.
+PANEL_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)'
+
 # equivalence of the synthesized netlist against the RTL
 EQUIVALENCE_JOB_TEMPLATE = $(TOOLS_DIR)/eqcheck_panel.yaml.in
 EQUIVALENCE = $(EQUIVALENCE_EXE) --config
@@ -59,3 +63,6 @@ endif
 tool-check:
 	@for tool in $(SYNTHESIS_EXE) $(LAYOUT_EXE) $(EQUIVALENCE_EXE); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# pictures of layouts: OpenROAD's own viewer, without a display
+LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit

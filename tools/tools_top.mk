@@ -5,3 +5,7 @@ TOOLS_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 # synthesis of the top: the partition's script, with dpa_panel bound to its
 # timing view, so that the four partitions stay hardened blocks
 SYNTHESIS_TOP = $(SYNTHESIS_EXE) $(TOOLS_TOP_DIR)/synth_panel.tcl
+
+# The layout tool's tree builder spends skew on timing unless its own option
+# bounds it; the bound is the top's CLOCK_SKEW_LIMIT.
+TOP_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)'
