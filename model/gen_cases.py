@@ -361,6 +361,18 @@ class Scenario:
         for addr in (dm.ADDR_TRK_UPDATES, dm.ADDR_TRK_SKIPS, dm.ADDR_TRK_OVERRUNS):
             self.read(addr)
 
+    def check_reset_state(self):
+        """Coefficient words and both active sets of every stream after a core reset."""
+        self.check_coefficients()
+
+    def check_groups(self, panel, bank, streams=range(8), groups=range(dm.GROUPS), halves=(0,)):
+        """ACC window words of the given groups, written or not, at a quiet point."""
+        self.sync()
+        for stream in streams:
+            for group in groups:
+                for half in halves:
+                    self.read(dm.acc_addr(panel, bank, stream, group, half))
+
     def check_sums(self, panels=(0, 1, 2, 3), streams=range(8), banks=(0, 1), extra_groups=1):
         """Read every written group and the next unwritten ones of each stream and bank."""
         self.sync()
@@ -373,7 +385,7 @@ class Scenario:
                     spare = [g for g in range(dm.GROUPS) if not (mask >> g) & 1]
                     if groups:
                         spare = [g for g in spare if g > groups[-1]][:extra_groups] + \
-                            [g for g in spare if g < groups[0]][-extra_groups:]
+                            [g for g in spare if g < groups[0]][::-1][:extra_groups]
                     else:
                         spare = spare[:extra_groups]
                     spare += [g for g in (0, dm.GROUPS - 1) if not (mask >> g) & 1 and g not in spare]
@@ -531,6 +543,10 @@ def run_core_reset():
         other = (cut_panel + 1) % dm.PANELS
         assert not sc.model.partitions[other].aligned
         sc.read(dm.panel_addr(other, dm.CB_STATUS))
+        # every coefficient word and active set is cleared, then written again so that the
+        # next reset finds them nonzero
+        sc.check_reset_state()
+        initial_coefficients(sc, rng)
         slot += 3
     for n in range(3):
         plan = {}
@@ -550,8 +566,10 @@ def run_core_reset():
     # PRBs 12 to 23 must miss, which they would not if the old tags had survived the reset.
     slot += 3
     sc.core_reset()
+    sc.check_reset_state()
     sc.step({0: [sc.section(0, 0, slot, 0, 0, 24)]})
     sc.core_reset()
+    sc.check_reset_state()
     sc.write(dm.ADDR_CTRL, 1)
     sc.step({0: [sc.section(0, 0, slot, 0, 0, 12)],
              1: [sc.section(1, 2, slot, 0, 12, 12), sc.section(1, 4, slot, 0, 0, 12)]},
@@ -726,6 +744,73 @@ def run_ref_order():
     return sc
 
 
+def group_prbs(groups, shift):
+    """One PRB in each group, at a place within the group that moves with shift."""
+    return [6 * g + (g + shift) % (3 if g == dm.GROUPS - 1 else 6) for g in groups]
+
+
+def mask_sweep(sc, rng, slot):
+    """Written masks of every group of every stream in both banks.
+
+    Each slot sends one PRB per chosen group on all eight streams, spread over panels 1 to 3
+    behind the reference stream on panel 0. Bank A then B take every group, then each bank is
+    reopened twice with complementary halves, so that every group is read once as written in
+    the last slot of its bank after the other bank has opened, and once as written before but
+    not in the last slot. The core reset at the end must clear every mask, and the coefficient
+    words and sets that the sweep made nonzero.
+    """
+    owners = {1: (0, 1, 2), 2: (3, 4, 5), 3: (6, 7)}
+    streams = range(dm.STREAMS)
+    every = list(range(dm.GROUPS))
+    half = [{s: sorted(rng.sample(every, dm.GROUPS // 2)) for s in streams} for _ in range(2)]
+    rest = [{s: [g for g in every if g not in half[bank][s]] for s in streams} for bank in range(2)]
+    full = {s: every for s in streams}
+
+    def sweep_slot(n, groups):
+        # the reference takes the groups in the order of their first use on the other panels,
+        # and those start late enough to find each one captured
+        first_use = {}
+        for panel_streams in owners.values():
+            position = 0
+            for s in panel_streams:
+                for g in groups[s]:
+                    first_use[g] = min(first_use.get(g, position), position)
+                    position += 1
+        union = sorted(first_use, key=lambda g: (first_use[g], g))
+        lag = max(index - first_use[g] for index, g in enumerate(union))
+        offset = CYCLES_PER_PRB * (lag + 4)
+        plan = {0: [sc.section(0, 0, slot + n, 0, prb, 1) for prb in group_prbs(union, n)]}
+        for panel, panel_streams in owners.items():
+            plan[panel] = [sc.section(panel, s, slot + n, 0, prb, 1) for s in panel_streams
+                           for prb in group_prbs(groups[s], n)]
+        # a PRB in a section of its own still takes 12 cycles, its beats fewer
+        longest = max(sum(len(groups[s]) for s in panel_streams) for panel_streams in owners.values())
+        sc.step(plan, period=offset + CYCLES_PER_PRB * longest + 200,
+                offsets={panel: offset for panel in owners})
+
+    def check_bank(bank):
+        for panel, panel_streams in owners.items():
+            sc.check_groups(panel, bank, streams=panel_streams)
+
+    sc.core_reset()
+    initial_coefficients(sc, rng, panels=(0, 1, 2, 3))
+    sweep_slot(0, full)
+    sweep_slot(1, full)
+    sweep_slot(2, half[0])
+    sweep_slot(3, half[1])
+    check_bank(0)
+    sweep_slot(4, rest[0])
+    check_bank(1)
+    sweep_slot(5, rest[1])
+    check_bank(0)
+    sweep_slot(6, full)
+    check_bank(1)
+    sc.core_reset()
+    sc.check_reset_state()
+    check_bank(0)
+    check_bank(1)
+
+
 def run_partial_band():
     sc = Scenario('partial_band', seed=61)
     rng = random.Random(61)
@@ -750,6 +835,7 @@ def run_partial_band():
             1: [sc.section(1, 1, slot, 0, 0, 24)]}
     sc.step(plan, cut=(1, 20))
     sc.core_reset(align_with_traffic=(0,))
+    sc.check_reset_state()
     sc.write(dm.ADDR_CTRL, 1)
     for n in range(3):
         plan = {0: [sc.section(0, s, slot + n, 0, 6, 18) for s in (0, 1)],
@@ -778,6 +864,7 @@ def run_partial_band():
     sc.check_coefficients(panels=(3,), streams=(0, 2))
     sc.check_counters(panels=(3,), streams=(0, 2))
     sc.check_sums(panels=(3,), streams=(0, 2), extra_groups=1)
+    mask_sweep(sc, rng, slot + 6)
     sc.end()
     return sc
 
@@ -971,6 +1058,27 @@ def run_silent_slot():
     sc.check_tracker_counters()
     sc.check_coefficients(panels=(1,), streams=(3,), words=(dm.CB_COEF,))
     sc.check_sums(panels=(0, 1), streams=(0, 1, 2, 3), extra_groups=0)
+    sc.model.allow_overrun = False
+
+    # Group counts of the slot event. Streams 1 to 6 of panel 1 write exactly two adjacent
+    # groups, 8c+3 and 8c+4, so that each count adds one group from each half of a block of
+    # eight. Each must give an update. Stream 7 writes one group and stream 0 two groups that
+    # are not adjacent, and both are skipped.
+    pairs = {s: [48 * (s - 1) + 23, 48 * (s - 1) + 24] for s in range(1, 7)}
+    pairs[0] = [0, 12]
+    pairs[7] = [150]
+    for n, prbs in enumerate((pairs, {s: [100] for s in range(dm.STREAMS)})):
+        reference = [prb for s in range(dm.STREAMS) for prb in prbs[s]]
+        reference = list(dict.fromkeys(reference))
+        plan = {0: [sc.section(0, 0, 70 + n, 0, prb, 1) for prb in reference],
+                1: [sc.section(1, s, 70 + n, 0, prb, 1) for s in range(dm.STREAMS) for prb in prbs[s]]}
+        sc.step(plan, offsets={1: 100})
+    sc.sync()
+    results = {e['stream']: e['result'] for e in sc.model.tracker_log if e['panel'] == 1 and e['slot'] == 70}
+    assert results == {0: 'skipped', 1: 'updated', 2: 'updated', 3: 'updated', 4: 'updated',
+                       5: 'updated', 6: 'updated', 7: 'skipped'}, results
+    sc.check_tracker_counters()
+    sc.check_coefficients(panels=(1,), words=(dm.CB_COEF,))
     sc.end()
     return sc
 
