@@ -11,17 +11,17 @@ reach all four partitions in one register hop.
 ::
 
    north:   clk rst_n  pnl0            pnl1            pnl2            pnl3
-   +-------------------------------------------------------------------------+ 254
+   +-------------------------------------------------------------------------+ 295.7
    | AXI, regs,      | S0 | ch W | S1 | S2 | ch E | S3 |     tracker,        |
    | reset, west tap | MY |      | R0 | MY |      | R0 |     east tap        |
    |                 +-----------------------------------+                    |
-   |        band stations, strip of 26 um beside the reference SRAMs        | 144
+   |        band stations, strip of 26 um beside the reference SRAMs        | 184.4
    +--+-----------+--+-----------+--+-----------+--+-----------+------------+
    |st| u_panel0  |st| u_panel1  |st| u_panel2  |st| u_panel3  |            |
-   |  |  87 x 140 |  |           |  |           |  |           |            |
-   +--+-----------+--+-----------+--+-----------+--+-----------+------------+ 4
+   |  | 103 x 180 |  |           |  |           |  |           |            |
+   +--+-----------+--+-----------+--+-----------+--+-----------+------------+ 4.05
    south:  bf0         bf1            bf2            bf3                      0
-   west: AXI4-Lite, test                                          x: 0 .. 406
+   west: AXI4-Lite, test                                        x: 0 .. 471.2
 
 ``st`` marks the egress station of the partition to its east. The drawing is not to scale.
 
@@ -44,13 +44,19 @@ facing a shared channel, which leaves the west part of the partition to the data
 Die
 ===
 
-The width is four partitions, three channels and two wider ends:
-``4 * 87 + 3 * 10 + 2 * 14 = 406`` um. The height is a south strip of 4 um, the partitions and
-the hub band: ``4 + 140 + 110 = 254`` um. That gives 406 x 254 um, 103,000 um2, and a ratio of
-1.60 to 1, within the customer's outline of about 1.6 to 1.
+The die follows from the partition outline (Partition outline below), 103.14 x 180.36 um. The
+width is four partitions, three channels and two wider ends. Partition origins sit on a 0.432 um
+grid, the least common multiple of the 0.054 um site and the 0.048 um M5 pitch, so that the
+partition pins stay on the top's M5 tracks. The ends of 14 um and the partition pitch of
+113.14 um are rounded up to that grid:
+``2 * 14.256 + 3 * 113.184 + 103.14 = 471.204`` um, which leaves channels of 10.044 um. The
+height is a south strip of 4.05 um (whole rows from the core edge), the partitions and the hub
+band. The band is the 26 um strip and the 84 um reference SRAMs, rounded up to whole rows with the
+1.08 um core margin: ``4.05 + 180.36 + 110.16 + 1.08 = 295.65`` um. That gives 471.2 x 295.7 um,
+139,300 um2, and a ratio of 1.59 to 1, within the customer's outline of about 1.6 to 1.
 
-The band is set by wires rather than cells. Its own cells (16,000 at about 0.13 um2) and the five
-top SRAMs (11,240 um2) fill only about 30% of its 44,700 um2.
+The band is set by wires rather than cells. Its own cells (about 34,000, 7,200 um2 as placed) and
+the five top SRAMs (11,240 um2) fill only about 36% of its 51,900 um2.
 
 Hub band height
 ===============
@@ -178,7 +184,7 @@ A pair channel holds about 1,300 flip-flops (two 256-bit read registers, two 256
 registers and the assembler's word) plus the select multiplexers and arbiters, about 800 um2 of
 cells. At about 50% density over the 84 um SRAM height that is about 19 um, so the channels are
 20 um wide. The block is then ``4 * 33.25 + 2 * 20`` plus the halos, about 177 um wide, centred
-on the die at x = 203 um. The SRAMs stand against the north edge, and the 26 um strip lies
+on the die at x = 235.6 um. The SRAMs stand against the north edge, and the 26 um strip lies
 between them and the partitions, so each band station sits directly above its partition's pins.
 
 The tracker and its 32x46 SRAM sit at the east end of the band, next to the east pair. The AXI
@@ -195,16 +201,16 @@ Channels
      - Width (um)
      - Content
    * - between partitions
-     - 10
+     - 10.04
      - egress station of the partition to the east, its wires to the south pins
    * - west end
-     - 14
+     - 14.26
      - egress station of ``u_panel0``
    * - east end
-     - 14
+     - 14.26
      - no logic, keeps the die width
    * - south strip
-     - 4
+     - 4.05
      - the 62 wires from each partition's south pins west to its station
    * - reference pair channels
      - 20
@@ -237,24 +243,24 @@ use M4 (horizontal, 0.048 um pitch).
      - Tracks
      - Share
    * - north
-     - 406
+     - 471.2
      - ``pnl0`` to ``pnl3`` (4 x 67) above their partitions, ``clk`` and ``rst_n`` beside
        ``pnl0``
      - 270
-     - 8,458
-     - 3.2%
+     - 9,816
+     - 2.8%
    * - south
-     - 406
+     - 471.2
      - ``bf0`` to ``bf3`` (4 x 62) below their stations
      - 248
-     - 8,458
-     - 2.9%
+     - 9,816
+     - 2.5%
    * - west
-     - 254
+     - 295.7
      - AXI4-Lite (122) within the band, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (18)
      - 140
-     - 5,291
-     - 2.6%
+     - 6,159
+     - 2.3%
    * - east
      - 254
      - none
@@ -264,7 +270,7 @@ use M4 (horizontal, 0.048 um pitch).
 
 The 658 pins use a small share of each edge, so each group can be spread over the width that its
 logic occupies. For example a panel's 67 pins at twelve M5 tracks each take 39 um of the
-87 um above its partition.
+103 um above its partition.
 
 Partition
 ---------
@@ -309,9 +315,9 @@ M7 reservation
 ==============
 
 One third of the M7 tracks over the whole die is kept free for the accelerator's fabric. M7 is
-vertical at 0.064 um pitch, so the 406 um width holds 6,343 tracks and 2,114 of them are reserved.
+vertical at 0.064 um pitch, so the 471.2 um width holds 7,363 tracks and 2,464 of them are reserved.
 We block them with routing blockages in a regular pattern of 16 tracks (1.024 um) in every 48
-(3.072 um), 132 stripes over the full height of the die. The top's own check measures the
+(3.072 um), 154 stripes over the full height of the die. The top's own check measures the
 reserved share on the routed design.
 
 The top needs M7 only for short north-south routes in the band, where M5 is also free over the
@@ -441,7 +447,7 @@ number of rows, the core is 1,870 sites by 660 rows:
      - 1.08, 1.08
      - 102.06, 179.28
 
-The die of the top grows to about ``4 x 103.14 + 58 = 471`` by ``178.2 + 116 = 294`` um.
+The die of the top grows to 471.2 by 295.7 um (Die).
 
 The four SRAMs form a 2 x 2 cluster against the east edge of the core. The east column is placed R0,
 so its pins (all on the west edge, on M4) face west. The west column is mirrored (MY), so its pins
