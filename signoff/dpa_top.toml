@@ -22,9 +22,12 @@ model = ["rtl/models/fakeram7_256x256.v"]
 name = "fakeram_32x46"
 model = ["rtl/models/fakeram_32x46.v"]
 
+# The layout was made with the partition's abstract whose M6 obstruction is cut
+# back to the space between its power straps (flow/scripts/top_panel_lef.tcl),
+# so that the top's via stacks onto those straps stand in no obstruction.
 [[macro]]
 name = "dpa_panel"
-lef = "build/dpa_panel/views/dpa_panel.lef"
+lef = "build/dpa_top/panel/dpa_panel.lef"
 gds = "build/dpa_panel/final/dpa_panel.gds"
 lib = { slow = "build/dpa_panel/views/dpa_panel_SS.lib", typical = "build/dpa_panel/views/dpa_panel_TT.lib", fast = "build/dpa_panel/views/dpa_panel_FF.lib" }
 
@@ -36,6 +39,13 @@ sdc = ["constraints/dpa_top.sdc"]
 name = "shift"
 sdc = ["constraints/dpa_top.sdc"]
 
+# lockup latches of the scan chains, open while their clock is low, where a
+# chain passes from axi_clk flops to clk and in front of each partition
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock domains and in front of each partition on the scan chains"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -43,226 +53,241 @@ stage = "layout"
 reason = "scan chains are stitched after the first placement"
 
 # Each bump is the points on every M9 strap of its rail under its 16 um pad,
-# 40 bumps a rail on a 50 um grid, from flow/scripts/top_bumps.tcl (make bumps-top).
+# 45 bumps a rail on a 50 um grid, from flow/scripts/top_bumps.tcl (make bumps-top).
 [power]
-# VDD: 40 bumps, 105 points
+# VDD: 45 bumps, 120 points
 sources.VDD = [
-  ["M9", 48.112, 12.592],
-  ["M9", 41.968, 12.592],
-  ["M9", 35.824, 12.592],
-  ["M9", 97.264, 12.592],
-  ["M9", 91.120, 12.592],
-  ["M9", 84.976, 12.592],
-  ["M9", 146.416, 12.592],
-  ["M9", 140.272, 12.592],
-  ["M9", 134.128, 12.592],
-  ["M9", 195.568, 12.592],
-  ["M9", 189.424, 12.592],
-  ["M9", 183.280, 12.592],
-  ["M9", 244.720, 12.592],
-  ["M9", 238.576, 12.592],
-  ["M9", 293.872, 12.592],
-  ["M9", 287.728, 12.592],
-  ["M9", 343.024, 12.592],
-  ["M9", 336.880, 12.592],
-  ["M9", 398.320, 12.592],
-  ["M9", 392.176, 12.592],
-  ["M9", 386.032, 12.592],
-  ["M9", 48.112, 62.592],
-  ["M9", 41.968, 62.592],
-  ["M9", 35.824, 62.592],
-  ["M9", 97.264, 62.592],
-  ["M9", 91.120, 62.592],
-  ["M9", 84.976, 62.592],
-  ["M9", 146.416, 62.592],
-  ["M9", 140.272, 62.592],
-  ["M9", 134.128, 62.592],
-  ["M9", 195.568, 62.592],
-  ["M9", 189.424, 62.592],
-  ["M9", 183.280, 62.592],
-  ["M9", 244.720, 62.592],
-  ["M9", 238.576, 62.592],
-  ["M9", 293.872, 62.592],
-  ["M9", 287.728, 62.592],
-  ["M9", 343.024, 62.592],
-  ["M9", 336.880, 62.592],
-  ["M9", 398.320, 62.592],
-  ["M9", 392.176, 62.592],
-  ["M9", 386.032, 62.592],
-  ["M9", 48.112, 112.592],
-  ["M9", 41.968, 112.592],
-  ["M9", 35.824, 112.592],
-  ["M9", 97.264, 112.592],
-  ["M9", 91.120, 112.592],
-  ["M9", 84.976, 112.592],
-  ["M9", 146.416, 112.592],
-  ["M9", 140.272, 112.592],
-  ["M9", 134.128, 112.592],
-  ["M9", 195.568, 112.592],
-  ["M9", 189.424, 112.592],
-  ["M9", 183.280, 112.592],
-  ["M9", 244.720, 112.592],
-  ["M9", 238.576, 112.592],
-  ["M9", 293.872, 112.592],
-  ["M9", 287.728, 112.592],
-  ["M9", 343.024, 112.592],
-  ["M9", 336.880, 112.592],
-  ["M9", 398.320, 112.592],
-  ["M9", 392.176, 112.592],
-  ["M9", 386.032, 112.592],
-  ["M9", 48.112, 162.592],
-  ["M9", 41.968, 162.592],
-  ["M9", 35.824, 162.592],
-  ["M9", 97.264, 162.592],
-  ["M9", 91.120, 162.592],
-  ["M9", 84.976, 162.592],
-  ["M9", 146.416, 162.592],
-  ["M9", 140.272, 162.592],
-  ["M9", 134.128, 162.592],
-  ["M9", 195.568, 162.592],
-  ["M9", 189.424, 162.592],
-  ["M9", 183.280, 162.592],
-  ["M9", 244.720, 162.592],
-  ["M9", 238.576, 162.592],
-  ["M9", 293.872, 162.592],
-  ["M9", 287.728, 162.592],
-  ["M9", 343.024, 162.592],
-  ["M9", 336.880, 162.592],
-  ["M9", 398.320, 162.592],
-  ["M9", 392.176, 162.592],
-  ["M9", 386.032, 162.592],
-  ["M9", 48.112, 212.592],
-  ["M9", 41.968, 212.592],
-  ["M9", 35.824, 212.592],
-  ["M9", 97.264, 212.592],
-  ["M9", 91.120, 212.592],
-  ["M9", 84.976, 212.592],
-  ["M9", 146.416, 212.592],
-  ["M9", 140.272, 212.592],
-  ["M9", 134.128, 212.592],
-  ["M9", 195.568, 212.592],
-  ["M9", 189.424, 212.592],
-  ["M9", 183.280, 212.592],
-  ["M9", 244.720, 212.592],
-  ["M9", 238.576, 212.592],
-  ["M9", 293.872, 212.592],
-  ["M9", 287.728, 212.592],
-  ["M9", 343.024, 212.592],
-  ["M9", 336.880, 212.592],
-  ["M9", 398.320, 212.592],
-  ["M9", 392.176, 212.592],
-  ["M9", 386.032, 212.592],
+  ["M9", 29.680, 52.528],
+  ["M9", 23.536, 52.528],
+  ["M9", 17.392, 52.528],
+  ["M9", 78.832, 52.528],
+  ["M9", 72.688, 52.528],
+  ["M9", 66.544, 52.528],
+  ["M9", 127.984, 52.528],
+  ["M9", 121.840, 52.528],
+  ["M9", 115.696, 52.528],
+  ["M9", 177.136, 52.528],
+  ["M9", 170.992, 52.528],
+  ["M9", 226.288, 52.528],
+  ["M9", 220.144, 52.528],
+  ["M9", 275.440, 52.528],
+  ["M9", 269.296, 52.528],
+  ["M9", 330.736, 52.528],
+  ["M9", 324.592, 52.528],
+  ["M9", 318.448, 52.528],
+  ["M9", 379.888, 52.528],
+  ["M9", 373.744, 52.528],
+  ["M9", 367.600, 52.528],
+  ["M9", 429.040, 52.528],
+  ["M9", 422.896, 52.528],
+  ["M9", 416.752, 52.528],
+  ["M9", 29.680, 102.528],
+  ["M9", 23.536, 102.528],
+  ["M9", 17.392, 102.528],
+  ["M9", 78.832, 102.528],
+  ["M9", 72.688, 102.528],
+  ["M9", 66.544, 102.528],
+  ["M9", 127.984, 102.528],
+  ["M9", 121.840, 102.528],
+  ["M9", 115.696, 102.528],
+  ["M9", 177.136, 102.528],
+  ["M9", 170.992, 102.528],
+  ["M9", 226.288, 102.528],
+  ["M9", 220.144, 102.528],
+  ["M9", 275.440, 102.528],
+  ["M9", 269.296, 102.528],
+  ["M9", 330.736, 102.528],
+  ["M9", 324.592, 102.528],
+  ["M9", 318.448, 102.528],
+  ["M9", 379.888, 102.528],
+  ["M9", 373.744, 102.528],
+  ["M9", 367.600, 102.528],
+  ["M9", 429.040, 102.528],
+  ["M9", 422.896, 102.528],
+  ["M9", 416.752, 102.528],
+  ["M9", 29.680, 152.528],
+  ["M9", 23.536, 152.528],
+  ["M9", 17.392, 152.528],
+  ["M9", 78.832, 152.528],
+  ["M9", 72.688, 152.528],
+  ["M9", 66.544, 152.528],
+  ["M9", 127.984, 152.528],
+  ["M9", 121.840, 152.528],
+  ["M9", 115.696, 152.528],
+  ["M9", 177.136, 152.528],
+  ["M9", 170.992, 152.528],
+  ["M9", 226.288, 152.528],
+  ["M9", 220.144, 152.528],
+  ["M9", 275.440, 152.528],
+  ["M9", 269.296, 152.528],
+  ["M9", 330.736, 152.528],
+  ["M9", 324.592, 152.528],
+  ["M9", 318.448, 152.528],
+  ["M9", 379.888, 152.528],
+  ["M9", 373.744, 152.528],
+  ["M9", 367.600, 152.528],
+  ["M9", 429.040, 152.528],
+  ["M9", 422.896, 152.528],
+  ["M9", 416.752, 152.528],
+  ["M9", 29.680, 202.528],
+  ["M9", 23.536, 202.528],
+  ["M9", 17.392, 202.528],
+  ["M9", 78.832, 202.528],
+  ["M9", 72.688, 202.528],
+  ["M9", 66.544, 202.528],
+  ["M9", 127.984, 202.528],
+  ["M9", 121.840, 202.528],
+  ["M9", 115.696, 202.528],
+  ["M9", 177.136, 202.528],
+  ["M9", 170.992, 202.528],
+  ["M9", 226.288, 202.528],
+  ["M9", 220.144, 202.528],
+  ["M9", 275.440, 202.528],
+  ["M9", 269.296, 202.528],
+  ["M9", 330.736, 202.528],
+  ["M9", 324.592, 202.528],
+  ["M9", 318.448, 202.528],
+  ["M9", 379.888, 202.528],
+  ["M9", 373.744, 202.528],
+  ["M9", 367.600, 202.528],
+  ["M9", 429.040, 202.528],
+  ["M9", 422.896, 202.528],
+  ["M9", 416.752, 202.528],
+  ["M9", 29.680, 252.528],
+  ["M9", 23.536, 252.528],
+  ["M9", 17.392, 252.528],
+  ["M9", 78.832, 252.528],
+  ["M9", 72.688, 252.528],
+  ["M9", 66.544, 252.528],
+  ["M9", 127.984, 252.528],
+  ["M9", 121.840, 252.528],
+  ["M9", 115.696, 252.528],
+  ["M9", 177.136, 252.528],
+  ["M9", 170.992, 252.528],
+  ["M9", 226.288, 252.528],
+  ["M9", 220.144, 252.528],
+  ["M9", 275.440, 252.528],
+  ["M9", 269.296, 252.528],
+  ["M9", 330.736, 252.528],
+  ["M9", 324.592, 252.528],
+  ["M9", 318.448, 252.528],
+  ["M9", 379.888, 252.528],
+  ["M9", 373.744, 252.528],
+  ["M9", 367.600, 252.528],
+  ["M9", 429.040, 252.528],
+  ["M9", 422.896, 252.528],
+  ["M9", 416.752, 252.528],
 ]
-# VSS: 40 bumps, 110 points
+# VSS: 45 bumps, 110 points
 sources.VSS = [
-  ["M9", 20.464, 12.592],
-  ["M9", 14.320, 12.592],
-  ["M9", 8.176, 12.592],
-  ["M9", 69.616, 12.592],
-  ["M9", 63.472, 12.592],
-  ["M9", 118.768, 12.592],
-  ["M9", 112.624, 12.592],
-  ["M9", 174.064, 12.592],
-  ["M9", 167.920, 12.592],
-  ["M9", 161.776, 12.592],
-  ["M9", 223.216, 12.592],
-  ["M9", 217.072, 12.592],
-  ["M9", 210.928, 12.592],
-  ["M9", 272.368, 12.592],
-  ["M9", 266.224, 12.592],
-  ["M9", 260.080, 12.592],
-  ["M9", 321.520, 12.592],
-  ["M9", 315.376, 12.592],
-  ["M9", 309.232, 12.592],
-  ["M9", 370.672, 12.592],
-  ["M9", 364.528, 12.592],
-  ["M9", 358.384, 12.592],
-  ["M9", 20.464, 62.592],
-  ["M9", 14.320, 62.592],
-  ["M9", 8.176, 62.592],
-  ["M9", 69.616, 62.592],
-  ["M9", 63.472, 62.592],
-  ["M9", 118.768, 62.592],
-  ["M9", 112.624, 62.592],
-  ["M9", 174.064, 62.592],
-  ["M9", 167.920, 62.592],
-  ["M9", 161.776, 62.592],
-  ["M9", 223.216, 62.592],
-  ["M9", 217.072, 62.592],
-  ["M9", 210.928, 62.592],
-  ["M9", 272.368, 62.592],
-  ["M9", 266.224, 62.592],
-  ["M9", 260.080, 62.592],
-  ["M9", 321.520, 62.592],
-  ["M9", 315.376, 62.592],
-  ["M9", 309.232, 62.592],
-  ["M9", 370.672, 62.592],
-  ["M9", 364.528, 62.592],
-  ["M9", 358.384, 62.592],
-  ["M9", 20.464, 112.592],
-  ["M9", 14.320, 112.592],
-  ["M9", 8.176, 112.592],
-  ["M9", 69.616, 112.592],
-  ["M9", 63.472, 112.592],
-  ["M9", 118.768, 112.592],
-  ["M9", 112.624, 112.592],
-  ["M9", 174.064, 112.592],
-  ["M9", 167.920, 112.592],
-  ["M9", 161.776, 112.592],
-  ["M9", 223.216, 112.592],
-  ["M9", 217.072, 112.592],
-  ["M9", 210.928, 112.592],
-  ["M9", 272.368, 112.592],
-  ["M9", 266.224, 112.592],
-  ["M9", 260.080, 112.592],
-  ["M9", 321.520, 112.592],
-  ["M9", 315.376, 112.592],
-  ["M9", 309.232, 112.592],
-  ["M9", 370.672, 112.592],
-  ["M9", 364.528, 112.592],
-  ["M9", 358.384, 112.592],
-  ["M9", 20.464, 162.592],
-  ["M9", 14.320, 162.592],
-  ["M9", 8.176, 162.592],
-  ["M9", 69.616, 162.592],
-  ["M9", 63.472, 162.592],
-  ["M9", 118.768, 162.592],
-  ["M9", 112.624, 162.592],
-  ["M9", 174.064, 162.592],
-  ["M9", 167.920, 162.592],
-  ["M9", 161.776, 162.592],
-  ["M9", 223.216, 162.592],
-  ["M9", 217.072, 162.592],
-  ["M9", 210.928, 162.592],
-  ["M9", 272.368, 162.592],
-  ["M9", 266.224, 162.592],
-  ["M9", 260.080, 162.592],
-  ["M9", 321.520, 162.592],
-  ["M9", 315.376, 162.592],
-  ["M9", 309.232, 162.592],
-  ["M9", 370.672, 162.592],
-  ["M9", 364.528, 162.592],
-  ["M9", 358.384, 162.592],
-  ["M9", 20.464, 212.592],
-  ["M9", 14.320, 212.592],
-  ["M9", 8.176, 212.592],
-  ["M9", 69.616, 212.592],
-  ["M9", 63.472, 212.592],
-  ["M9", 118.768, 212.592],
-  ["M9", 112.624, 212.592],
-  ["M9", 174.064, 212.592],
-  ["M9", 167.920, 212.592],
-  ["M9", 161.776, 212.592],
-  ["M9", 223.216, 212.592],
-  ["M9", 217.072, 212.592],
-  ["M9", 210.928, 212.592],
-  ["M9", 272.368, 212.592],
-  ["M9", 266.224, 212.592],
-  ["M9", 260.080, 212.592],
-  ["M9", 321.520, 212.592],
-  ["M9", 315.376, 212.592],
-  ["M9", 309.232, 212.592],
-  ["M9", 370.672, 212.592],
-  ["M9", 364.528, 212.592],
-  ["M9", 358.384, 212.592],
+  ["M9", 51.184, 52.528],
+  ["M9", 45.040, 52.528],
+  ["M9", 100.336, 52.528],
+  ["M9", 94.192, 52.528],
+  ["M9", 155.632, 52.528],
+  ["M9", 149.488, 52.528],
+  ["M9", 143.344, 52.528],
+  ["M9", 204.784, 52.528],
+  ["M9", 198.640, 52.528],
+  ["M9", 192.496, 52.528],
+  ["M9", 253.936, 52.528],
+  ["M9", 247.792, 52.528],
+  ["M9", 241.648, 52.528],
+  ["M9", 303.088, 52.528],
+  ["M9", 296.944, 52.528],
+  ["M9", 290.800, 52.528],
+  ["M9", 352.240, 52.528],
+  ["M9", 346.096, 52.528],
+  ["M9", 401.392, 52.528],
+  ["M9", 395.248, 52.528],
+  ["M9", 450.544, 52.528],
+  ["M9", 444.400, 52.528],
+  ["M9", 51.184, 102.528],
+  ["M9", 45.040, 102.528],
+  ["M9", 100.336, 102.528],
+  ["M9", 94.192, 102.528],
+  ["M9", 155.632, 102.528],
+  ["M9", 149.488, 102.528],
+  ["M9", 143.344, 102.528],
+  ["M9", 204.784, 102.528],
+  ["M9", 198.640, 102.528],
+  ["M9", 192.496, 102.528],
+  ["M9", 253.936, 102.528],
+  ["M9", 247.792, 102.528],
+  ["M9", 241.648, 102.528],
+  ["M9", 303.088, 102.528],
+  ["M9", 296.944, 102.528],
+  ["M9", 290.800, 102.528],
+  ["M9", 352.240, 102.528],
+  ["M9", 346.096, 102.528],
+  ["M9", 401.392, 102.528],
+  ["M9", 395.248, 102.528],
+  ["M9", 450.544, 102.528],
+  ["M9", 444.400, 102.528],
+  ["M9", 51.184, 152.528],
+  ["M9", 45.040, 152.528],
+  ["M9", 100.336, 152.528],
+  ["M9", 94.192, 152.528],
+  ["M9", 155.632, 152.528],
+  ["M9", 149.488, 152.528],
+  ["M9", 143.344, 152.528],
+  ["M9", 204.784, 152.528],
+  ["M9", 198.640, 152.528],
+  ["M9", 192.496, 152.528],
+  ["M9", 253.936, 152.528],
+  ["M9", 247.792, 152.528],
+  ["M9", 241.648, 152.528],
+  ["M9", 303.088, 152.528],
+  ["M9", 296.944, 152.528],
+  ["M9", 290.800, 152.528],
+  ["M9", 352.240, 152.528],
+  ["M9", 346.096, 152.528],
+  ["M9", 401.392, 152.528],
+  ["M9", 395.248, 152.528],
+  ["M9", 450.544, 152.528],
+  ["M9", 444.400, 152.528],
+  ["M9", 51.184, 202.528],
+  ["M9", 45.040, 202.528],
+  ["M9", 100.336, 202.528],
+  ["M9", 94.192, 202.528],
+  ["M9", 155.632, 202.528],
+  ["M9", 149.488, 202.528],
+  ["M9", 143.344, 202.528],
+  ["M9", 204.784, 202.528],
+  ["M9", 198.640, 202.528],
+  ["M9", 192.496, 202.528],
+  ["M9", 253.936, 202.528],
+  ["M9", 247.792, 202.528],
+  ["M9", 241.648, 202.528],
+  ["M9", 303.088, 202.528],
+  ["M9", 296.944, 202.528],
+  ["M9", 290.800, 202.528],
+  ["M9", 352.240, 202.528],
+  ["M9", 346.096, 202.528],
+  ["M9", 401.392, 202.528],
+  ["M9", 395.248, 202.528],
+  ["M9", 450.544, 202.528],
+  ["M9", 444.400, 202.528],
+  ["M9", 51.184, 252.528],
+  ["M9", 45.040, 252.528],
+  ["M9", 100.336, 252.528],
+  ["M9", 94.192, 252.528],
+  ["M9", 155.632, 252.528],
+  ["M9", 149.488, 252.528],
+  ["M9", 143.344, 252.528],
+  ["M9", 204.784, 252.528],
+  ["M9", 198.640, 252.528],
+  ["M9", 192.496, 252.528],
+  ["M9", 253.936, 252.528],
+  ["M9", 247.792, 252.528],
+  ["M9", 241.648, 252.528],
+  ["M9", 303.088, 252.528],
+  ["M9", 296.944, 252.528],
+  ["M9", 290.800, 252.528],
+  ["M9", 352.240, 252.528],
+  ["M9", 346.096, 252.528],
+  ["M9", 401.392, 252.528],
+  ["M9", 395.248, 252.528],
+  ["M9", 450.544, 252.528],
+  ["M9", 444.400, 252.528],
 ]

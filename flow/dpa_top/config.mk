@@ -63,6 +63,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_SCRIPTS)/top_pdn.tcl
 export POST_PDN_TCL = $(TOP_SCRIPTS)/top_panel_power.tcl
 
+# Scan chains through the top's flops and the partitions, stitched by location
+# once the cells are placed. Stitched any earlier, the 11,500 chain links pull
+# the crossbar and station registers away from their paths.
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_scan_stitch.tcl
+
 # placement: the top registers at each partition's pins stay in fences, above
 # the partition for its north pins and at the channel foot for its egress pins
 export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_fences.tcl
@@ -73,3 +78,27 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+
+# clock tree
+# Port budgets and timing repair wait for the tree, so the stock repair after
+# the tree is skipped and top_cts_post.tcl repairs against the re-read constraints.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/top_cts_post.tcl
+export TOP_CONSTRAINTS = $(TOP_ROOT)/constraints/dpa_top.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+# skew limit at the registers in ps, two thirds of the 30 ps that port
+# registers may lie from the mean arrival
+export CLOCK_SKEW_LIMIT = 20
+export HOLD_SLACK_MARGIN = 8
+
+# routing: M2 to M7 for signals, with the M7 reservation as obstructions
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_PANEL_TYPICAL_LIB)
+export ADDITIONAL_GDS = $(TOP_PANEL_GDS)
+
+# The final report's drop analysis would feed every strap of the grid. The
+# top's drop is analysed by sign-off from its bump sites instead.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# ECO round on the routed database
+export ECO_HOLD_MARGIN = 4
