@@ -10,21 +10,38 @@ hardened partition `dpa_panel`.
 
 ![Placed partition](runs/dpa_panel.png)
 
-**Status: not signed off.** Both levels are synthesized at full size and the partition is placed;
-open items are listed in `signoff/pending` and in the table below.
+**Status: the partition is signed off; the top is not.** `signoff run signoff/dpa_panel.toml`
+ends SIGNOFF PASS on the routed partition (commit 1825f2d, runs/dpa_panel-signoff-1.rst). The top
+is synthesized and placed with the four partitions as hardened blocks, but its first global route
+stopped on congestion in the channel between `u_panel1` and `u_panel2`, so it has no routed
+layout and no whole sign-off yet. Open items are listed below the table.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
-| core clock | 904 ps at SS, 0.63 V, 100 C | placed partition WNS -5.1 ps, TNS -9.7 ps (within the 45 ps allowed before routing) | d76d7fd, runs/dpa_panel-place-1.rst |
-| throughput | `prb_cycles` at most 12.0 | 12.000 (workload run); 12.525 with `bf_ready` low one cycle in 24 | bench, tb/dpa_tb.sv |
-| partition size | about 25,000 cells | 33,549 cells after synthesis at `CORDIC_STAGES` = 13 (34,814 at 16, 35,501 at 18) | d76d7fd, synthesis |
-| partition utilization | 54% | 53.3% placed | d76d7fd, floorplan check |
-| SLVT share | at most 25% of cells | 3.3% of the placed partition | 13290cf, placement |
+| core clock, partition | 904 ps at SS, 0.63 V, 100 C | sign-off setup slack +28.7 ps (SS), hold +6.7 ps (FF), routed | 1825f2d, runs/dpa_panel-signoff-1.rst |
+| core clock, top | 904 ps | placed, not routed | runs/runs.rst |
+| throughput | `prb_cycles` at most 12.0 | 12.000 (workload run); 12.525 with `bf_ready` low one cycle in 24 | 1825f2d, sign-off bench |
+| partition size | about 25,000 cells | 33,545 cells after synthesis at `CORDIC_STAGES` = 13 | 1825f2d, runs/dpa_panel-signoff-1.rst |
+| partition area | 54% utilization | 103.14 x 180.36 um die, 17,995 um2 core, 55.2% after routing | 1825f2d, runs/runs.rst |
+| partition power | | 38.7 mW | 1825f2d, runs/dpa_panel-signoff-1.rst |
+| partition checks | SIGNOFF PASS | PASS: routing, drc (42 of 209 windows), lvs, ir, clocks, slack, coverage, mutants, gatesim | 1825f2d, runs/dpa_panel-signoff-1.rst |
 | reference fetch | at most 9 cycles without contention | 7 cycles on every partition and bank, 11 with all four partitions and a capture write on one bank | 226602f, `make check-fetch` |
-| static IR drop | 3% per rail, 0.5% partition and 2.5% top | not measured | |
-| outline, layers, M7 reservation | 1.6:1, M1-M6 / M2-M7, one third of M7 free | partition 103.14 x 180.36 um, M1-M6; top not placed yet | |
+| top outline | about 1.6:1 | 471.2 x 295.7 um, 139,300 um2, 1.59:1 (placed) | 7cbeed1, doc/floorplan.rst |
+| top size | | 33,755 cells after synthesis | 1825f2d, synthesis of the landing test |
+
+Open items:
+
+* The top's global route overflows in the channel between `u_panel1` and `u_panel2`; the top has
+  no clock tree result, routing, GDS, views or sign-off yet, and flat timing across both levels
+  has not run.
+* The top's mutants step fails before any mutant: with no mutant on, the workload run does not
+  pass on the top's RTL as the mutation tool reads it (samples of one PRB slightly off, tags
+  right). Unit comparisons of the tracker found no difference; `coef_bus`, `axi_regs` and the
+  station logic are not compared yet.
+* Three partition mutants survive (runs/dpa_panel-signoff-1.rst) and need better tests.
+* The partition is 33,545 cells against the planned 25,000.
 
 ## Building and testing
 
