@@ -92,6 +92,11 @@ export CLOCK_SKEW_LIMIT = 20
 export HOLD_SLACK_MARGIN = 8
 
 # routing: M2 to M7 for signals, with the M7 reservation as obstructions
+# Repair after global routing is skipped. It buffered 25,104 nets for edge
+# rates over the partitions that no limit asks for (93 slew misses), put the
+# 27,950 buffers into the channels and raised the overflow from 2,470 to
+# 80,273. Setup and hold are repaired after the tree instead.
+export SKIP_INCREMENTAL_REPAIR = 1
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(TOP_PANEL_TYPICAL_LIB)
 export ADDITIONAL_GDS = $(TOP_PANEL_GDS)
 
