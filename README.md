@@ -12,16 +12,16 @@ hardened partition `dpa_panel`.
 
 **Status: the partition is signed off; the top is not.** `signoff run signoff/dpa_panel.toml`
 ends SIGNOFF PASS on the routed partition (commit 1825f2d, runs/dpa_panel-signoff-1.rst). The top
-is synthesized and placed with the four partitions as hardened blocks, but its first global route
-stopped on congestion in the channel between `u_panel1` and `u_panel2`, so it has no routed
-layout and no whole sign-off yet. Open items are listed below the table.
+is routed with 0 violations and setup met, but a part of its sign-off fails on hold and slew, its
+ECO round has not run and its whole sign-off has not ended (runs/dpa_top-route-1.rst). Open items
+are listed below the table.
 
 ## Targets and results
 
 | target | specification | measured | commit, run |
 | --- | --- | --- | --- |
 | core clock, partition | 904 ps at SS, 0.63 V, 100 C | sign-off setup slack +28.7 ps (SS), hold +6.7 ps (FF), routed | 1825f2d, runs/dpa_panel-signoff-1.rst |
-| core clock, top | 904 ps | placed, not routed | runs/runs.rst |
+| core clock, top | 904 ps | routed: setup worst +11.0 ps (flow, SS); sign-off hold misses 87 endpoints at FF (worst -13.9 ps), 5 at SS/TT (-4.1 ps) | routing config of this commit, runs/dpa_top-route-1.rst |
 | throughput | `prb_cycles` at most 12.0 | 12.000 (workload run); 12.525 with `bf_ready` low one cycle in 24 | 1825f2d, sign-off bench |
 | partition size | about 25,000 cells | 33,545 cells after synthesis at `CORDIC_STAGES` = 13 | 1825f2d, runs/dpa_panel-signoff-1.rst |
 | partition area | 54% utilization | 103.14 x 180.36 um die, 17,995 um2 core, 55.2% after routing | 1825f2d, runs/runs.rst |
@@ -33,9 +33,10 @@ layout and no whole sign-off yet. Open items are listed below the table.
 
 Open items:
 
-* The top's global route overflows in the channel between `u_panel1` and `u_panel2`; the top has
-  no clock tree result, routing, GDS, views or sign-off yet, and flat timing across both levels
-  has not run.
+* The top is routed (0 violations) only with the repair after global routing skipped; its ECO
+  round has not run, sign-off reads 87 hold misses at FF, 5 at SS and TT and 7 pins over the
+  slew limit, and routing, clocks, sdc, drc and the rest were not reached. Flat timing across
+  both levels has not run and RTL freeze is not declared.
 * The top's mutants step fails before any mutant: with no mutant on, the workload run does not
   pass on the top's RTL as the mutation tool reads it (samples of one PRB slightly off, tags
   right). Unit comparisons of the tracker found no difference; `coef_bus`, `axi_regs` and the
