@@ -3,11 +3,8 @@
 # again and the rows refilled. A clean layout passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_load_routed.tcl]
+load_routed_top 6_0_routed.odb 6_0_routed.spef
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc eco_misses {} {
@@ -30,6 +27,29 @@ proc eco_misses {} {
   return $misses
 }
 
+# nets of the pins that break a slew or load limit at any corner
+proc limit_violator_nets {} {
+  set nets {}
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators -no_line_splits}
+  foreach line [split $text "\n"] {
+    if {[lindex $line end] ne "(VIOLATED)"} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet [lindex $line 0]]
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects $pin]
+    }
+    if {[llength $net] == 0} {
+      error "ECO: no net found for the limit report line '$line'"
+    }
+    dict set nets [get_full_name $net] 1
+  }
+  return $nets
+}
+
 set misses [eco_misses]
 puts "ECO: before, [expr {[llength $misses] ? [join $misses {, }] : {nothing missed}}]"
 
@@ -46,13 +66,34 @@ if {[llength $misses]} {
   }
 
   global_route -start_incremental
+
+  # Only the nets that break a slew or load limit are repaired. Left to
+  # itself, the repair also buffers some 5,000 nets into and over the
+  # partitions for edge rates that no limit asks for, and their buffers
+  # overflow the channels.
+  set limit_nets [limit_violator_nets]
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $limit_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "ECO: [dict size $limit_nets] nets over a slew or load limit, [llength $held] others held"
   repair_design -verbose
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   repair_timing -setup -setup_margin 0 -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+  set markers [detailed_route_num_drvs]
+  if {$markers > 0} {
+    error "ECO: the router left $markers violations"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose

@@ -3,13 +3,8 @@
 # global-route overflow and the M7 reservation, as one summary
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-
-# The final report writes one extraction; each corner reads it for itself.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-}
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] top_load_routed.tcl]
+load_routed_top 6_final.odb 6_final.spef
 
 set reports $::env(REPORTS_DIR)
 set summary [open $reports/6_routed_summary.txt w]
