@@ -178,5 +178,6 @@ TOP_IMAGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(TOP_PANEL_LEF)
 
 runs/dpa_top.png: $(TOP_BUILD)/final.done flow/scripts/top_image.tcl
-	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_FINAL)/dpa_top.def IMAGE_FILE=$(abspath $@) \
+	IMAGE_LEFS="$(TOP_IMAGE_LEFS)" IMAGE_DEF=$(TOP_FINAL)/dpa_top.def IMAGE_FILE=$(TOP_BUILD)/dpa_top_full.png \
 	  $(LAYOUT_IMAGE) $(abspath flow/scripts/top_image.tcl)
+	convert $(TOP_BUILD)/dpa_top_full.png -colors 64 -strip $@
