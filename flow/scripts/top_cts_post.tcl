@@ -141,7 +141,7 @@ set feed $axi_root
 set step 0.0
 while {$latency + $step / 2 < $target && $stages < 40} {
   set buffer [odb::dbInst_create $block $chain_master "axi_clock_delay_$stages"]
-  set net [odb::dbNet_create $block "axi_clock_delay_$stages"]
+  set net [odb::dbNet_create $block "axi_clock_delayed_$stages"]
   $net setSigType CLOCK
   foreach iterm $loads {
     $iterm disconnect
@@ -187,7 +187,7 @@ foreach inst [$block getInsts] {
     lassign [[$inst getBBox] xMin] x
     lassign [[$inst getBBox] yMin] y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $pin_name] \
-      -buffer_name "reset_delay_[$inst getId]_$added" -net_name "reset_delay_[$inst getId]_$added" \
+      -buffer_name "reset_delay_[$inst getId]_$added" -net_name "reset_delayed_[$inst getId]_$added" \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     incr added
     estimate_parasitics -placement
