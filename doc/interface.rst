@@ -756,7 +756,7 @@ Normal operation
      - ``silent_slot``, ``partial_band``
    * - Tracker reads and the read-add-write on one SRAM (rule 6)
      - The read-add-write goes first and the tracker read waits for a free cycle. Neither is lost.
-     - ``workload``
+     - ``partial_band``
    * - A second slot event for a stream before the tracker has finished the first (rule 6)
      - The first estimate is dropped without a coefficient write and ``TRK_OVERRUNS`` counts it.
        The second event is processed.

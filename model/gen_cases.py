@@ -561,20 +561,22 @@ def run_core_reset():
     sc.check_counters()
     sc.check_sums(streams=range(0, 8, 2), extra_groups=0)
 
-    # The scrub: PRBs 12 to 23 of one symbol are captured into region 0, a core reset follows,
+    # The scrub: PRBs 0 to 22 of one symbol are captured into region 0, a core reset follows,
     # and the same symbol is captured into region 0 again with PRBs 0 to 11 only. Fetches of
-    # PRBs 12 to 23 must miss, which they would not if the old tags had survived the reset.
+    # PRBs 12 to 22 must miss, which they would not if the old tags had survived the reset.
+    # The 11 misses are kept odd on purpose, because every other MISSES check reads an even
+    # count.
     slot += 3
     sc.core_reset()
     sc.check_reset_state()
-    sc.step({0: [sc.section(0, 0, slot, 0, 0, 24)]})
+    sc.step({0: [sc.section(0, 0, slot, 0, 0, 23)]})
     sc.core_reset()
     sc.check_reset_state()
     sc.write(dm.ADDR_CTRL, 1)
     sc.step({0: [sc.section(0, 0, slot, 0, 0, 12)],
-             1: [sc.section(1, 2, slot, 0, 12, 12), sc.section(1, 4, slot, 0, 0, 12)]},
+             1: [sc.section(1, 2, slot, 0, 12, 11), sc.section(1, 4, slot, 0, 0, 12)]},
             offsets={1: 100})
-    assert sc.model.partitions[1].misses[2] == 12 and sc.model.partitions[1].misses[4] == 0
+    assert sc.model.partitions[1].misses[2] == 11 and sc.model.partitions[1].misses[4] == 0
     sc.check_counters(panels=(1,), streams=(2, 4))
     sc.end()
     return sc
@@ -823,9 +825,21 @@ def run_partial_band():
     for n, (first, count) in enumerate(bands):
         plan = {0: [sc.section(0, s, slot + n, 0, first, count) for s in (0, 1)],
                 1: [sc.section(1, 1, slot + n, 0, first, count)]}
-        sc.step(plan)
+        if n == len(bands) - 1:
+            # Stream 2 of panel 1 sends slot n only now, into bank A of SRAM 0 like stream 1, so
+            # its read-add-writes meet the tracker's reads of the bank that stream 1 closed. The
+            # random sink stalls move the read-add-write against the tracker's fixed read
+            # spacing, which would otherwise settle where the two never meet.
+            plan[1].append(sc.section(1, 2, slot + n - 1, 0, 0, 132))
+            sc.bf_mode(BF_RANDOM, panels=(1,))
+            sc.step(plan, margin=1.5)
+            sc.barrier()
+            sc.bf_mode(BF_ALWAYS, panels=(1,))
+        else:
+            sc.step(plan)
     sc.check_sums(panels=(0,), streams=(1,), extra_groups=46)
     sc.check_sums(panels=(0, 1), streams=(0, 1), extra_groups=1)
+    sc.check_sums(panels=(1,), streams=(2,), banks=(0,), extra_groups=1)
     sc.check_coefficients(panels=(0, 1), streams=(0, 1))
     slot += len(bands)
 
