@@ -48,9 +48,15 @@ reason = "lockup latches between clock domains and in front of each partition on
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_panel*/scan_in*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement"
+reason = "scan chains are stitched after the first placement; the RTL ties each partition's scan inputs low, and the layout joins them to the chains"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+  "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "every register access is a 32-bit word, so address bits 1:0 are ignored, and so are the protection attributes (Zwickau-DPA interface, section AXI4-Lite)"
 
 # Each bump is the points on every M9 strap of its rail under its 16 um pad,
 # 45 bumps a rail on a 50 um grid, from flow/scripts/top_bumps.tcl (make bumps-top).

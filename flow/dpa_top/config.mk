@@ -105,5 +105,7 @@ export ADDITIONAL_GDS = $(TOP_PANEL_GDS)
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 
-# ECO round on the routed database
-export ECO_HOLD_MARGIN = 4
+# ECO round on the routed database. Flat timing on the routed views of both
+# levels read partition-to-top hold at the fast corner about 5 ps worse than
+# the top does from the partition's timing view, so the round keeps 10 ps.
+export ECO_HOLD_MARGIN = 10

@@ -31,18 +31,21 @@ proc register_leaf_nets {net inverted} {
   return $leaves
 }
 
-set root [[$block findBTerm clk] getNet]
-set leaves [register_leaf_nets $root 0]
-if {![llength $leaves]} {
-  error "no leaf net of the register clock tree found"
-}
-
 # Each SRAM gets a buffer of its own beside the leaf buffer nearest to its
-# clock pin, driven from the same net, so that it is clocked with the
-# registers of that leaf, and its pin load stays off the leaf net.
+# clock pin, on the tree of the clock net that it had before the build (the
+# loop-state SRAM sits behind the tracker's clock gate), so that it is clocked
+# with the registers of that leaf, and its pin load stays off the leaf net.
 set index 0
 foreach entry $::sram_clock_pins {
   lassign $entry name old
+  set source [$block findNet $old]
+  if {$source eq "NULL"} {
+    error "the clock net $old of $name is gone after the tree build"
+  }
+  set leaves [register_leaf_nets $source 0]
+  if {![llength $leaves]} {
+    error "no register leaf net on the tree of $old for $name"
+  }
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found x y
@@ -59,6 +62,9 @@ foreach entry $::sram_clock_pins {
       set distance $d
       set best $driver
     }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer on the tree of $old for $name"
   }
   set leaf_buffer [$best getInst]
   set feed [[$leaf_buffer findITerm A] getNet]

@@ -87,8 +87,10 @@ foreach net {VDD VSS} centre [list $vdd_centre $vss_centre] {
 
 # M9: a strap in every free M7 gap, VDD and VSS in turn, so that each rail has
 # a strap every 6.1 um (at least two under each 16 um pad) and every stack from
-# M6 lands on M7 between the reservation's stripes
-set m9_width 1.6
+# M6 lands on M7 between the reservation's stripes. The straps are as wide as
+# the deck allows (2 um), because the band above the last bump row is fed
+# along them over 43 um.
+set m9_width 1.92
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$reserve_period - $m9_width}] \
   -pitch [expr {2 * $reserve_period}] -offset [expr {$gap_centre - $core_left}]
 
@@ -98,6 +100,33 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs: the top's M5 straps cross their M4 supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $::env(REFERENCE_SRAM) $::env(STATE_SRAM)] \
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells [list $::env(REFERENCE_SRAM)] \
   -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The loop-state SRAM is 6.1 um wide, so only one thin M5 pair of the top grid
+# crosses it, and its pins reached the grid through two stacks of single cuts
+# (42 mV of drop at sign-off). It gets a wide M5 pair of its own in the other
+# free M7 gap over it, with stacks up to M8.
+set state_sram [lindex [top_instances $::env(STATE_SRAM)] 0]
+set state_box [$state_sram getBBox]
+set state_left [expr {[$state_box xMin] / double($dbu)}]
+set state_right [expr {[$state_box xMax] / double($dbu)}]
+set state_pair_width 1.128
+set state_centre ""
+for {set centre [expr {$gap_centre + $reserve_period}]} {$centre < $state_right} \
+    {set centre [expr {$centre + 2 * $reserve_period}]} {
+  if {$centre - $state_pair_width / 2 >= $state_left && $centre + $state_pair_width / 2 <= $state_right} {
+    set state_centre $centre
+    break
+  }
+}
+if {$state_centre eq ""} {
+  error "no free M7 gap lies over [$state_sram getName]"
+}
+define_pdn_grid -name state_sram -voltage_domains CORE -macro -instances [list [$state_sram getName]] \
+  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+add_pdn_stripe -grid state_sram -layer M5 -width 0.504 -spacing 0.12 -pitch [expr {4 * $reserve_period}] \
+  -offset [expr {$state_centre - $state_pair_width / 2 - $state_left}]
+add_pdn_connect -grid state_sram -layers {M4 M5}
+add_pdn_connect -grid state_sram -layers {M5 M8} -cut_pitch {0.078 0.078}
