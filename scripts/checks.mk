@@ -8,7 +8,7 @@ PANEL_RESULTS ?= $(abspath build/dpa_panel/results/asap7/dpa_panel/base)
 CHECKS_BUILD := $(abspath build)/checks
 CHECK_RUN := scripts/check_run.sh
 
-.PHONY: own-checks check-xprop check-fetch check-scan-panel check-slvt-panel
+.PHONY: own-checks check-xprop check-fetch check-scan-panel check-slvt-panel check-flat
 own-checks: check-xprop check-fetch check-scan-panel check-slvt-panel
 
 # RTL of dpa_top with the macro models, package first
@@ -110,3 +110,29 @@ check-slvt-panel:
 	  --bad "above the limit of 25%" -- python3 scripts/slvt_share.py $(CHECKS_BUILD)/slvt_bad/netlist.v --top dpa_panel
 	@$(CHECK_RUN) "check-slvt-panel ($(SLVT_PANEL_DESIGN))" $(CHECKS_BUILD)/slvt_panel/slvt.log \
 	  -- python3 scripts/slvt_share.py $(SLVT_PANEL_DESIGN) --top dpa_panel
+
+# Flat timing of the top with its four partitions, both modes at SS and FF, from the netlists and
+# parasitics of the sign-off runs of both levels. The bad copy of the partition's parasitics
+# lacks a tenth of its nets.
+FLAT_TOP_DIR ?= $(abspath build/signoff/dpa_top)
+FLAT_PANEL_DIR ?= $(abspath build/signoff/dpa_panel)
+FLAT_BAD_SED = tests/cases/flat_spef_cut.sed
+FLAT_RUNS = func:SS func:FF shift:SS shift:FF
+
+# $(call flat_run,NAME,TOP_DIR,PANEL_DIR,MODE,CORNER,BAD_TEXT)
+flat_run = FLAT_TOP_DIR=$(2) FLAT_PANEL_DIR=$(3) SIGNOFF_MODE=$(4) FLAT_CORNER=$(5) FLOW_HOME=$(FLOW_HOME) \
+  FLAT_REPORT=$(CHECKS_BUILD)/$(1)/$(4)_$(5).tsv \
+  $(CHECK_RUN) "check-flat $(4) $(5)$(if $(6),$(comma) bad input $(notdir $(FLAT_BAD_SED)))" $(CHECKS_BUILD)/$(1)/$(4)_$(5).log \
+  $(if $(6),--bad "$(6)") -- $(CHECK_TIME) $(abspath scripts/flat_timing.tcl)
+
+check-flat:
+	@rm -rf $(CHECKS_BUILD)/flat $(CHECKS_BUILD)/flat_bad
+	@mkdir -p $(CHECKS_BUILD)/flat $(CHECKS_BUILD)/flat_bad/panel/layout $(CHECKS_BUILD)/flat_bad/panel/parasitics
+	@test -f $(FLAT_PANEL_DIR)/parasitics/SS.spef || { echo "FAIL  check-flat: missing $(FLAT_PANEL_DIR)/parasitics/SS.spef"; exit 1; }
+	@cp $(FLAT_PANEL_DIR)/layout/final.v $(CHECKS_BUILD)/flat_bad/panel/layout/
+	@sed -f $(FLAT_BAD_SED) $(FLAT_PANEL_DIR)/parasitics/SS.spef > $(CHECKS_BUILD)/flat_bad/panel/parasitics/SS.spef
+	@$(call flat_run,flat_bad,$(FLAT_TOP_DIR),$(CHECKS_BUILD)/flat_bad/panel,func,SS,drivers with loads have no parasitics)
+	@status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%%:*}; corner=$${run##*:}; \
+	  $(call flat_run,flat,$(FLAT_TOP_DIR),$(FLAT_PANEL_DIR),$${mode},$${corner},) || status=1; \
+	done; exit $$status

@@ -3,7 +3,7 @@
 
 foreach name {FLAT_TOP_DIR FLAT_PANEL_DIR FLAT_CORNER SIGNOFF_MODE FLAT_REPORT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL: $name is not set"
+    puts "CHECK FAIL flat timing: $name is not set"
     exit 1
   }
 }
@@ -19,7 +19,7 @@ foreach vt {R L SL} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
     set found [glob -nocomplain $platform/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib*]
     if {[llength $found] != 1} {
-      puts "FAIL: no single $group ${vt}VT library for corner $corner"
+      puts "CHECK FAIL flat timing: no single $group ${vt}VT library for corner $corner"
       exit 1
     }
     lappend libraries [lindex $found 0]
@@ -34,7 +34,7 @@ set inputs [list $panel_dir/layout/final.v $top_dir/layout/final.v \
   $top_dir/parasitics/$corner.spef $panel_dir/parasitics/$corner.spef]
 foreach file [concat $libraries $inputs] {
   if {![file readable $file]} {
-    puts "FAIL: cannot read $file"
+    puts "CHECK FAIL flat timing: cannot read $file"
     exit 1
   }
 }
@@ -51,6 +51,60 @@ read_spef $top_dir/parasitics/$corner.spef
 set instances {u_panel0 u_panel1 u_panel2 u_panel3}
 foreach instance $instances {
   read_spef -path $instance $panel_dir/parasitics/$corner.spef
+}
+
+# Every driver with loads must have its parasitics: a net that a file lacks
+# would be timed without wires, and its paths would look better than they
+# are. Drivers without loads (spare ties, unread partition outputs) have none.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set section ""
+set totals {}
+set listed {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+    dict set totals $kind $count
+    set section $kind
+  } elseif {[regexp {^ (\S+)$} $line -> pin] && $section ne ""} {
+    dict lappend listed $section $pin
+  } elseif {[string trim $line] ne ""} {
+    puts "CHECK FAIL flat timing: unread line of the parasitic annotation report: $line"
+    exit 1
+  }
+}
+foreach kind {unannotated {partially unannotated}} {
+  if {![dict exists $totals $kind]} {
+    puts "CHECK FAIL flat timing: the parasitic annotation report has no count of $kind drivers"
+    exit 1
+  }
+}
+set bare {}
+foreach kind {unannotated {partially unannotated}} {
+  if {![dict exists $listed $kind]} {
+    continue
+  }
+  foreach name [dict get $listed $kind] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+      puts "CHECK FAIL flat timing: the annotation report names $name, which the design lacks"
+      exit 1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] > 0} {
+      lappend bare $name
+    }
+  }
+}
+puts "parasitics: [dict get $totals unannotated] drivers without and [dict get $totals {partially unannotated}] with partial parasitics, [llength $bare] of them with loads"
+if {[llength $bare] > 0} {
+  puts "CHECK FAIL flat timing: [llength $bare] drivers with loads have no parasitics, such as [lrange $bare 0 4]"
+  exit 1
 }
 
 # the top's constraints of the mode, with the clocks propagated through both levels
@@ -73,7 +127,7 @@ foreach register [all_registers -cells] {
 }
 foreach level [array names registers] {
   if {[llength $registers($level)] == 0} {
-    puts "FAIL: no registers found in $level"
+    puts "CHECK FAIL flat timing: no registers found in $level"
     exit 1
   }
 }
@@ -94,27 +148,43 @@ set out [open $report_file w]
 puts $out "# flat timing, mode $::env(SIGNOFF_MODE), corner $corner, slack in ps"
 puts $out "kind\tside\tslack\tstart\tend"
 set rows 0
+set misses {}
 foreach side {max min} {
   set label [expr {$side eq "max" ? "setup" : "hold"}]
+  set kinds {}
   foreach instance $instances {
-    foreach {kind from to} [list \
-        "inside $instance" $registers($instance) $registers($instance) \
-        "top to $instance" $registers(top) $registers($instance) \
-        "$instance to top" $registers($instance) $registers(top)] {
-      lassign [worst $side $from $to] slack start end
-      puts $out "$kind\t$label\t$slack\t$start\t$end"
-      incr rows
+    lappend kinds "inside $instance" $registers($instance) $registers($instance) \
+      "top to $instance" $registers(top) $registers($instance) \
+      "$instance to top" $registers($instance) $registers(top)
+  }
+  lappend kinds "inside top" $registers(top) $registers(top)
+  foreach {kind from to} $kinds {
+    lassign [worst $side $from $to] slack start end
+    puts $out "$kind\t$label\t$slack\t$start\t$end"
+    incr rows
+    if {$slack eq ""} {
+      lappend misses "no $label path $kind"
+    } elseif {$slack < 0} {
+      lappend misses "$label $kind $slack ps ($start to $end)"
     }
   }
-  lassign [worst $side $registers(top) $registers(top)] slack start end
-  puts $out "inside top\t$label\t$slack\t$start\t$end"
-  incr rows
 }
 
-# worst of all, as sign-off would count it
-set setup_worst [format %.1f [sta::worst_slack_cmd max]]
-set hold_worst [format %.1f [sta::worst_slack_cmd min]]
+# worst of all, ports included
+set setup_worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+set hold_worst [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $out "all\tsetup\t$setup_worst\t\t"
 puts $out "all\thold\t$hold_worst\t\t"
 close $out
-puts "flat timing: $rows rows, worst setup $setup_worst ps, worst hold $hold_worst ps, in $report_file"
+if {$setup_worst < 0 || $hold_worst < 0} {
+  lappend misses "worst of all paths: setup $setup_worst ps, hold $hold_worst ps"
+}
+
+puts "FIGURE flat_${::env(SIGNOFF_MODE)}_${corner}_setup_ps $setup_worst"
+puts "FIGURE flat_${::env(SIGNOFF_MODE)}_${corner}_hold_ps $hold_worst"
+foreach miss $misses {
+  puts "CHECK FAIL flat timing: $miss"
+}
+if {[llength $misses] == 0} {
+  puts "CHECK PASS flat timing: $rows kinds of path in $report_file"
+}
