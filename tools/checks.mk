@@ -14,3 +14,7 @@ CHECK_SIMULATE_NETLIST = $(call CHECK_SIMULATE,$(1),$(2)) -nospecify -I $(3)
 .PHONY: check-tools
 check-tools:
 	@command -v $(CHECK_SIMULATOR) > /dev/null || { echo "FAIL  missing simulator $(CHECK_SIMULATOR)"; exit 1; }
+
+# Flat timing of the top and its partitions in the layout tool's timer
+CHECK_TIMER ?= $(LAYOUT_EXE)
+CHECK_TIME = $(CHECK_TIMER) -exit
