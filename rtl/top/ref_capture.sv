@@ -266,9 +266,13 @@ module ref_capture (
     if (allocate) begin
       commit_region <= region_next;
     end
-    if (commit) begin
-      region_slot[8*commit_region +: 8] <= candidate_slot;
-      region_symbol[4*commit_region +: 4] <= candidate_symbol;
+    // Each region is written through a constant select. Yosys writes a variable part-select
+    // write back out as a select with a negative base, which Verilator reads as base 0.
+    for (int r = 0; r < 3; r++) begin
+      if (commit && commit_region == 2'(r)) begin
+        region_slot[8*r +: 8] <= candidate_slot;
+        region_symbol[4*r +: 4] <= candidate_symbol;
+      end
     end
   end
 
