@@ -137,13 +137,21 @@ TOP_FINAL := $(TOP_BUILD)/final
 
 final-top: $(TOP_BUILD)/final.done
 
-$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/scripts/top_eco.tcl
+# The second round repairs what the first round's routing left, such as a
+# net that the router detoured around the new hold buffers.
+TOP_ECO_ROUNDS = 1 2
+
+$(TOP_BUILD)/final.done: $(TOP_BUILD)/route.done flow/scripts/top_eco.tcl flow/top.mk
 	rm -rf $(TOP_ECO) $(TOP_ECO_REPORTS) $(TOP_BUILD)/logs/asap7/dpa_top/eco $(TOP_FINAL)
 	mkdir -p $(TOP_ECO) $(TOP_FINAL)
 	for suffix in odb sdc spef; do cp $(TOP_RESULTS)/6_final.$$suffix $(TOP_ECO)/6_0_routed.$$suffix; done
-	$(TOP_LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco
-	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc
-	$(TOP_LAYOUT) FLOW_VARIANT=eco do-6_report do-gds
+	for round in $(TOP_ECO_ROUNDS); do \
+	  $(TOP_LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_eco.tcl) RUN_LOG_NAME_STEM=6_0_eco_$$round || exit 1; \
+	  cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO)/6_final.sdc; \
+	  $(TOP_LAYOUT) FLOW_VARIANT=eco do-6_report || exit 1; \
+	  for suffix in odb sdc spef; do cp $(TOP_ECO)/6_final.$$suffix $(TOP_ECO)/6_0_routed.$$suffix; done; \
+	done
+	$(TOP_LAYOUT) FLOW_VARIANT=eco do-gds
 	grep -v "^set_driving_cell" $(TOP_ECO)/6_final.sdc > $(TOP_ECO)/6_final_views.sdc
 	$(TOP_LAYOUT) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/scripts/top_report_routed.tcl) RUN_LOG_NAME_STEM=6_report_routed
 	cat $(TOP_ECO_REPORTS)/6_routed_summary.txt

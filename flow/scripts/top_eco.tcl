@@ -6,6 +6,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] top_load_routed.tcl]
 load_routed_top 6_0_routed.odb 6_0_routed.spef
 set_dont_use $::env(DONT_USE_CELLS)
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Slew is repaired to 90% of the 320 ps limit, so that the detours of the
+# round's own routing do not take a repaired net over the limit again.
+set_max_transition [expr {0.9 * 320}] [current_design]
 
 proc eco_misses {} {
   set misses {}
@@ -101,4 +106,3 @@ if {[llength $misses]} {
 }
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

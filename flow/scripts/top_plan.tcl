@@ -98,14 +98,16 @@ proc top_sram_places {} {
     lappend places [list $inst $x $y $orientation]
   }
 
-  # loop-state SRAM east of bank 3, pins towards the tracker further east
+  # Loop-state SRAM east of bank 3, pins towards the tracker further east, at
+  # the height of the bank's centre. There it sits on the middle bump row; at
+  # the top edge, 36 um above the last row, its ground drop was 2.6%.
   set state [top_instances $::env(STATE_SRAM)]
   if {[llength $state] != 1} {
     error "expected one $::env(STATE_SRAM) instance, found [llength $state]"
   }
   lassign [top_master_size $::env(STATE_SRAM)] state_width state_height
   set state_x [expr {$top_margin + [top_snap_up [expr {$x3 + $width + $::env(STATE_SRAM_GAP) - $top_margin}] $top_site]}]
-  set state_y [top_snap_down [expr {$y + $height - $state_height}] $top_sram_grid]
+  set state_y [top_snap_down [expr {$y + ($height - $state_height) / 2.0}] $top_sram_grid]
   lappend places [list [lindex $state 0] $state_x $state_y MY]
   return $places
 }
