@@ -187,8 +187,10 @@ cells. At about 50% density over the 84 um SRAM height that is about 19 um, so t
 on the die at x = 235.6 um. The SRAMs stand against the north edge, and the 26 um strip lies
 between them and the partitions, so each band station sits directly above its partition's pins.
 
-The tracker and its 32x46 SRAM sit at the east end of the band, next to the east pair. The AXI
-slave, the register file and the reset controller sit at the west end, next to their pins.
+The tracker and its 32x46 SRAM sit at the east end of the band, next to the east pair. The SRAM
+stands at the height of the bank's centre, on the middle bump row. At the north edge, 36 um above
+the last bump row, its ground drop was 2.6%. The AXI slave, the register file and the reset
+controller sit at the west end, next to their pins.
 
 Channels
 ========
@@ -355,8 +357,10 @@ lies over a partition strap of its own net and reaches it through a stacked via 
 landings. M7 therefore carries no power straps. In the band the grid has M1 and M2 rails and M5
 straps, which also cross the reference SRAMs' M4 pins, and stacked vias from M5 to M8. The band
 has no M6 straps, so that M6 over the SRAMs stays free for the crossing wires counted above.
-The M8 and M9 straps are widened over the reference SRAM block and over each partition's SRAM
-cluster.
+The M9 straps are 1.92 um wide everywhere, close to the deck's maximum of 2 um, because the band
+above the last bump row is fed along them. The 32x46 SRAM is only 6.1 um wide, so one thin M5
+pair of the band grid crosses it. It therefore gets a pair of 0.504 um M5 straps of its own, in
+the free M7 gap over its middle, with stacks up to M8.
 
 IR drop
 -------
