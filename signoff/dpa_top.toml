@@ -47,10 +47,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches between clock domains and in front of each partition on the scan chains"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_panel*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "dpa_panel/scan_in" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement; the RTL ties each partition's scan inputs low, and the layout joins them to the chains"
+reason = "scan chains are stitched after the first placement; the RTL ties each partition's scan inputs low, and the layout joins them to the chains, which the partitions read only while scan_en is high"
 
 [[allow]]
 what = "unread_input"
