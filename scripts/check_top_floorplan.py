@@ -2,6 +2,7 @@
 """Holds a placed or routed dpa_top and its flow settings to the top's floorplan targets."""
 
 import argparse
+import glob
 import math
 import os
 import re
@@ -9,7 +10,7 @@ import sys
 
 sys.dont_write_bytecode = True
 
-from check_floorplan import Failures, read_config, read_lefs, statements
+from check_floorplan import Failures, core_area, read_config, read_lefs, statements
 
 # floorplan targets, from the floorplan document and the specification
 OUTLINE_RATIO = 1.6
@@ -19,11 +20,16 @@ PANELS = ["u_panel0", "u_panel1", "u_panel2", "u_panel3"]
 SOUTH_STRIP_MAX_UM = 5.0
 CHANNEL_MAX_UM = 12.0
 REFERENCE_SRAM = "fakeram7_256x256"
+PANEL_SRAM = "fakeram_256x64"
 # bank 0 to 3 from west to east, pin edges of each pair facing (DEF FN is MY, N is R0)
 REFERENCE_ORIENTATIONS = ["FN", "N", "FN", "N"]
 ROUTING_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 RESERVED_LAYER = "M7"
 RESERVED_SHARE = 1.0 / 3
+STRIPE_TRACKS = 16
+STRIPE_PERIOD = 48
+PANEL_UTILIZATION_PCT = 54.0
+PANEL_UTILIZATION_TOLERANCE = 2.0
 
 # planned edge of every port; groups of an ordered edge run from west to east
 PORT_GROUPS = [
@@ -121,7 +127,7 @@ def read_def(path):
 
 
 def read_tech_vias(path, scale):
-    """The reserved layer's extent in x (database units) of each via of the technology LEF."""
+    """The reserved layer's extent in x (database units) of each technology via, None without a shape there."""
     extents = {}
     name = None
     layer = None
@@ -132,10 +138,14 @@ def read_tech_vias(path, scale):
                 continue
             if words[0] == "VIA" and len(words) > 1:
                 name = words[1]
+                extents[name] = None
             elif name and words[0] == "LAYER":
                 layer = words[1]
             elif name and words[0] == "RECT" and layer == RESERVED_LAYER:
-                extents[name] = (round(float(words[1]) * scale), round(float(words[3]) * scale))
+                low, high = round(float(words[1]) * scale), round(float(words[3]) * scale)
+                if extents[name] is not None:
+                    low, high = min(low, extents[name][0]), max(high, extents[name][1])
+                extents[name] = (low, high)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = None
                 layer = None
@@ -169,10 +179,13 @@ def via_extent(name, design, tech_vias):
 def route_shapes(body, special, design, tech_vias, layer_use, reserved):
     """Counts wires by layer and collects the x extents of everything on the reserved layer."""
     default_width = design["reserved_width"]
-    pattern = re.compile(r"(?:ROUTED|NEW|FIXED|COVER) (\S+)((?: \d+)?)((?: \+ SHAPE \S+)?)((?: %s)+)"
+    pattern = re.compile(r"(?:ROUTED|NEW|FIXED|COVER) (\S+)(?: TAPER| TAPERRULE \S+)?((?: \d+)?)((?: \+ SHAPE \S+)?)((?: %s)+)"
                          r"(?: (RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)|(?!(?:NEW|ROUTED|FIXED|COVER|SHIELD|NOSHIELD)\b)[A-Za-z]\S*))?" % POINT_GROUP)
     body = " ".join(body.split())
+    expected = len(re.findall(r"(?:\+ (?:ROUTED|FIXED|COVER)|\bNEW) ", body))
+    read = 0
     for match in pattern.finditer(body):
+        read += 1
         layer, width, _, points, tail = match.groups()
         coordinates = re.findall(POINT, points)
         if not re.match(r"^M\d+$", layer):
@@ -197,6 +210,49 @@ def route_shapes(body, special, design, tech_vias, layer_use, reserved):
             extent = via_extent(tail, design, tech_vias)
             if extent is not None:
                 reserved.append((x_values[-1] + extent[0], x_values[-1] + extent[1]))
+    if read != expected:
+        raise SystemExit("CHECK FAIL top floorplan: %d route statements in %s, %d of them read"
+                         % (expected, "SPECIALNETS" if special else "NETS", read))
+
+
+def check_panel_utilization(path, config, platform, failures):
+    """Cells, taps and SRAMs of the partition's DEF over its core; fill and decap cells do not count."""
+    with open(path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if not units:
+        raise SystemExit("CHECK FAIL top floorplan: the partition DEF has no units")
+    scale = float(units.group(1))
+    rows = []
+    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;", text, re.M):
+        x, y, count, step = (int(value) for value in match.groups())
+        rows.append((x / scale, y / scale, count, step / scale))
+    masters = [line.split()[2] for line in statements(text, "COMPONENTS")]
+    del text
+
+    lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs.append(os.path.join(platform, "lef", PANEL_SRAM + ".lef"))
+    sizes, _ = read_lefs(lefs)
+    area = 0.0
+    unknown = set()
+    for master in masters:
+        if re.match(r"^(FILLER|DECAP)", master):
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        width, height = sizes[master]
+        area += width * height
+    failures.check(not unknown, "no LEF size for the partition's masters %s" % sorted(unknown)[:5])
+    core = core_area(read_config(config), {"rows": rows})
+    core_um2 = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * area / core_um2
+    print("partition utilization: %.1f%% (%.0f um2 of cells, taps and SRAMs in a core of %.0f um2, %d components)"
+          % (utilization, area, core_um2, len(masters)))
+    print("FIGURE panel_utilization_pct %.2f" % utilization)
+    failures.check(abs(utilization - PANEL_UTILIZATION_PCT) <= PANEL_UTILIZATION_TOLERANCE,
+                   "partition utilization %.1f%% is outside %.0f +- %.0f%%"
+                   % (utilization, PANEL_UTILIZATION_PCT, PANEL_UTILIZATION_TOLERANCE))
 
 
 def check_outline(design, failures):
@@ -325,7 +381,7 @@ def check_layers(design, settings, failures, routed):
 
 
 def check_reservation(design, failures):
-    """Tracks of the reserved layer covered by blockages over the die's full height and free of shapes."""
+    """Tracks of the reserved layer that no shape touches over the die's full height."""
     origin, count, step = design["tracks"]
     half = design["reserved_width"] / 2
     die = design["die"]
@@ -340,22 +396,34 @@ def check_reservation(design, failures):
             reach = max(reach, high)
         return reach >= die[3]
 
-    blocked = [index for index in range(count) if covered(origin + index * step)]
+    # A DEF written after routing lacks the blockages, so the planned stripes stand in for them.
+    if stripes:
+        reserved = [index for index in range(count) if covered(origin + index * step)]
+        source = "%d blockages" % len(stripes)
+    else:
+        reserved = [index for index in range(count) if index % STRIPE_PERIOD < STRIPE_TRACKS]
+        source = "the planned stripes of %d tracks in every %d (the DEF has no %s blockages)" % (
+            STRIPE_TRACKS, STRIPE_PERIOD, RESERVED_LAYER)
+
     used = set()
     for low, high in design["reserved_shapes"]:
         first = max(0, math.floor((low - half - origin) / step) + 1)
         last = min(count - 1, math.ceil((high + half - origin) / step) - 1)
         used.update(range(first, last + 1))
-    taken = sorted(set(blocked) & used)
-    free = len(blocked) - len(taken)
-    share = free / count
-    print("%s reservation: %d stripes, %d of %d tracks blocked over the full height, %d of them crossed by shapes, "
-          "%d free (%.2f%%)" % (RESERVED_LAYER, len(stripes), len(blocked), count, len(taken), free, 100 * share))
+    taken = sorted(set(reserved) & used)
+    kept = len(reserved) - len(taken)
+    share = kept / count
+    free_share = (count - len(used)) / count
+    print("%s reservation from %s: %d of %d tracks reserved, %d of them crossed by shapes, %d kept free (%.2f%%)"
+          % (RESERVED_LAYER, source, len(reserved), count, len(taken), kept, 100 * share))
+    print("%s tracks free of shapes anywhere: %d of %d (%.2f%%)" % (RESERVED_LAYER, count - len(used), count, 100 * free_share))
     print("FIGURE top_m7_reserved_pct %.2f" % (100 * share))
+    print("FIGURE top_m7_free_pct %.2f" % (100 * free_share))
     if taken:
         print("  crossed tracks, such as x = %s um" % ", ".join("%.3f" % ((origin + index * step) / design["scale"]) for index in taken[:5]))
     failures.check(share >= RESERVED_SHARE, "%.2f%% of the %s tracks are kept free, the specification asks for a third"
                    % (100 * share, RESERVED_LAYER))
+    failures.check(not taken, "%d reserved %s tracks carry shapes of the top" % (len(taken), RESERVED_LAYER))
 
 
 def main():
@@ -364,12 +432,14 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform", required=True)
     parser.add_argument("--panel-lef", required=True)
+    parser.add_argument("--panel-def", required=True, help="the partition's DEF, for its utilization")
+    parser.add_argument("--panel-config", required=True)
     parser.add_argument("--routed", action="store_true", help="the DEF must hold the signal routes")
     args = parser.parse_args()
 
     tech_lef = os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")
     sram_lef = os.path.join(args.platform, "lef", REFERENCE_SRAM + ".lef")
-    for path in (args.def_file, args.config, args.panel_lef, tech_lef, sram_lef):
+    for path in (args.def_file, args.config, args.panel_lef, args.panel_def, args.panel_config, tech_lef, sram_lef):
         if not os.path.isfile(path):
             print("CHECK FAIL top floorplan: missing %s" % path)
             return 1
@@ -395,6 +465,7 @@ def main():
     route_shapes(design["special_nets"] or "", True, design, tech_vias, {}, design["reserved_shapes"])
 
     failures = Failures()
+    check_panel_utilization(args.panel_def, args.panel_config, args.platform, failures)
     check_outline(design, failures)
     partitions = check_partitions(design, sizes, failures)
     check_sram_orientations(design, sizes, partitions, failures)

@@ -1,5 +1,6 @@
 # The project's own checks beside sign-off: four-state reset, reference fetch latency, scan
-# shift and SLVT share. Each target runs its bad input first, which must fail, then the design.
+# shift, SLVT share, the top's floorplan and the partition port budgets. Each target runs its
+# bad input first, which must fail, then the design.
 
 include tools/checks.mk
 
@@ -8,8 +9,10 @@ PANEL_RESULTS ?= $(abspath build/dpa_panel/results/asap7/dpa_panel/base)
 CHECKS_BUILD := $(abspath build)/checks
 CHECK_RUN := scripts/check_run.sh
 
-.PHONY: own-checks check-xprop check-fetch check-scan-panel check-slvt-panel check-flat
-own-checks: check-xprop check-fetch check-scan-panel check-slvt-panel
+.PHONY: own-checks check-xprop check-fetch check-scan-panel check-slvt-panel check-flat \
+  check-floorplan-top check-slvt-top check-scan-top check-port-budgets
+own-checks: check-xprop check-fetch check-scan-panel check-slvt-panel \
+  check-floorplan-top check-slvt-top check-scan-top check-port-budgets
 
 # RTL of dpa_top with the macro models, package first
 CHECK_RTL = rtl/common/dpa_pkg.sv \
@@ -110,6 +113,100 @@ check-slvt-panel:
 	  --bad "above the limit of 25%" -- python3 scripts/slvt_share.py $(CHECKS_BUILD)/slvt_bad/netlist.v --top dpa_panel
 	@$(CHECK_RUN) "check-slvt-panel ($(SLVT_PANEL_DESIGN))" $(CHECKS_BUILD)/slvt_panel/slvt.log \
 	  -- python3 scripts/slvt_share.py $(SLVT_PANEL_DESIGN) --top dpa_panel
+
+# SLVT share of the routed top's own netlist; the partitions are counted apart
+SLVT_TOP_DESIGN ?= $(abspath build/dpa_top/final/dpa_top.v)
+
+check-slvt-top:
+	@test -f $(SLVT_TOP_DESIGN) || { echo "FAIL  check-slvt-top: missing $(SLVT_TOP_DESIGN)"; exit 1; }
+	@rm -rf $(CHECKS_BUILD)/slvt_top $(CHECKS_BUILD)/slvt_top_bad
+	@mkdir -p $(CHECKS_BUILD)/slvt_top_bad
+	@sed -f $(SLVT_BAD_SED) $(SLVT_TOP_DESIGN) > $(CHECKS_BUILD)/slvt_top_bad/netlist.v
+	@$(CHECK_RUN) "check-slvt-top, bad input $(notdir $(SLVT_BAD_SED))" $(CHECKS_BUILD)/slvt_top_bad/slvt.log \
+	  --bad "above the limit of 25%" -- python3 scripts/slvt_share.py $(CHECKS_BUILD)/slvt_top_bad/netlist.v --top dpa_top
+	@$(CHECK_RUN) "check-slvt-top ($(SLVT_TOP_DESIGN))" $(CHECKS_BUILD)/slvt_top/slvt.log \
+	  -- python3 scripts/slvt_share.py $(SLVT_TOP_DESIGN) --top dpa_top
+
+# Floorplan of the routed top against its targets, with the partition's utilization from the
+# partition's own DEF. One bad copy has u_panel2 moved out of the partition row, the other an
+# M7 wire on a reserved track.
+FLOORPLAN_TOP_DEF ?= $(abspath build/dpa_top/final/dpa_top.def)
+FLOORPLAN_PANEL_DEF ?= $(abspath build/dpa_panel/final/dpa_panel.def)
+FLOORPLAN_PANEL_LEF ?= $(abspath build/dpa_top/panel/dpa_panel.lef)
+FLOORPLAN_MOVED_SED = tests/cases/top_floorplan_moved_panel.sed
+FLOORPLAN_M7_SED = tests/cases/top_floorplan_m7_crossed.sed
+
+# $(call floorplan_top,NAME,DEF,FOLDER,BAD_TEXT)
+floorplan_top = $(CHECK_RUN) "$(1)" $(3)/floorplan.log $(if $(4),--bad "$(4)") \
+  -- python3 scripts/check_top_floorplan.py --def $(2) --routed --config flow/dpa_top/config.mk \
+  --platform $(FLOW_HOME)/platforms/asap7 --panel-lef $(FLOORPLAN_PANEL_LEF) \
+  --panel-def $(FLOORPLAN_PANEL_DEF) --panel-config flow/dpa_panel/config.mk
+
+check-floorplan-top:
+	@test -f $(FLOORPLAN_TOP_DEF) || { echo "FAIL  check-floorplan-top: missing $(FLOORPLAN_TOP_DEF)"; exit 1; }
+	@rm -rf $(CHECKS_BUILD)/floorplan_top $(CHECKS_BUILD)/floorplan_top_moved $(CHECKS_BUILD)/floorplan_top_m7
+	@mkdir -p $(CHECKS_BUILD)/floorplan_top $(CHECKS_BUILD)/floorplan_top_moved $(CHECKS_BUILD)/floorplan_top_m7
+	@sed -f $(FLOORPLAN_MOVED_SED) $(FLOORPLAN_TOP_DEF) > $(CHECKS_BUILD)/floorplan_top_moved/top.def
+	@sed -f $(FLOORPLAN_M7_SED) $(FLOORPLAN_TOP_DEF) > $(CHECKS_BUILD)/floorplan_top_m7/top.def
+	@for bad in moved m7; do ! cmp -s $(FLOORPLAN_TOP_DEF) $(CHECKS_BUILD)/floorplan_top_$$bad/top.def \
+	  || { echo "FAIL  check-floorplan-top: the bad input $$bad changed nothing"; exit 1; }; done
+	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_MOVED_SED)),$(CHECKS_BUILD)/floorplan_top_moved/top.def,$(CHECKS_BUILD)/floorplan_top_moved,u_panel2 is not in the row along the south edge)
+	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_M7_SED)),$(CHECKS_BUILD)/floorplan_top_m7/top.def,$(CHECKS_BUILD)/floorplan_top_m7,reserved M7 tracks carry shapes of the top)
+	@$(call floorplan_top,check-floorplan-top ($(FLOORPLAN_TOP_DEF)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top,)
+
+# Scan shift through the eight chains of the routed top and its four routed partitions, as one
+# flat netlist. The reset synchronizers keep their asynchronous flops, which have no scan twin,
+# off the chains. The bad copy cuts chain 3 at the lockup latch in front of u_panel2.
+SCAN_TOP_NETLIST ?= $(abspath build/dpa_top/final/dpa_top.v)
+SCAN_TOP_PANEL_NETLIST ?= $(abspath build/dpa_panel/final/dpa_panel.v)
+SCAN_TOP_BAD_SED = tests/cases/scan_top_lockup_cut.sed
+SCAN_TOP_MODELS = $(abspath $(addprefix rtl/models/,fakeram_256x64.v fakeram7_256x256.v fakeram_32x46.v))
+SCAN_TOP_TRACE = --top dpa_top --clock clk --clock s_axi_aclk --high test_mode \
+  --off-chain 'u_reset_ctrl\.u_(core|axi)_sync\.'
+
+# $(call scan_top_run,NAME,FOLDER,BAD_TEXT)
+scan_top_run = $(call scan_files,$(2),$(SCAN_TOP_PANEL_NETLIST) $(2)/netlist.v,$(SCAN_TOP_MODELS)) && \
+  $(CHECK_RUN) "$(1)" $(2)/scan.log $(if $(3),--bad "$(3)") -- scripts/scan_check.sh $(2) \
+  --netlist $(2)/netlist.v --netlist $(SCAN_TOP_PANEL_NETLIST) $(SCAN_TOP_TRACE) \
+  -- $(call CHECK_SIMULATE_NETLIST,$(2)/files.f,scan_tb,$(2))
+
+check-scan-top: check-tools $(CELL_MODELS)/models.f
+	@for file in $(SCAN_TOP_NETLIST) $(SCAN_TOP_PANEL_NETLIST); do \
+	  test -f $$file || { echo "FAIL  check-scan-top: missing $$file"; exit 1; }; done
+	@rm -rf $(CHECKS_BUILD)/scan_top $(CHECKS_BUILD)/scan_top_bad
+	@mkdir -p $(CHECKS_BUILD)/scan_top $(CHECKS_BUILD)/scan_top_bad
+	@cp $(SCAN_TOP_NETLIST) $(CHECKS_BUILD)/scan_top/netlist.v
+	@sed -f $(SCAN_TOP_BAD_SED) $(CHECKS_BUILD)/scan_top/netlist.v > $(CHECKS_BUILD)/scan_top_bad/netlist.v
+	@! cmp -s $(CHECKS_BUILD)/scan_top/netlist.v $(CHECKS_BUILD)/scan_top_bad/netlist.v \
+	  || { echo "FAIL  check-scan-top: $(SCAN_TOP_BAD_SED) changed nothing"; exit 1; }
+	@$(call scan_top_run,check-scan-top$(comma) bad input $(notdir $(SCAN_TOP_BAD_SED)),$(CHECKS_BUILD)/scan_top_bad,does not return scan_in)
+	@$(call scan_top_run,check-scan-top ($(SCAN_TOP_NETLIST)),$(CHECKS_BUILD)/scan_top,)
+
+# Partition port budgets against the routed top in func at SS: first the partition's mean
+# clock arrival and its budgets, then the part of every partition pin that lies in the top.
+# The bad copy of the partition's constraints cuts the budget to 15% of the period.
+BUDGET_TOP_DIR ?= $(abspath build/dpa_top/final)
+BUDGET_PANEL_DIR ?= $(abspath build/dpa_panel)
+BUDGET_BAD_SED = tests/cases/port_budget_tight.sed
+
+# $(call budget_run,NAME,FOLDER,STEP,PANEL_SDC,BAD_TEXT)
+budget_run = BUDGET_STEP=$(3) BUDGET_DIR=$(2) FLOW_HOME=$(FLOW_HOME) \
+  BUDGET_PANEL_NETLIST=$(BUDGET_PANEL_DIR)/final/dpa_panel.v BUDGET_PANEL_SPEF=$(BUDGET_PANEL_DIR)/views/dpa_panel_SS.spef \
+  BUDGET_PANEL_LIB=$(BUDGET_PANEL_DIR)/views/dpa_panel_SS.lib BUDGET_PANEL_SDC=$(4) \
+  BUDGET_TOP_NETLIST=$(BUDGET_TOP_DIR)/dpa_top.v BUDGET_TOP_SPEF=$(BUDGET_TOP_DIR)/dpa_top.spef \
+  BUDGET_TOP_SDC=$(abspath constraints/dpa_top.sdc) \
+  $(CHECK_RUN) "$(1)" $(2)/$(3).log $(if $(5),--bad "$(5)") -- $(CHECK_TIME) $(abspath scripts/port_budgets.tcl)
+
+check-port-budgets:
+	@rm -rf $(CHECKS_BUILD)/port_budgets $(CHECKS_BUILD)/port_budgets_bad
+	@mkdir -p $(CHECKS_BUILD)/port_budgets $(CHECKS_BUILD)/port_budgets_bad
+	@sed -f $(BUDGET_BAD_SED) constraints/dpa_panel.sdc > $(CHECKS_BUILD)/port_budgets_bad/dpa_panel.sdc
+	@! cmp -s constraints/dpa_panel.sdc $(CHECKS_BUILD)/port_budgets_bad/dpa_panel.sdc \
+	  || { echo "FAIL  check-port-budgets: $(BUDGET_BAD_SED) changed nothing"; exit 1; }
+	@$(call budget_run,check-port-budgets partition$(comma) bad input $(notdir $(BUDGET_BAD_SED)),$(CHECKS_BUILD)/port_budgets_bad,panel,$(CHECKS_BUILD)/port_budgets_bad/dpa_panel.sdc,)
+	@$(call budget_run,check-port-budgets$(comma) bad input $(notdir $(BUDGET_BAD_SED)),$(CHECKS_BUILD)/port_budgets_bad,top,,against a budget of 135.6 ps)
+	@$(call budget_run,check-port-budgets partition,$(CHECKS_BUILD)/port_budgets,panel,$(abspath constraints/dpa_panel.sdc),)
+	@$(call budget_run,check-port-budgets,$(CHECKS_BUILD)/port_budgets,top,,)
 
 # Flat timing of the top with its four partitions, both modes at SS and FF, from the netlists and
 # parasitics of the sign-off runs of both levels. The bad copy of the partition's parasitics

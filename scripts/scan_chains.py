@@ -14,6 +14,7 @@ SCAN_CELL = re.compile(r"^SDF")
 PLAIN_SEQUENTIAL = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+LATCH = re.compile(r"^(DLL|DHL)")
 
 
 class Design:
@@ -75,6 +76,8 @@ class Design:
                 master = self.masters[instance]
                 if SCAN_CELL.match(master) and pin == "SI":
                     found.append(("cell", instance, parity))
+                elif LATCH.match(master) and pin == "D":
+                    found.append(("latch", instance, parity))
                 elif master in self.modules and pin.startswith("scan_in["):
                     found.append(("block", (instance, pin), parity))
                 elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
@@ -103,12 +106,14 @@ class Design:
 
 
 class Tracer:
-    def __init__(self, modules):
+    def __init__(self, modules, off_chain=None):
         self.modules = modules
+        self.off_chain = off_chain
         self.designs = {}
         self.failures = []
         self.checked_modules = set()
         self.on_chain = {}
+        self.lockups = {}
 
     def design(self, name):
         if name not in self.designs:
@@ -137,6 +142,18 @@ class Tracer:
             parity ^= path_parity
             if kind == "port":
                 return flops, parity, where, True
+            if kind == "latch":
+                # A lockup latch passes the bit on within the same cycle, so it adds no flop.
+                if where in visited:
+                    self.fail("%s%s: the chain passes %s twice" % (prefix, start_port, where))
+                    return flops, parity, None, False
+                visited.add(where)
+                self.lockups.setdefault(module_name, {})[where] = start_port
+                net = design.pin_net.get((where, "Q"))
+                if net is None:
+                    self.fail("%s%s: lockup latch %s drives nothing" % (prefix, start_port, where))
+                    return flops, parity, None, False
+                continue
             if kind == "cell":
                 if where in visited:
                     self.fail("%s%s: the chain passes %s twice" % (prefix, start_port, where))
@@ -178,16 +195,24 @@ class Tracer:
         missing = sorted(set(scan_cells) - set(on_chain))
         if missing:
             self.fail("%s: %d scan flops on no chain, such as %s" % (module_name, len(missing), missing[:3]))
-        plain = sorted(name for name, master in design.masters.items() if PLAIN_SEQUENTIAL.match(master))
+        lockups = self.lockups.get(module_name, {})
+        plain = sorted(name for name, master in design.masters.items()
+                       if PLAIN_SEQUENTIAL.match(master) and name not in lockups)
         spares = [name for name in plain if name.startswith("spare_")]
         plain = [name for name in plain if not name.startswith("spare_")]
+        if self.off_chain is not None:
+            left = [name for name in plain if self.off_chain.search(name)]
+            plain = [name for name in plain if name not in left]
+            if left:
+                print("%s: %d flops left off the chains as named, %s" % (module_name, len(left), ", ".join(left)))
         if plain:
             self.fail("%s: %d flops or latches without scan, such as %s" % (module_name, len(plain), plain[:3]))
         enable = design.scan_enable_nets()
         loose = sorted(name for name in scan_cells if design.pin_net.get((name, "SE")) not in enable)
         if loose:
             self.fail("%s: %d scan flops whose SE is not scan_en, such as %s" % (module_name, len(loose), loose[:3]))
-        print("%s: %d scan flops, %d spare flops outside the chains" % (module_name, len(scan_cells), len(spares)))
+        print("%s: %d scan flops, %d lockup latches, %d spare flops outside the chains"
+              % (module_name, len(scan_cells), len(lockups), len(spares)))
         for master in sorted({design.masters[name] for name in design.masters} & set(self.modules)):
             self.check_module(master, chain_count)
 
@@ -233,6 +258,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[], help="input driven by the shift clock")
     parser.add_argument("--high", action="append", default=[], help="input held at 1 during the shift")
     parser.add_argument("--include", required=True, help="bench include to write (scan_chains.svh)")
+    parser.add_argument("--off-chain", help="pattern of instances that stay off the chains, such as reset synchronizers")
     args = parser.parse_args()
 
     for path in args.netlist:
@@ -249,7 +275,7 @@ def main():
             print("CHECK FAIL scan chains: %s has no port %s" % (args.top, port))
             return 1
 
-    tracer = Tracer(modules)
+    tracer = Tracer(modules, re.compile(args.off_chain) if args.off_chain else None)
     chains = []
     longest = 0
     for chain in range(args.chains):
