@@ -135,3 +135,39 @@ core.
      - 0
      - 0
      - 7,038 um2 of cells, 55.2%
+   * - route-1, repair after global route skipped
+     - dpa_top
+     - GDS, no ECO round
+     - +11.0
+     - 0
+     - +13.0 (saved constraints)
+     - 2,470
+     - 0
+     - 68%
+   * - route-2, ECO on re-read constraints, limit nets only
+     - dpa_top
+     - GDS, sign-off setup +20.2, hold +2.4
+     - +10.0
+     - 0
+     - +4.2
+     - 2,470
+     - 0
+     - 68%
+   * - route-2, SRAM on its own tree, M5 pair, M9 1.92 um, hold margin 10
+     - dpa_top
+     - GDS, sign-off ir 2.62% and one slew miss
+     - +3.9
+     - 0
+     - +9.5
+     - 2,105
+     - 0
+     - 68%
+   * - route-2, two ECO rounds, loop-state SRAM on the middle bump row
+     - dpa_top
+     - GDS, sign-off setup +24.5, hold +9.6
+     - +18.7
+     - 0
+     - +10.2
+     - 2,414
+     - 0
+     - 68%
