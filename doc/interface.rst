@@ -760,7 +760,7 @@ Normal operation
    * - A second slot event for a stream before the tracker has finished the first (rule 6)
      - The first estimate is dropped without a coefficient write and ``TRK_OVERRUNS`` counts it.
        The second event is processed.
-     - not covered by a bench run
+     - ``silent_slot``
    * - Tracker and AXI on one partition's coefficient bus in the same cycle (rule 7)
      - The tracker goes first and the AXI access follows.
      - ``coef_write``

@@ -54,6 +54,7 @@ EXP_MAGIC = 0xA
 BF_ALWAYS = 0
 BF_ONE_IN_24 = 1
 BF_RANDOM = 2
+BF_HELD = 3
 
 CYCLES_PER_PRB = 12
 
@@ -720,24 +721,26 @@ def run_ref_order():
     sc.read(dm.ADDR_STATUS, mask=0x1F6)
     sc.check_counters(streams=streams)
 
-    # change to stream 1 of the same panel, which is sent first from then on
-    sc.write(dm.ADDR_REF_SEL, 1 << 2)
+    # change to stream 5 of the same panel, which is sent first from then on
+    sc.write(dm.ADDR_REF_SEL, 5 << 2)
     for _ in range(6):
-        traffic(n, {0: (1, 0, 2, 5)})
+        traffic(n, {0: (5, 0, 1, 2)})
         n += 1
+    assert sc.model.capture.active_stream == 5
     sc.read(dm.ADDR_STATUS, mask=0x1F6)
     sc.check_counters(streams=streams)
 
-    # change to panel 1, stream 0; panel 1 starts late in the step of the change so that it is
-    # between sections when the capture switches
-    sc.write(dm.ADDR_REF_SEL, 1 | 0 << 2)
+    # change to panel 1, stream 2; panel 1 starts late in the step of the change so that it is
+    # between sections when the capture switches, and sends stream 2 first from then on
+    sc.write(dm.ADDR_REF_SEL, 1 | 2 << 2)
     assert n % 2 == 0, 'the change must meet a slot boundary of the old stream in its step'
-    traffic(n, {0: (1, 0, 2, 5)}, offsets={1: 400})
+    traffic(n, {0: (5, 0, 1, 2), 1: (2, 0, 1, 5)}, offsets={1: 400})
     assert sc.model.capture.active_panel == 1
     n += 1
     for _ in range(6):
-        traffic(n, {0: (1, 0, 2, 5)})
+        traffic(n, {0: (5, 0, 1, 2), 1: (2, 0, 1, 5)})
         n += 1
+    assert sc.model.capture.active_stream == 2
     sc.read(dm.ADDR_STATUS, mask=0x1F6)
     sc.read(dm.ADDR_REF_SEL)
     sc.check_counters(streams=streams)
@@ -961,8 +964,48 @@ def run_full_scale():
             plan[panel] = sections
         sc.step(plan)
     sc.check_sums(extra_groups=0)
+    sink_stalls(sc)
+    reopened_bank(sc)
     sc.end()
     return sc
+
+
+def sink_stalls(sc, stalls=96, low=12, high=12):
+    """Every sink held low in long spells while each panel sends about 100 PRBs.
+
+    Each spell fills the egress stations, so out_ready must drop with the pushes still on
+    their way. The reference panel sends a new symbol, in which streams 0 to 7 write groups
+    14 and 15 of bank A. The other panels send the two symbols of slot 3 again, which the
+    capture holds since the earlier steps, so the stalled inputs move no fetch against its
+    capture.
+    """
+    plan = {0: [sc.section(0, s, 3, 2, 84, 12) for s in range(dm.STREAMS)]}
+    for panel in (1, 2, 3):
+        plan[panel] = [sc.section(panel, s, 3, symbol, 12 * symbol + 100, 7)
+                       for symbol in (0, 1) for s in range(dm.STREAMS)]
+    sc.step(plan, period=64)
+    for _ in range(stalls):
+        sc.bf_mode(BF_HELD)
+        sc.wait(low)
+        sc.bf_mode(BF_ALWAYS)
+        sc.wait(high)
+    sc.barrier()
+
+
+def reopened_bank(sc):
+    """Bank A of stream 7 reopened without group 15 while stream 6 writes that group.
+
+    Group 15 of stream 7 still holds its sum of slot 3 in the SRAM, and must read zero.
+    """
+    sc.step({0: [sc.section(0, s, 4, 0, 0, 6) for s in (0, 7)]})
+    sc.step({0: [sc.section(0, 0, 5, 0, 0, 6), sc.section(0, 0, 5, 0, 90, 6),
+                 sc.section(0, 7, 5, 0, 0, 6), sc.section(0, 6, 5, 0, 90, 6)]})
+    partition = sc.model.partitions[0]
+    assert partition.parity[7] == 0 and partition.masks[0][7] == 1
+    for stream, bank in ((7, 0), (6, 1)):
+        for group in (0, 14, 15, 16):
+            for half in (0, 1):
+                sc.read(dm.acc_addr(0, bank, stream, group, half))
 
 
 def run_coef_write():
@@ -1045,6 +1088,63 @@ def run_coef_write():
     return sc
 
 
+def overrun_train(sc):
+    """TRK_OVERRUNS past 32, while the engine estimates one stream.
+
+    Stream 1 of panel 0 closes a slot of three groups. The first pass of its estimate alone
+    reads all 46 groups, one at a time, which takes longer than the 18 one-PRB sections that
+    follow on each of panels 1 to 3. Each of those six streams per panel (seen once before)
+    therefore has three events before the engine is free, and two of them are dropped. None of
+    those slots hits, so the last event of each is skipped without a read.
+    """
+    train = {panel: (1, 2, 4, 5, 6, 7) for panel in (1, 2, 3)}
+    plan = {panel: [sc.section(panel, s, 200, 0, 0, 1) for s in streams]
+            for panel, streams in train.items()}
+    sc.step(plan)
+    sc.sync()
+    before = sc.model.overruns
+    plan = {0: [sc.section(0, 1, 55, 0, 0, 1)]}
+    for panel, streams in train.items():
+        plan[panel] = [sc.section(panel, s, 201 + n, 0, 0, 1) for n in range(3) for s in streams]
+    sc.step(plan, offsets={panel: 60 for panel in train})
+    assert sc.model.overruns - before == 36
+    assert len(sc.model.queue) == 19
+    sc.check_tracker_counters()
+    sc.check_coefficients(panels=(0,), streams=(1,), words=(dm.CB_COEF,))
+
+
+def small_lag(sc):
+    """A lag sum below its minimum while the third pass reads, then a stream that reads.
+
+    Stream 1 of panel 2 has never measured a block shift and measures zero again, so pass 2
+    is left out and pass 3 is read while the lag angle of its two weak groups is taken. The
+    estimate is then skipped, and stream 2 of the same panel, whose event waits behind it,
+    must find no response of those reads in its own first pass.
+    """
+    weak = Signal(sc.seed, amplitude=50)
+    slot = 80
+
+    def weak_section(panel, stream, first, count):
+        prbs = [weak.prb(panel, stream, slot, 0, first + n, reference=(0, 0)) for n in range(count)]
+        return dm.section_beats(dm.header_word(stream, slot, 0, first, count), prbs)
+
+    plan = {0: [weak_section(0, 0, 0, 12), sc.section(0, 0, slot, 0, 12, 12)],
+            2: [weak_section(2, 1, 0, 12), sc.section(2, 2, slot, 0, 12, 12)]}
+    sc.step(plan, offsets={2: 100})
+    sc.step({2: [sc.section(2, s, slot + 1, 0, 0, 1) for s in (1, 2)]})
+    partition = sc.model.partitions[2]
+    bank = [e['bank'] for e in sc.model.queue if (e['panel'], e['stream']) == (2, 1)][0]
+    groups = dm.tracker_groups([partition.acc_word(bank, 1, g) for g in range(dm.GROUPS)])
+    assert all(i or q for i, q in groups[:2]) and not any(i or q for i, q in groups[2:])
+    lag_real = groups[1][0] * groups[0][0] + groups[1][1] * groups[0][1]
+    lag_imag = groups[1][1] * groups[0][0] - groups[1][0] * groups[0][1]
+    assert max(abs(lag_real), abs(lag_imag)) < sc.model.tracker.LAG_MINIMUM // 2, (lag_real, lag_imag)
+    sc.check_tracker_counters()
+    results = {e['stream']: e['result'] for e in sc.model.tracker_log if e['panel'] == 2 and e['slot'] == slot}
+    assert results == {1: 'skipped', 2: 'updated'}, results
+    sc.check_coefficients(panels=(2,), streams=(1, 2), words=(dm.CB_COEF,))
+
+
 def run_silent_slot():
     sc = Scenario('silent_slot', seed=101)
     rng = random.Random(101)
@@ -1064,14 +1164,19 @@ def run_silent_slot():
     skipped = [e for e in sc.model.tracker_log if e['slot'] == 51]
     assert skipped and all(e['result'] == 'skipped' for e in skipped)
 
-    # two slot boundaries of one stream within a few PRBs: the first estimate, which needs
-    # many accumulator reads, is dropped as an overrun and the second event is processed
+    # Two slot boundaries of one stream within a few PRBs: the first estimate, which needs
+    # many accumulator reads, is dropped as an overrun and the second event is processed.
+    # Stream 0 closes a slot of three groups between the two, so that it waits while stream 3
+    # is aborted, and its reads must not start before the aborted ones have returned.
     sc.model.allow_overrun = True
-    sc.step({1: [sc.section(1, 3, 60, 0, 0, 2), sc.section(1, 3, 61, 0, 0, 1)]})
-    assert sc.model.overruns == 1 and len(sc.model.queue) == 1
+    sc.step({1: [sc.section(1, 3, 60, 0, 0, 2), sc.section(1, 0, 60, 0, 0, 1),
+                 sc.section(1, 3, 61, 0, 0, 1)]})
+    assert sc.model.overruns == 1 and len(sc.model.queue) == 2
     sc.check_tracker_counters()
-    sc.check_coefficients(panels=(1,), streams=(3,), words=(dm.CB_COEF,))
+    assert sc.model.tracker_log[-2]['stream'] == 0 and sc.model.tracker_log[-2]['result'] == 'updated'
+    sc.check_coefficients(panels=(1,), streams=(0, 3), words=(dm.CB_COEF,))
     sc.check_sums(panels=(0, 1), streams=(0, 1, 2, 3), extra_groups=0)
+    overrun_train(sc)
     sc.model.allow_overrun = False
 
     # Group counts of the slot event. Streams 1 to 6 of panel 1 write exactly two adjacent
@@ -1081,6 +1186,9 @@ def run_silent_slot():
     pairs = {s: [48 * (s - 1) + 23, 48 * (s - 1) + 24] for s in range(1, 7)}
     pairs[0] = [0, 12]
     pairs[7] = [150]
+    # proportional shifts of 1 and integral terms on, so that the low bits of both errors and
+    # both integrators reach the coefficient words
+    sc.write(dm.ADDR_TRK_GAIN, 0x0000_3141)
     for n, prbs in enumerate((pairs, {s: [100] for s in range(dm.STREAMS)})):
         reference = [prb for s in range(dm.STREAMS) for prb in prbs[s]]
         reference = list(dict.fromkeys(reference))
@@ -1093,6 +1201,7 @@ def run_silent_slot():
                        5: 'updated', 6: 'updated', 7: 'skipped'}, results
     sc.check_tracker_counters()
     sc.check_coefficients(panels=(1,), words=(dm.CB_COEF,))
+    small_lag(sc)
     sc.end()
     return sc
 
