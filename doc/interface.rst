@@ -771,7 +771,7 @@ Normal operation
    * - AXI read of the ``ACC`` window while the tracker uses that partition's accumulator port
      - The tracker goes first. The AXI read waits at most until the tracker has finished the
        stream it is reading, then completes with the word.
-     - not covered by a bench run
+     - ``coef_write``
    * - AXI read of the ``ACC`` window of an open bank while the partition writes it
      - The order is free. Each half holds the sum before or after any one PRB's update, and the
        two halves can differ in that. A closed bank reads consistently.
@@ -786,7 +786,7 @@ Normal operation
      - ``ref_order``
    * - ``REF_SEL`` written with the active value
      - Nothing changes.
-     - not covered by a bench run
+     - ``ref_order``
    * - ``REF_SEL`` written again before a change has completed
      - The order of the intermediate steps is free. The capture ends with the last written
        selection active.
