@@ -16,9 +16,12 @@ dpa_top,bench_prb_cycles,12
 dpa_top,cell_area_um2,7322.67
 dpa_top,core_area_um2,137660
 dpa_top,die_area_um2,139311
+dpa_top,excepted_endpoints,0
+dpa_top,exceptions,4
 dpa_top,hold_slack_ns,0.009631
 dpa_top,period_ns,0.904
 dpa_top,power_mw,220.355
 dpa_top,setup_slack_ns,0.024503
 dpa_top,synth_cells,33786
+dpa_top,timed_endpoints,52134
 dpa_top,wire_length_um,775540
