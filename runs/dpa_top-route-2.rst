@@ -84,4 +84,23 @@ M7 tracks kept free                  33.46%
 utilization                          68%
 ===================================  ===========
 
+Clock trees of the final layout, measured by ``flow/scripts/top_report_clock.tcl``
+on the extracted layout (register clock pins, insertion delay from the port):
+
+=======================  ======  ======  ======  ======
+Clock, corner            min     mean    max     spread
+=======================  ======  ======  ======  ======
+clk, slow (ps)           471.5   493.9   503.8   32.4
+clk, fast (ps)           299.7   314.9   324.8   25.2
+axi_clk, slow (ps)       493.1   500.5   504.3   11.2
+axi_clk, fast (ps)       263.0   269.3   270.4   7.4
+=======================  ======  ======  ======  ======
+
+The five SRAM clock pins arrive within 13.5 ps of the register mean at the
+slow corner. Each partition's registers, counted as the arrival at its clock
+pin plus the insertion delay of its timing view, lie 18.8 to 22.7 ps after the
+top's mean at the slow corner and -4.6 to +5.7 ps from it at the fast corner.
+The worst clock slew at a register pin is 41.1 ps. In the partition the clock
+arrives at its registers over 292.4 to 311.9 ps (slow), a spread of 19.5 ps.
+
 The sign-off run of this layout is recorded in dpa_top-signoff-1.rst.
