@@ -36,7 +36,10 @@ checks passed                     3 of 10 run                 every check but mu
 ================================  ==========================  ============================
 
 The power figure counts each partition with its own run's power (38.7 mW);
-the top alone is 65.5 mW.
+the top alone is 65.5 mW. The IR figures of this table were read with the
+partitions at their Liberty power only; with each partition at its own run's
+power, the whole run of runs/dpa_top-signoff-2.rst reads 2.33% on both rails,
+at u_panel2 and u_panel0.
 
 Flat timing
 -----------

@@ -171,3 +171,12 @@ core.
      - 2,414
      - 0
      - 68%
+   * - signoff-2, whole sign-off of the final layout
+     - dpa_top
+     - SIGNOFF PASS
+     - +24.5 (sign-off)
+     - 0
+     - +9.6 (sign-off)
+     - 2,414
+     - 0
+     - 7,323 um2 of cells, 68%
