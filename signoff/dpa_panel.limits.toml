@@ -29,3 +29,13 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# one PRB every 12 cycles, in the workload run that tests the partition where it stands
+[[goal]]
+figure = "bench_prb_cycles"
+max = 12.0
+
+# outline at 54% utilization, fixed at RTL freeze: 103.14 x 180.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 18610

@@ -83,3 +83,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_prb_cycles"
 max = 12.0
+
+# outline from the partitions at 54% utilization and the hub band, fixed at RTL freeze:
+# 471.204 x 295.65 um, 1.59:1
+[[goal]]
+figure = "die_area_um2"
+max = 139320
