@@ -14,7 +14,8 @@ PANEL_RESULTS := $(PANEL_BUILD)/results/asap7/dpa_panel/base
 PANEL_REPORTS := $(PANEL_BUILD)/reports/asap7/dpa_panel/base
 PANEL_ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl report_clock.tcl report_routed.tcl report_ir.tcl)
 PANEL_LATE_SCRIPTS := $(addprefix flow/scripts/,eco.tcl write_views.tcl layout_image.tcl)
-PANEL_FLOW_SCRIPTS := $(filter-out flow/scripts/top_% $(PANEL_ROUTE_SCRIPTS) $(PANEL_LATE_SCRIPTS),$(wildcard flow/scripts/*.tcl))
+PANEL_FLOW_SCRIPTS := $(addprefix flow/scripts/,macros.tcl pdn.tcl pins.tcl report_placed.tcl scan_stitch.tcl \
+  scan_swap.tcl spares.tcl sram_cluster.tcl)
 
 # The list of sources is a prerequisite too, so that a stand-in or a trial copy rebuilds.
 PANEL_SOURCE_LIST := $(PANEL_BUILD)/synth.sources
