@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Landing test: function checks of both levels, the partition's flow through
-# placement with its equivalence and floorplan checks, and the early sign-off
-# of both levels. Every step counts as one test; the last line is the tally.
+# Landing test: function checks and coverage of both levels with their mutants,
+# the partition's flow through placement with its equivalence and floorplan
+# checks, and the early sign-off of both levels. Every step counts as one test;
+# the last line is the tally.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -31,26 +32,31 @@ signoff_partial() {
   [ "$code" -eq 0 ] && echo "$out" | tail -n 1 | grep -q "^SIGNOFF PARTIAL"
 }
 
-# function checks of both levels, beside the layout steps
-step function_panel signoff_partial signoff/dpa_panel.toml --only lock,design,bench,mutants -j 3 --out build/ci/signoff_panel &
-step function_top signoff_partial signoff/dpa_top.toml --only lock,design,bench -j 2 --out build/ci/signoff_top &
+# The top's mutants are the longest step and get 5 cores, the partition's
+# function checks 3 and the layout lane below 4. That leaves 3 of the machine's
+# 15 cores for another level's function checks.
+step mutants_top signoff_partial signoff/dpa_top.toml --only mutants -j 5 --out build/ci/mutants_top &
+step function_panel signoff_partial signoff/dpa_panel.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_panel &
 
 # the partition through placement, its checks and its early sign-off
-step place_panel make place-panel FLOW_THREADS=8
-step floorplan_panel make check-panel FLOW_THREADS=8
-step equivalence_panel make equiv-panel FLOW_THREADS=8
-step early_panel signoff_partial signoff/dpa_panel.toml --early build/dpa_panel/results/asap7/dpa_panel/base/3_place.def -j 8 --out build/ci/early_panel
+step place_panel make place-panel FLOW_THREADS=4
+step floorplan_panel make check-panel FLOW_THREADS=4
+step equivalence_panel make equiv-panel FLOW_THREADS=4
+step early_panel signoff_partial signoff/dpa_panel.toml --early build/dpa_panel/results/asap7/dpa_panel/base/3_place.def -j 4 --out build/ci/early_panel
 
 # the top's netlist, bound to the placed partition's views, and its early sign-off
-step views_panel make views-panel-placed FLOW_THREADS=8
-step synth_top make synth-top FLOW_THREADS=8 TOP_PANEL_VIEWS="$PWD/build/dpa_panel/views_placed"
-step early_top signoff_partial signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v -j 8 --out build/ci/early_top
+step views_panel make views-panel-placed FLOW_THREADS=4
+step synth_top make synth-top FLOW_THREADS=4 TOP_PANEL_VIEWS="$PWD/build/dpa_panel/views_placed"
+step early_top signoff_partial signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v -j 4 --out build/ci/early_top
+
+# the top's function checks and coverage, once the layout lane is free
+step function_top signoff_partial signoff/dpa_top.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_top
 
 wait
 
 passed=$(cat "$status_dir"/*.status | grep -c "^PASS")
 failed=$(cat "$status_dir"/*.status | grep -c "^FAIL")
-expected=9
+expected=10
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "only $((passed + failed)) of $expected steps reported"
   failed=$((expected - passed))
