@@ -209,27 +209,40 @@ check-port-budgets:
 	@$(call budget_run,check-port-budgets,$(CHECKS_BUILD)/port_budgets,top,,)
 
 # Flat timing of the top with its four partitions, both modes at SS and FF, from the netlists and
-# parasitics of the sign-off runs of both levels. The bad copy of the partition's parasitics
-# lacks a tenth of its nets.
+# parasitics of the sign-off runs of both levels, every path judged, port paths included. The
+# sign-off's worst input paths must read alike flat. One bad copy of the partition's parasitics
+# lacks a tenth of its nets, and one bad copy of the top's constraints holds the inputs longer.
 FLAT_TOP_DIR ?= $(abspath build/signoff/dpa_top)
 FLAT_PANEL_DIR ?= $(abspath build/signoff/dpa_panel)
+FLAT_SDC ?= $(abspath constraints/dpa_top.sdc)
+
+# The sign-off's timer takes the lockup latches into the mean clock arrival and the flat timer
+# leaves them out, which moves the reference of axi_clk by 4 ps at SS, so the inputs may differ
+# by up to 5 ps.
+FLAT_PORT_AGREEMENT ?= 5
 FLAT_BAD_SED = tests/cases/flat_spef_cut.sed
+FLAT_BAD_SDC_SED = tests/cases/flat_input_hold_budget.sed
 FLAT_RUNS = func:SS func:FF shift:SS shift:FF
 
-# $(call flat_run,NAME,TOP_DIR,PANEL_DIR,MODE,CORNER,BAD_TEXT)
-flat_run = FLAT_TOP_DIR=$(2) FLAT_PANEL_DIR=$(3) SIGNOFF_MODE=$(4) FLAT_CORNER=$(5) FLOW_HOME=$(FLOW_HOME) \
-  FLAT_REPORT=$(CHECKS_BUILD)/$(1)/$(4)_$(5).tsv \
-  $(CHECK_RUN) "check-flat $(4) $(5)$(if $(6),$(comma) bad input $(notdir $(FLAT_BAD_SED)))" $(CHECKS_BUILD)/$(1)/$(4)_$(5).log \
-  $(if $(6),--bad "$(6)") -- $(CHECK_TIME) $(abspath scripts/flat_timing.tcl)
+# $(call flat_run,NAME,TOP_DIR,PANEL_DIR,MODE,CORNER,SDC,BAD_INPUT,BAD_TEXT)
+flat_run = FLAT_TOP_DIR=$(2) FLAT_PANEL_DIR=$(3) SIGNOFF_MODE=$(4) FLAT_CORNER=$(5) FLAT_SDC=$(6) \
+  FLAT_PORT_AGREEMENT=$(FLAT_PORT_AGREEMENT) FLOW_HOME=$(FLOW_HOME) FLAT_REPORT=$(CHECKS_BUILD)/$(1)/$(4)_$(5).tsv \
+  $(CHECK_RUN) "check-flat $(4) $(5)$(if $(7),$(comma) bad input $(notdir $(7)))" $(CHECKS_BUILD)/$(1)/$(4)_$(5).log \
+  $(if $(8),--bad "$(8)") -- $(CHECK_TIME) $(abspath scripts/flat_timing.tcl)
 
 check-flat:
-	@rm -rf $(CHECKS_BUILD)/flat $(CHECKS_BUILD)/flat_bad
-	@mkdir -p $(CHECKS_BUILD)/flat $(CHECKS_BUILD)/flat_bad/panel/layout $(CHECKS_BUILD)/flat_bad/panel/parasitics
+	@rm -rf $(CHECKS_BUILD)/flat $(CHECKS_BUILD)/flat_bad $(CHECKS_BUILD)/flat_sdc_bad
+	@mkdir -p $(CHECKS_BUILD)/flat $(CHECKS_BUILD)/flat_bad/panel/layout $(CHECKS_BUILD)/flat_bad/panel/parasitics \
+	  $(CHECKS_BUILD)/flat_sdc_bad
 	@test -f $(FLAT_PANEL_DIR)/parasitics/SS.spef || { echo "FAIL  check-flat: missing $(FLAT_PANEL_DIR)/parasitics/SS.spef"; exit 1; }
 	@cp $(FLAT_PANEL_DIR)/layout/final.v $(CHECKS_BUILD)/flat_bad/panel/layout/
 	@sed -f $(FLAT_BAD_SED) $(FLAT_PANEL_DIR)/parasitics/SS.spef > $(CHECKS_BUILD)/flat_bad/panel/parasitics/SS.spef
-	@$(call flat_run,flat_bad,$(FLAT_TOP_DIR),$(CHECKS_BUILD)/flat_bad/panel,func,SS,drivers with loads have no parasitics)
+	@sed -f $(FLAT_BAD_SDC_SED) $(FLAT_SDC) > $(CHECKS_BUILD)/flat_sdc_bad/dpa_top.sdc
+	@! cmp -s $(FLAT_SDC) $(CHECKS_BUILD)/flat_sdc_bad/dpa_top.sdc \
+	  || { echo "FAIL  check-flat: $(FLAT_BAD_SDC_SED) changed nothing"; exit 1; }
+	@$(call flat_run,flat_bad,$(FLAT_TOP_DIR),$(CHECKS_BUILD)/flat_bad/panel,func,SS,$(FLAT_SDC),$(FLAT_BAD_SED),drivers with loads have no parasitics)
+	@$(call flat_run,flat_sdc_bad,$(FLAT_TOP_DIR),$(FLAT_PANEL_DIR),func,FF,$(CHECKS_BUILD)/flat_sdc_bad/dpa_top.sdc,$(FLAT_BAD_SDC_SED),ps in the top's sign-off)
 	@status=0; for run in $(FLAT_RUNS); do \
 	  mode=$${run%%:*}; corner=$${run##*:}; \
-	  $(call flat_run,flat,$(FLAT_TOP_DIR),$(FLAT_PANEL_DIR),$${mode},$${corner},) || status=1; \
+	  $(call flat_run,flat,$(FLAT_TOP_DIR),$(FLAT_PANEL_DIR),$${mode},$${corner},$(FLAT_SDC),,) || status=1; \
 	done; exit $$status
