@@ -16,14 +16,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # test control
-# Sign-off holds scan_en in each mode so that shift and capture are timed apart.
-# Without a mode (the layout flow) it stays free, so that shift paths get hold repair too.
-if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
-  if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
-  } else {
-    set_case_analysis 0 [get_ports scan_en]
-  }
+# Sign-off holds scan_en at 0 in func, so that capture is timed alone. In shift it
+# stays free, so that shift timing covers the D and SI paths and the enable's tree
+# to every scan flop. The layout flow runs without a mode and leaves it free too.
+if {$mode eq "func" && [info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # on-chip variation
@@ -69,21 +66,37 @@ set accumulator_out [get_ports {acc_req_ready acc_rsp_valid acc_rsp_data[*]}]
 set coefficient_in [get_ports {cb_valid cb_write cb_addr[*] cb_wdata[*]}]
 set coefficient_out [get_ports {cb_rvalid cb_rdata[*]}]
 
-# core and test
-set control_in [get_ports {rst_n scan_in[*]}]
-set test_out [get_ports {scan_out[*]}]
+# core
+set control_in [get_ports rst_n]
 
 foreach group [list $ingress_in $egress_in $reference_in $accumulator_in $coefficient_in $control_in] {
   set_input_delay {*}$outside -max $budget $group
   set_input_delay {*}$outside -min 0 $group
 }
 
+# scan chains
+# In the top, each chain enters a partition from a lockup latch that opens at the
+# falling edge, and leaves it into the next partition's latch, which takes the data
+# at that edge. The scan inputs get 73% of the period outside and the scan outputs
+# 70%, and the inside is timed against the rest. The derivation is in the
+# floorplan document.
+set_input_delay {*}$outside -max [expr {0.73 * $period}] [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
 # scan enable
-# It changes only between shift and capture, so it gets the whole period for its
-# buffer tree to every scan flop; sign-off holds it constant in each mode.
-set_input_delay {*}$outside -max 0 [get_ports scan_en]
+# It changes only between shift and capture. At the core clock (the layout flow)
+# its buffer tree to every scan flop gets the whole period. In shift it has the
+# budget of the other inputs.
+if {$mode eq "shift"} {
+  set enable_budget $budget
+} else {
+  set enable_budget 0
+}
+set_input_delay {*}$outside -max $enable_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-foreach group [list $ingress_out $egress_out $reference_out $slot_out $accumulator_out $coefficient_out $test_out] {
+foreach group [list $ingress_out $egress_out $reference_out $slot_out $accumulator_out $coefficient_out] {
   set_output_delay {*}$outside -max $budget $group
   set_output_delay {*}$outside -min 0 $group
 }

@@ -22,12 +22,12 @@ set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
 # test control
-# Sign-off holds scan_en and test_mode in each mode, so that shift and capture are
-# timed apart. Without a mode (the layout flow) both stay free, so that shift paths
-# get hold repair too.
+# Sign-off holds test_mode in each mode and scan_en at 0 in func, so that capture
+# is timed alone. In shift scan_en stays free, so that shift timing covers the D
+# and SI paths and the enable's tree to every scan flop. The layout flow runs
+# without a mode and leaves both free.
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   if {$mode eq "shift"} {
-    set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
   } else {
     set_case_analysis 0 [get_ports scan_en]

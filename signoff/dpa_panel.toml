@@ -27,7 +27,7 @@ sdc = ["constraints/dpa_panel.sdc"]
 name = "shift"
 sdc = ["constraints/dpa_panel.sdc"]
 
-# scan enable settles between shift and capture, so it is timed from the clock edge
+# scan enable: the layout flow gives its buffer tree the whole period (floorplan document)
 [[timing.port]]
 name = ["scan_en"]
 input_ns = [0.0, 0.0]
@@ -38,6 +38,17 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.4972]
 output_ns = [0.0, 0.4972]
+
+# scan ports: 73% and 70% outside, beside the top's lockup latches (floorplan document)
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.6599]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6328]
 
 [[timing.port]]
 name = ["*"]
