@@ -109,3 +109,6 @@ export GND_NETS_VOLTAGES =
 # levels read partition-to-top hold at the fast corner about 5 ps worse than
 # the top does from the partition's timing view, so the round keeps 10 ps.
 export ECO_HOLD_MARGIN = 10
+# Setup is repaired to 15 ps, since a round that stops at zero left the input
+# ports of the panel interface with 2 ps at sign-off.
+export ECO_SETUP_MARGIN = 15

@@ -18,7 +18,7 @@ proc eco_misses {} {
     set scene [sta::find_scene $corner]
     set setup [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
     set hold [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
-    if {$setup < 0} {
+    if {$setup < $::env(ECO_SETUP_MARGIN)} {
       lappend misses "setup $corner $setup"
     }
     if {$hold < $::env(ECO_HOLD_MARGIN)} {
@@ -89,7 +89,7 @@ if {[llength $misses]} {
   foreach net $held {
     $net setDoNotTouch 0
   }
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
   check_placement -verbose

@@ -38,9 +38,11 @@ foreach place [top_panel_places] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
     set mterm [$iterm getMTerm]
     if {[$mterm getName] eq "clk" || [string match scan_* [$mterm getName]]} continue
-    # A pin that reaches many registers has no port register of its own.
+    # A pin that reaches many registers has no port register of its own. The
+    # fetch request's valid enables its whole station word (28 registers), which
+    # must stay near the pin to keep the port budget.
     set found [top_pin_registers $iterm 0]
-    if {[llength $found] > 8} continue
+    if {[llength $found] > 32} continue
     set side [expr {[[$iterm getBBox] yMin] >= ($y + $panel_height / 2.0) * $dbu ? "north" : "south"}]
     foreach register $found {
       dict set $side [$register getName] $register
