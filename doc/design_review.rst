@@ -167,6 +167,112 @@ Second review
        starts at the new stream's next slot boundary.
      - ``ref_order``
 
+Late change
+===========
+
+The late change was reviewed in the same way, from the requirements, the specification and the
+change request only (Zwickau-DPA specification, section Late change). Where the accumulator
+already behaved as the fix requires, the fix is to the text and the bench case confirms it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A stream ends slot ``n`` with PRBs 0 to 2 of group 0, misses every fetch in slot
+       ``n+1``, and reopens the bank in slot ``n+2`` with PRBs 3 to 5, PRB 4 above the
+       threshold. As written, the group in progress went on across the slots and PRB 4 restored
+       slot ``n``'s sum into slot ``n+2``.
+     - high
+     - A part ends at the group's first write since its bank opened, which includes every PRB
+       that carries ``slot_open`` and every bank change. The accumulator already made this test
+       through its first-write select, and the text now states it. The group reads a zero sum
+       with a count of 3.
+     - ``eco_skip``
+   * - L2
+     - PRBs 6 to 11 in one symbol with PRB 9 above the threshold. The definition gave a count
+       of 6, while "ignores the rest of them" allowed 4.
+     - medium
+     - Every later PRB of a skipped part makes its read-add-write with the sum unchanged and the
+       count grown by one, so the count takes every accumulated PRB of the group in that symbol.
+       The accumulator already did this, and the text now says so.
+     - ``eco_skip``
+   * - L3
+     - A bank reopens while its SRAM still holds an earlier slot's sum of group 1, and PRB 9
+       skips the group late in the first symbol. Taken from the raw read, the saved word would
+       bring that sum back with the written bit set.
+     - medium
+     - The saved word and the count base are taken after the written-bit select, as built, so
+       they are zero for a group whose bit was clear. The specification states it.
+     - ``eco_skip``
+   * - L4
+     - Group 2 (PRBs 12 to 17) with PRB 17 above the threshold. A plain compare of the four low
+       PRB bits breaks at PRB 16, and the group would keep PRBs 12 to 15.
+     - medium
+     - The order test compares the PRB's 3-bit offset in its group (``prb - 6g``), which does
+       not wrap. The former 4-bit modulo difference gave the same result, and the offset takes
+       one bit fewer in each stage.
+     - ``eco_skip``
+   * - L5
+     - PRBs 3 to 5, then 0 to 2 of one group in one symbol, or PRBs 0 to 2, 12 to 17, then 3
+       to 5. Neither was among the patterns listed as judged otherwise.
+     - medium
+     - The rule that forms parts is stated in full, with every case in which it departs from
+       the definition. The rule is kept, because judging these cases by the definition would
+       need the symbol of each PRB and a saved word for every group.
+     - ``eco_skip`` (a section going back, a section sent again), a split by another PRB not
+       covered by a bench run
+   * - L6
+     - Every group of a stream skipped for a slot. One paragraph had the tracker test nonzero
+       sums, another implied that zero-sum groups count as written, and the two give different
+       coefficient words.
+     - medium
+     - The tracker tests bits [55:0] for nonzero, and the event's group count only decides
+       whether it reads the bank. The counter for each case is listed, and the Slot tracker
+       paragraph agrees. Such a slot counts once in ``TRK_SKIPS`` and keeps ``COEF`` and the
+       loop state.
+     - ``eco_skip`` (``TRK_SKIPS``, ``COEF``, and the stream's next update from its earlier
+       loop state)
+   * - L7
+     - Group 1 has one PRB above the threshold in symbol 5 only. Read as a six-PRB sum over the
+       slot, the group would be left out of the slot, while the specification keeps the other
+       13 symbols.
+     - medium
+     - Kept, with reason: a large exponent in one symbol must not discard the other symbols'
+       sums, which the tracker needs, and the count tells software how many PRBs were left out.
+       The reason is in the specification.
+     - ``eco_skip``
+   * - L8
+     - The output port is held while a slot's first PRB waits, and a ``THRESHOLD`` write is
+       answered 5,000 cycles after the slot's header arrived. The free window had no end that
+       the ports show.
+     - medium
+     - The window is bounded by port events. A write answered before the slot's first header
+       arrives is used for the slot, one that arrives 4 cycles or more after the last sample of
+       the slot's first PRB is used from the next slot, and the order is free between them.
+     - not covered by a bench run
+   * - L9
+     - A write 100 cycles after a slot opened is first seen in the event of the next slot, about
+       two slots later, and in the coefficients later still, not one slot after the write.
+     - low
+     - The text gives the delay by slot: written in slot ``n``, used from slot ``n+1``, whose
+       event goes out one to two slots after the write, with its correction used in slot
+       ``n+3``.
+     - ``eco_skip`` (mid-slot write)
+   * - L10
+     - A ``THRESHOLD`` write is accepted in the cycle before an AXI reset. One sentence made the
+       first read return the last value written, another let the write be lost.
+     - low
+     - The read returns the value in effect, which is the old or the new one for a write
+       accepted just before the reset, as for any register.
+     - ``eco_skip`` (AXI reset with no write in flight), a write just before the reset not
+       covered by a bench run
+
 Checked and found sound
 =======================
 

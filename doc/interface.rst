@@ -359,7 +359,8 @@ pin, and the top drives or receives each one from a register within 100 um of th
      - out
      - 64
      - ``clk``
-     - accumulator word ``{8'b0, Q[27:0], I[27:0]}``, zero for an unwritten group
+     - accumulator word ``{count[7:0], Q[27:0], I[27:0]}``, zero for an unwritten group, with
+       ``count`` the skip count in the ECO build and zero in the frozen build
    * - ``cb_valid``
      - in
      - 1
@@ -633,11 +634,14 @@ core reset only. Bits not listed read as zero and ignore writes.
 ``{slot, symbol}`` differs from that of the previous header there is not of the reference stream.
 
 All other addresses are unmapped, including the accumulator window's groups 46 to 63. As an
-example, the upper half of group 10 of stream 5 in bank B of partition 2 is at 0xDA54. A
-partition's reserved word 0x40 is at ``0x1100 + 0x400*j``.
+example, the upper half of group 10 of stream 5 in bank B of partition 2 is at 0xDA54. Word 0x40
+of partition ``j``, reserved in the frozen build and ``THRESHOLD`` in the ECO build, is at
+``0x1100 + 0x400*j``.
 
 The accumulator window is read through the tracker's accumulator port. Each half is a separate
-read, so the two halves of a word in an open bank can come from different moments.
+read, so the two halves of a word in an open bank can come from different moments. In the ECO
+build bits [31:24] of half 1 hold the group's skip count (Zwickau-DPA specification, section Late
+change), and in the frozen build they read zero.
 
 Partition register map
 ======================
@@ -671,7 +675,7 @@ Word addresses on the coefficient bus. Words are 32 bits, and bits not listed re
    * - 0x20 + s
      - ``PRBS[s]``
      - RO
-     - PRBs accumulated with a hit, 16 bits, wrapping
+     - PRBs accumulated with a hit, 16 bits, wrapping. The ECO build counts skipped PRBs too.
    * - 0x28
      - ``HDR_ERRORS``
      - RO
@@ -682,9 +686,10 @@ Word addresses on the coefficient bus. Words are 32 bits, and bits not listed re
      - RO
      - bit 0 aligned (a ``last`` has been seen since the core reset)
    * - 0x40
-     - reserved
-     -
-     - exponent threshold of the late change, reads zero, writes ignored
+     - ``THRESHOLD``
+     - RW
+     - ECO build: [3:0] exponent threshold, reset 15, used from each stream's next slot boundary.
+       Frozen build: reserved, reads zero, writes ignored.
    * - others
      - reserved
      -
@@ -850,3 +855,77 @@ Resets and errors
      - All fetches of that slot miss, its streams' slot events carry zero groups, and their
        coefficients stay unchanged.
      - ``partial_band``
+
+ECO build
+---------
+
+These cases concern the late change, which only the ECO build has (Zwickau-DPA specification,
+section Late change). Its bench runs the runs above, and ``eco_round_trip`` in place of
+``reset_round_trip``, because the frozen run reads word 0x40 as reserved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Case
+     - Outcome
+     - Bench run
+   * - ``THRESHOLD`` at 15, its reset value
+     - Samples, sums, counters and coefficient words are those of the frozen build, and every
+       skip count reads zero.
+     - all runs, ``eco_skip``
+   * - One PRB of a group above the threshold, first, in the middle or last in the group
+     - The group's sums of that symbol are left out, the word keeps its earlier sum and the
+       count grows by every PRB of the group in that symbol, those after the one above the
+       threshold included. Other groups and symbols add as usual.
+     - ``eco_skip``
+   * - Group 2 (PRBs 12 to 17, across PRB 16) with PRB 17 above the threshold
+     - The whole group is skipped for that symbol, with a count of six.
+     - ``eco_skip``
+   * - A group continued from two slots earlier in the same bank, the slot between having
+       missed every fetch, with a PRB above the threshold after the slot-open PRB
+     - The slot-open PRB begins a new part, so the group reads a zero sum with its count and no
+       sum of the earlier slot comes back.
+     - ``eco_skip``
+   * - A late skip in a group whose written bit is clear while its SRAM word still holds an
+       earlier slot's sum
+     - The word goes back to zero, not to the earlier sum, and the count starts from zero.
+     - ``eco_skip``
+   * - A group's PRBs of one symbol that do not rise (a section going back, or sent twice), or
+       that another accumulated PRB splits
+     - Each rising run is judged as a part of its own (Zwickau-DPA specification, section Late
+       change).
+     - ``eco_skip`` for a section going back and one sent again, the split by another PRB not
+       covered by a bench run
+   * - Every PRB of a group above the threshold, and group 45 of three PRBs
+     - As above, with a count of six, or three for group 45, per symbol.
+     - ``eco_skip``
+   * - Every group of a stream skipped for a whole slot
+     - The words hold a zero sum and the count, and ``slot_groups`` counts them. The tracker
+       tests bits [55:0], finds no two adjacent nonzero groups and gives no estimate.
+       ``TRK_SKIPS`` counts the event once, and the stream's ``COEF`` word and loop state stay,
+       so its next update starts from the loop state of the one before.
+     - ``eco_skip``
+   * - ``THRESHOLD`` written in mid-slot
+     - The slot in progress keeps the value it started with, and the next slot of each stream
+       uses the new one.
+     - ``eco_skip``
+   * - ``THRESHOLD`` written close to a stream's slot boundary
+     - A write whose response left before the slot's first header reached the partition is used
+       for the slot. One whose request arrives 4 cycles or more after the last sample of the
+       slot's first PRB was on ``out_data`` is used from the next slot. Between the two the order
+       is free for that one slot.
+     - not covered by a bench run
+   * - A group skipped again and again within one slot
+     - The count stops at 255 and the sums of the symbols not skipped go on.
+     - ``eco_skip``
+   * - Core reset alone in mid-traffic with skips active
+     - ``THRESHOLD`` and every stream's active value return to 15, and the sums and counts of
+       both banks read zero. A read of ``THRESHOLD`` in the first cycle after the reset returns
+       15.
+     - ``eco_skip``
+   * - AXI reset alone in mid-traffic with skips active
+     - ``THRESHOLD`` keeps its value and skipping goes on. A read of ``THRESHOLD`` in the first
+       cycle after the reset returns the value in effect, which for a write accepted just
+       before the reset can be the old or the new one.
+     - ``eco_skip``

@@ -467,11 +467,13 @@ The tracker turns each slot event into new coefficients for its stream. It reads
 bank's written groups over the accumulator port, estimates the slope from the lag products of
 adjacent written groups and the phase from the derotated sum, filters both with the stream's loop
 state, reads the stream's ``COEF`` word over the coefficient bus, adds the correction and writes
-it back. It gives no estimate when there are fewer than two adjacent written groups (slope) or no
-written group (phase), or when the lag or derotated sum is below the minimum magnitude. The last
-case is a silent slot. An all-zero reference gives zero sums, and a vectoring CORDIC fed with a
-zero vector turns the same way at every stage and returns the sum of its angle table, about 99.9
-degrees, so the magnitude check is needed and not only the group count.
+it back. A group counts as written for the tracker when its sum is nonzero. The tracker gives no
+estimate, neither slope nor phase, when there are fewer than two adjacent written groups, or when
+the lag or derotated sum is below the minimum magnitude. The last case is a silent slot. An
+all-zero reference gives zero sums, which the event's group count does not show, because that
+count is taken from the written bits. Sums of a few units pass the nonzero test, and a vectoring
+CORDIC fed with a zero or near-zero vector returns a meaningless angle (the sum of its angle
+table, about 99.9 degrees, for a zero one), so the magnitude check is needed as well.
 
 The loop state sits in the 32x46 SRAM at word ``panel*8 + stream``. A 32-bit valid mask, cleared
 by the core reset, makes a stream's state read as zero until its first write. ``CTRL`` bit 0
@@ -726,9 +728,202 @@ Cell counts and timing are to be measured.
 Late change
 ===========
 
-The frozen design reserves what a later change needs. Partition address 0x40 on the coefficient
-bus is already forwarded from AXI, reads as zero and ignores writes, and the top eight bits of
-each accumulator word are zero. The change will skip any group in which a PRB exponent exceeds a
-programmable threshold at that address and count the skipped PRBs in the spare bits. It will be
-applied to the closed partition without moving its outline, pins or macros, and its behaviour is
-specified with it.
+The late change skips accumulator groups whose PRBs carry a large exponent. It is built as an ECO
+of the closed partition, called the ECO build here, and the build frozen at the RTL freeze is
+called the frozen build. The ECO build keeps the partition's outline, pins and macro placement,
+adds no port and leaves the top unchanged. Its threshold arrives on the coefficient bus at
+partition word 0x40, which the top already forwards from AXI (``0x1100 + 0x400*j``), and the
+count of skipped PRBs leaves in bits [63:56] of the accumulator word. In the frozen build word
+0x40 stays reserved (it reads zero and ignores writes) and bits [63:56] stay zero. The rest of
+this specification holds for both builds, except where it calls word 0x40 reserved or bits
+[63:56] zero, which is true of the frozen build only.
+
+Threshold register
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - ``cb_addr``
+     - Name
+     - Access
+     - Content
+   * - 0x40
+     - ``THRESHOLD``
+     - RW
+     - [3:0] exponent threshold, reset 15. Bits [31:4] read zero and ignore writes.
+
+A PRB exceeds the threshold when its exponent (bits [3:0] of udCompParam, 0 to 15) is strictly
+greater than it, so the reset value 15 skips nothing. With ``THRESHOLD`` at 15 the ECO build
+gives the same samples, sums, counters and coefficient words as the frozen build, and only a read
+of word 0x40 differs. A threshold of 0 skips every group that holds a PRB with a nonzero
+exponent. Like the other partition registers, ``THRESHOLD`` is cleared by the core reset only.
+
+Skipped groups
+--------------
+
+A group of a stream in one symbol is the PRBs ``6g`` to ``6g+5`` that the stream sends in that
+symbol, and for group 45 the PRBs 270 to 272. The group is skipped when the exponent of at least
+one of its accumulated PRBs exceeds the threshold. None of its PRBs is then added to the group
+word. The word keeps the sum that it had before the group's first PRB of that symbol, which is
+zero when that PRB was the group's first write since its bank opened, and its count grows by every
+PRB of the group accumulated in that symbol, those after the one above the threshold included (six
+for a whole group, three for group 45). A PRB whose fetch missed is neither judged nor counted. It
+is not accumulated anyway and counts in ``MISSES`` as before.
+
+For example, with ``THRESHOLD`` at 6 a stream sends PRBs 0 to 11 in symbol 2, all with exponent 5
+except PRB 9 with exponent 7. Group 0 adds the sums of PRBs 0 to 5. Group 1 keeps its word from
+symbols 0 and 1, although PRBs 6 to 8 reached the accumulator before PRB 9, and its count grows
+by 6 (PRBs 6 to 8, PRB 9 and PRBs 10 and 11).
+
+Each symbol is judged on its own, so one word can hold the sum of some symbols of the slot and
+count the PRBs of others. We judge per symbol rather than per slot because a large exponent in one
+symbol should not discard the sums of the slot's other symbols, which the tracker needs, while the
+count tells software how many PRBs were left out.
+
+Parts of a group
+----------------
+
+The accumulator does not see the symbol of a PRB, so it judges parts. A part begins at an
+accumulated PRB, and each later accumulated PRB of the partition continues it when all of these
+hold:
+
+* it has the part's stream, bank and group,
+* its offset in the group (``prb - 6g``, 0 to 5) is higher than that of the part's last PRB,
+* it is not the group's first write since its bank opened.
+
+The first accumulated PRB that fails one of them begins a new part. A missed PRB neither continues
+nor ends a part. The PRB that carries ``slot_open`` clears its bank's written mask, so it and
+every first write of a group in a slot begin a new part, and a part never reaches back into an
+earlier slot or the other bank.
+
+Within a part, the PRBs before the first one above the threshold are added as usual. That PRB
+writes back the word as it stood before the part's first PRB, with the count grown by the part's
+PRBs so far and itself. Every later PRB of the part still makes its read-add-write, with the sum
+unchanged and the count grown by one.
+
+A section carries its PRBs in increasing order. A group sent in one section, or split over
+consecutive sections of the stream with no other accumulated PRB in between, is therefore one part,
+and the group is judged exactly as defined above. The rule judges a group otherwise in these cases
+only:
+
+* Another accumulated PRB comes between the group's PRBs of one symbol, from another stream or
+  from another group of the same stream (PRBs 0 to 2, 12 to 17, then 3 to 5). Each side is a
+  part of its own.
+* The group's PRBs of one symbol do not rise, because a later section goes back (PRBs 3 to 5,
+  then 0 to 2) or repeats a PRB (a section sent twice). A new part begins at the first PRB that
+  does not rise. With ``THRESHOLD`` at 6 and only PRB 0 above it, PRBs 3 to 5 are added and the
+  count grows by 3.
+* The group's PRBs of two symbols of one slot rise across the symbol boundary with no other
+  accumulated PRB in between (PRBs 0 to 2 in symbol ``n``, then 3 to 5 in symbol ``n+1``). They
+  are one part, and a PRB above the threshold in either symbol skips both.
+
+Judging these cases by the definition would need the symbol of each PRB and a saved word for
+every group rather than one, so the rule is kept as it stands.
+
+Skip count
+----------
+
+Bits [63:56] of the accumulator word count the skipped PRBs of the group in the slot. The count
+starts from zero with the first write to the group after its bank opened, as the sum does, and an
+unwritten group reads zero. It saturates at 255 and then stays there, while sums go on as usual.
+A slot holds at most 84 PRBs of a group (six in each of 14 symbols), or 168 if every section is
+repeated once, so the limit is reached only by a stream that repeats a group many more times
+within one slot.
+
+A skipped group's word is written, so its written bit is set and ``slot_groups`` counts the group
+even when every symbol of it was skipped. ``PRBS[s]`` still counts every PRB whose fetch hit,
+skipped or not.
+
+When a threshold takes effect
+-----------------------------
+
+``THRESHOLD`` holds the pending value, and each stream has an active copy. When the PRB that
+carries ``slot_open`` reaches the accumulator, the stream's copy takes the pending value, and
+every PRB of that slot is judged with it. Since the slot opens the other bank, each bank of a
+stream holds a slot judged with one value, and the two banks can hold slots judged with
+different values. A group is therefore never judged with two values.
+
+At the ports, a write is used for a stream's slot when its response (``cb_rvalid``) has left the
+partition before the slot's first header reaches the partition port. It is used from the next
+slot on when its request reaches the partition port 4 cycles or more after the cycle in which the
+last sample of the slot's first PRB is on ``out_data`` with ``out_valid`` high. Between the two
+events the order is free for that one slot, as for a ``COEF`` write, and the window is long only
+while the output port holds that PRB back. The second bound has three cycles to spare. That
+sample is on the port at least 2 cycles after it leaves the CORDIC, the copy is made 4 cycles
+after it leaves the CORDIC, and a request changes ``THRESHOLD`` 2 cycles after it reached the
+port.
+
+A value written during slot ``n`` of a stream is thus first used for slot ``n+1``. The slot event
+of slot ``n+1`` goes out at the start of slot ``n+2``, one to two slots after the write, and the
+correction from it is first used in slot ``n+3`` (Slot tracker).
+
+Resets
+------
+
+A core reset alone sets ``THRESHOLD`` and every active copy to 15, ends the part in progress and
+clears the written masks, so that sums and counts of both banks read zero. The first slot of each
+stream after the reset is judged with the value pending at its first PRB, which is 15 unless
+software has written the register since the reset.
+
+An AXI reset alone changes nothing in the partitions. ``THRESHOLD``, the active copies and the
+counts keep their values and skipping goes on. As with any register, a write accepted just before
+an AXI reset may or may not take effect.
+
+An access in the first cycle after either reset completes as the interface describes. A read of
+``THRESHOLD`` then returns 15 after a core reset. After an AXI reset it returns the value in
+effect, which is the last value written before the reset, or the value of a write accepted just
+before it if that write took effect.
+
+What the tracker sees
+---------------------
+
+The top and its tracker are unchanged. The tracker takes bits [55:0] of each word and counts a
+group as written only when they are nonzero (Slot tracker algorithm, section Estimate), so it
+never sees the count. The slot event's group count, taken from the written bits, only decides
+whether the tracker reads the bank at all. A group skipped in every symbol of a slot has a zero
+sum, because its first write in the slot started from zero, so ``slot_groups`` counts it but the
+tracker takes it as unwritten. A group skipped in only some symbols gives the sum of the others,
+and enters the estimate with that weight.
+
+The tracker counts each event once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Counter
+   * - ``slot_groups`` below 2, so the bank is not read
+     - ``TRK_SKIPS``
+   * - Fewer than two adjacent groups with nonzero bits [55:0]
+     - ``TRK_SKIPS``
+   * - Lag or derotated sum below the minimum magnitude
+     - ``TRK_SKIPS``
+   * - Otherwise, coefficient word written
+     - ``TRK_UPDATES``
+   * - A second event of the stream before this one is decided
+     - ``TRK_OVERRUNS``
+
+For a stream whose groups were all skipped for a slot, the event carries the number of groups
+written, up to 46. The tracker reads them, finds no two adjacent groups with a nonzero sum, gives
+no estimate (neither slope nor phase) and counts the event in ``TRK_SKIPS``. The same holds when a
+single group, or no two adjacent groups, are left. The stream's coefficient word and loop state
+stay as they are, and its next update starts from the loop state of its last update. The count
+is seen only through the ``ACC`` window, in bits [31:24] of the upper half.
+
+Implementation
+--------------
+
+The change is local to the accumulator and the register decode. ``panel_regs`` holds the 4-bit
+``THRESHOLD``, and ``dpa_panel`` wires it to ``accum``. ``accum`` adds a 4-bit active threshold
+per stream and the state of the part in progress: its stream, bank and group, the 3-bit offset
+of its last PRB, the number of PRBs taken, a skip flag and the 56-bit word as it stood before the
+part's first PRB. That word and the count base are taken after the written-bit select, so both
+are zero when the group's bit was clear and stale SRAM content is never restored. Keeping the word
+lets a late skip restore it without subtracting the PRB sums already added. The offset needs no
+wrap, because it stays within 0 to 5. The exponent already rides to the write stage, and the count
+takes an 8-bit saturating adder. The read-add-write keeps its three stages and its cycle, so
+throughput and the tracker's read port are as in the frozen build. No register of the frozen
+build changes its name.
