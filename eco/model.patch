@@ -1,0 +1,408 @@
+diff -ruN a/model/dpa_model.py b/model/dpa_model.py
+--- a/model/dpa_model.py
++++ b/model/dpa_model.py
+@@ -41,7 +41,11 @@
+ CB_PRBS = 0x20
+ CB_HDR_ERRORS = 0x28
+ CB_STATUS = 0x29
+-CB_RESERVED_THRESHOLD = 0x40
++CB_THRESHOLD = 0x40
++CB_RESERVED_THRESHOLD = CB_THRESHOLD
++
++THRESHOLD_RESET = 15
++MASK8 = 0xFF
+ 
+ RESP_OKAY = 0
+ RESP_SLVERR = 2
+@@ -270,6 +274,10 @@
+         self.sets = [[0] * STREAMS, [0] * STREAMS]
+         self.masks = [[0] * STREAMS, [0] * STREAMS]
+         self.sums = {}
++        self.counts = {}
++        self.threshold = THRESHOLD_RESET
++        self.active_threshold = [THRESHOLD_RESET] * STREAMS
++        self.group_run = None
+         self.misses = [0] * STREAMS
+         self.prbs = [0] * STREAMS
+         self.hdr_errors = 0
+@@ -316,6 +324,7 @@
+         if slot_open:
+             self.sets[parity][stream] = self.pending[stream]
+             self.masks[parity][stream] = 0
++            self.active_threshold[stream] = self.threshold
+         coef = self.sets[parity][stream]
+         hit, ref_mant = fetch(hdr['slot'], hdr['symbol'], prb)
+         mants = unpack_mantissas(mant)
+@@ -336,15 +345,7 @@
+             sum_re += ti * ri + tq * rq
+             sum_im += tq * ri - ti * rq
+         if hit:
+-            group = prb // 6
+-            key = (parity, stream, group)
+-            bit = 1 << group
+-            if self.masks[parity][stream] & bit:
+-                old_re, old_im = self.sums[key]
+-                self.sums[key] = ((old_re + sum_re) & MASK28, (old_im + sum_im) & MASK28)
+-            else:
+-                self.sums[key] = (sum_re & MASK28, sum_im & MASK28)
+-                self.masks[parity][stream] |= bit
++            self.accumulate(parity, stream, prb, exponent, sum_re, sum_im)
+             self.prbs[stream] = (self.prbs[stream] + 1) & MASK16
+         else:
+             self.misses[stream] = min(MASK16, self.misses[stream] + 1)
+@@ -352,11 +353,52 @@
+         return {'tag': tag, 'samples': samples, 'hit': hit, 'stream': stream,
+                 'slot': hdr['slot'], 'symbol': hdr['symbol'], 'prb': prb}
+ 
++    def accumulate(self, parity, stream, prb, exponent, sum_re, sum_im):
++        """Read-add-write of one accumulated PRB, with the late change's group skip.
++
++        The accumulated PRBs of one group that arrive back to back in rising PRB order are one
++        group of one symbol, and the group's first write since its bank opened (the slot-open
++        PRB among them) always starts a new one. A PRB above the stream's threshold skips that
++        group: the word goes back to where it stood before the group's first PRB, zero for an
++        unwritten group, and the count grows by every PRB of it taken so far and by each later one.
++        """
++        group = prb // 6
++        key = (parity, stream, group)
++        bit = 1 << group
++        written = bool(self.masks[parity][stream] & bit)
++        base = self.sums[key] if written else (0, 0)
++        count = self.counts[key] if written else 0
++        over = exponent > self.active_threshold[stream]
++        run = self.group_run
++        same = run is not None and written and run['key'] == key and run['prb'] < prb
++        if same and run['skip']:
++            skipped = 1
++        elif same and over:
++            base = run['base']
++            skipped = run['taken'] + 1
++        elif over:
++            skipped = 1
++        else:
++            skipped = 0
++        if skipped:
++            new = base
++        else:
++            new = ((base[0] + sum_re) & MASK28, (base[1] + sum_im) & MASK28)
++        if same:
++            run['taken'] += 1
++            run['skip'] = run['skip'] or over
++            run['prb'] = prb
++        else:
++            self.group_run = {'key': key, 'prb': prb, 'taken': 1, 'skip': over, 'base': base}
++        self.sums[key] = new
++        self.counts[key] = min(MASK8, count + skipped)
++        self.masks[parity][stream] |= bit
++
+     def acc_word(self, bank, stream, group):
+         if not (self.masks[bank][stream] >> group) & 1:
+             return 0
+         re_sum, im_sum = self.sums[(bank, stream, group)]
+-        return (im_sum << 28) | re_sum
++        return (self.counts[(bank, stream, group)] << 56) | (im_sum << 28) | re_sum
+ 
+     def cb_read(self, word):
+         if CB_COEF <= word < CB_COEF + 8:
+@@ -373,11 +415,15 @@
+             return self.hdr_errors
+         if word == CB_STATUS:
+             return 1 if self.aligned else 0
++        if word == CB_THRESHOLD:
++            return self.threshold
+         return 0
+ 
+     def cb_write(self, word, value):
+         if CB_COEF <= word < CB_COEF + 8:
+             self.pending[word - CB_COEF] = value & 0xFFFFFFFF
++        elif word == CB_THRESHOLD:
++            self.threshold = value & 0xF
+ 
+ 
+ # reference capture and store
+diff -ruN a/model/gen_cases.py b/model/gen_cases.py
+--- a/model/gen_cases.py
++++ b/model/gen_cases.py
+@@ -1,5 +1,5 @@
+ #!/usr/bin/env python3
+-"""Write the top-level testbench vectors of every run into tests/cases/<run>/."""
++"""Write the top-level testbench vectors of every run into tests/cases/<run>/ (or --out DIR)."""
+ 
+ import cmath
+ import math
+@@ -11,7 +11,7 @@
+ 
+ import dpa_model as dm  # noqa: E402
+ 
+-HEADER_LINE = '// generated by model/gen_cases.py, do not edit\n'
++HEADER_LINE = '// generated by model/gen_cases.py of the ECO build (make eco-cases), do not edit\n'
+ 
+ # bench commands
+ OP_END = 0x00
+@@ -619,8 +619,8 @@
+     return sc
+ 
+ 
+-def run_reset_round_trip():
+-    sc = Scenario('reset_round_trip', seed=41)
++def run_reset_round_trip(name='reset_round_trip'):
++    sc = Scenario(name, seed=41)
+     top_reg = dm.ADDR_TRK_GAIN
+     window = dm.panel_addr(1, dm.CB_COEF + 3)
+     accesses = [(0, top_reg, 0xA5C3_5252), (1, top_reg, 0x3C5A_0101), (0, window, 0x8765_4321),
+@@ -1205,6 +1205,235 @@
+     sc.end()
+     return sc
+ 
++# late change (ECO build)
++
++def exponent_section(sc, panel, stream, slot, symbol, first, count, exponents=None, base=5):
++    """A section whose PRBs carry the exponent base, or the one given per PRB in exponents."""
++    exponents = exponents or {}
++    prbs = [sc.signal.prb(panel, stream, slot, symbol, prb, exponent=exponents.get(prb, base))
++            for prb in range(first, first + count)]
++    return dm.section_beats(dm.header_word(stream, slot, symbol, first, count), prbs)
++
++
++def skip_counts(sc, panel, stream, bank):
++    partition = sc.model.partitions[panel]
++    return {g: partition.counts[(bank, stream, g)] for g in range(dm.GROUPS)
++            if (partition.masks[bank][stream] >> g) & 1}
++
++
++def run_eco_skip():
++    """Group skip by exponent, step by step.
++
++    Panel 0 sends the reference (stream 0) and panel 1 the streams under test, 60 cycles
++    behind. Slot 10 runs at the reset threshold with exponents up to 15 and skips nothing. Slot
++    11 runs at 6: one PRB above it first, in the middle and last in a group, every PRB of a
++    group above it, group 45, a PRB at exactly 6, a missed PRB above it, a group skipped in
++    one symbol and added in the next (so that a late skip restores a nonzero word), and
++    stream 4 above it in every group for the whole slot. The threshold is set to 9 in mid-slot
++    11, which slot 11 must ignore and slot 12 use. Stream 6 then repeats one group until its
++    count stops at 255. A core reset and an AXI reset follow, each in mid-traffic with skips
++    active and with an access in the first cycle after it. Stream 7 closes the run with group 2
++    across PRB 16, a group continued from two slots earlier in a reopened bank after a slot of
++    misses, a late skip over a stale SRAM word and a section going back within a group.
++    """
++    sc = Scenario('eco_skip', seed=111)
++    rng = random.Random(111)
++    threshold = {panel: dm.panel_addr(panel, dm.CB_THRESHOLD) for panel in range(dm.PANELS)}
++    sc.write(dm.ADDR_CTRL, 1)
++    initial_coefficients(sc, rng, panels=(0, 1))
++    offsets = {1: 60}
++    low = (0, 18)
++    top = (264, 9)
++    wide = (0, 60)
++
++    def reference(slot, symbol, ranges, skip=()):
++        """The reference PRBs in the order of their first use, in ascending runs."""
++        order = []
++        for first, count in ranges:
++            order += [prb for prb in range(first, first + count) if prb not in skip and prb not in order]
++        runs = []
++        for prb in order:
++            if runs and runs[-1][1] == prb:
++                runs[-1][1] += 1
++            else:
++                runs.append([prb, prb + 1])
++        return [exponent_section(sc, 0, 0, slot, symbol, a, b - a) for a, b in runs]
++
++    def slot_step(slot, symbol, streams, skip=()):
++        """streams maps stream -> list of (first, count, exponents)."""
++        ranges = [(first, count) for sections in streams.values() for first, count, _ in sections]
++        plan = {0: reference(slot, symbol, ranges, skip),
++                1: [exponent_section(sc, 1, stream, slot, symbol, first, count, exponents)
++                    for stream, sections in streams.items() for first, count, exponents in sections]}
++        return sc.step(plan, offsets=offsets)
++
++    every = lambda first, count, value: {prb: value for prb in range(first, first + count)}
++
++    # slot 10 at the reset threshold: exponents up to 15 skip nothing
++    for symbol in range(2):
++        slot_step(10, symbol, {
++            1: [(0, 18, {3: 15, 7: 12, 16: 14})],
++            2: [(0, 18, every(0, 18, 15))],
++            3: [(264, 9, every(270, 3, 15))],
++            4: [(0, 60, every(0, 60, 13))],
++            5: [(0, 60, {})],
++        })
++    sc.read(threshold[1])
++    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(0,), extra_groups=0)
++    assert all(not any(skip_counts(sc, 1, s, 0).values()) for s in range(1, 6))
++
++    # slot 11 at threshold 6 on panel 1, written while slot 10 is still open
++    sc.write(threshold[1], 0xFFFF_FFF6)
++    sc.read(threshold[1])
++    slot_step(11, 0, {
++        1: [(0, 18, {0: 9, 4: 6, 9: 7, 17: 15})],
++        2: [(0, 18, every(0, 18, 7))],
++        3: [(264, 9, {272: 10})],
++        4: [(0, 60, every(0, 60, 7))],
++        5: [(0, 60, {})],
++    })
++    # PRB 14 misses on every stream, as its reference is not sent, and its exponent is not judged
++    slot_step(11, 1, {
++        1: [(0, 18, {14: 12})],
++        2: [(0, 18, {})],
++        3: [(264, 9, {270: 8})],
++        4: [(0, 60, {prb: 7 + prb % 9 for prb in range(60)})],
++        5: [(0, 60, {})],
++    }, skip=(14,))
++    assert sc.model.partitions[1].misses == [0, 1, 1, 0, 1, 1, 0, 0]
++    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(1,), extra_groups=1)
++
++    # threshold 9 written in mid-slot: slot 11 keeps judging with 6
++    sc.write(threshold[1], 9)
++    slot_step(11, 2, {
++        1: [(0, 18, {5: 7, 6: 8, 12: 10})],
++        2: [(0, 18, {7: 6})],
++        3: [(264, 9, {271: 7})],
++        4: [(0, 60, every(0, 60, 8))],
++        5: [(0, 60, {})],
++    })
++    counts = skip_counts(sc, 1, 1, 1)
++    assert counts[0] == 12 and counts[1] == 12 and counts[2] == 12, counts
++    assert set(skip_counts(sc, 1, 3, 1).items()) >= {(44, 0), (45, 9)}
++    # stream 4's PRB 14 of symbol 1 is above the threshold too, but missed and not counted
++    assert skip_counts(sc, 1, 4, 1) == {g: 17 if g == 2 else 18 for g in range(10)}
++    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(1,), extra_groups=1)
++
++    # slot 12 at threshold 9; slot 11 closes, and stream 4, skipped in every group, gives no
++    # estimate while stream 5 with the same band updates
++    slot_step(12, 0, {
++        1: [(0, 18, {2: 7, 11: 10})],
++        2: [(0, 18, {})],
++        3: [(264, 9, {})],
++        4: [(0, 60, {})],
++        5: [(0, 60, {})],
++    })
++    sc.sync()
++    entries = {e['stream']: e for e in sc.model.tracker_log if e['panel'] == 1 and e['slot'] == 11}
++    assert entries[4]['result'] == 'skipped' and entries[5]['result'] == 'updated', entries
++    # the tracker tests bits [55:0] only: ten groups in the event, every one a zero sum with a
++    # nonzero count, so no written pair, one TRK_SKIPS and no change of COEF or loop state
++    skipped = entries[4]
++    assert skipped['groups'] == 10
++    assert all(w & ((1 << 56) - 1) == 0 and w >> 56 for w in skipped['groups_words'][:10])
++    assert skipped['coef_after'] == skipped['coef_before'] == sc.model.partitions[1].pending[4]
++    assert skipped['loop_after'] == skipped['loop_before'] and skipped['loop_valid']
++    sc.check_tracker_counters()
++    sc.check_coefficients(panels=(1,), streams=(4, 5), words=(dm.CB_COEF,))
++    counts = skip_counts(sc, 1, 1, 0)
++    assert counts[0] == 0 and counts[1] == 6, counts
++    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(0, 1), extra_groups=1)
++
++    # slot 12 closes: stream 4's update starts from the loop state that slot 10 left
++    slot_step(13, 0, {4: [(0, 60, {})], 5: [(0, 60, {})]})
++    sc.sync()
++    entry = [e for e in sc.model.tracker_log if (e['panel'], e['stream'], e['slot']) == (1, 4, 12)][0]
++    assert entry['result'] == 'updated' and entry['loop_before'] == skipped['loop_before'], entry
++    sc.check_coefficients(panels=(1,), streams=(4, 5), words=(dm.CB_COEF,))
++
++    # count limit: group 10 of stream 6 repeated within one symbol, 42 times above the
++    # threshold (252), then once more (258, held at 255), then once below it and once above
++    def repeats(hot, times):
++        plan = {1: [exponent_section(sc, 1, 6, 13, 0, 60, 6, every(60, 6, 12 if hot else 5))
++                    for _ in range(times)]}
++        if not sc.model.partitions[1].seen[6]:
++            plan[0] = reference(13, 0, [(60, 6)])
++        sc.step(plan, offsets=offsets)
++
++    repeats(True, 42)
++    sc.check_groups(1, 0, streams=(6,), groups=(9, 10, 11), halves=(0, 1))
++    repeats(True, 1)
++    sc.check_groups(1, 0, streams=(6,), groups=(10,), halves=(0, 1))
++    repeats(False, 1)
++    repeats(True, 1)
++    assert skip_counts(sc, 1, 6, 0) == {10: 255}
++    sc.check_groups(1, 0, streams=(6,), groups=(10,), halves=(0, 1))
++
++    # core reset in mid-traffic with skips active, then THRESHOLD read in the first cycle
++    sc.write(threshold[2], 3)
++    plan = {0: reference(14, 0, [low]),
++            1: [exponent_section(sc, 1, s, 14, 0, 0, 18, every(0, 18, 12)) for s in (1, 2)]}
++    sc.step(plan, offsets=offsets, cut=(1, 40))
++    sc.core_reset()
++    sc.read(threshold[1], blocking=False)
++    sc.write(dm.ADDR_CTRL, 1, blocking=False)
++    sc.join()
++    sc.read(threshold[2])
++    for symbol in range(2):
++        slot_step(20, symbol, {1: [low + (every(0, 18, 15),)], 2: [low + ({3: 12},)]})
++    assert not any(skip_counts(sc, 1, 1, 0).values())
++    sc.check_sums(panels=(1,), streams=(1, 2), banks=(0, 1), extra_groups=1)
++
++    # AXI reset in mid-traffic with skips active: THRESHOLD and the skipping stay
++    sc.write(threshold[1], 5)
++    slot_step(21, 0, {1: [(0, 18, {})], 2: [(0, 18, {})]})
++    slot_step(22, 0, {1: [(0, 18, {1: 6})], 2: [(0, 18, every(0, 18, 7))]})
++    sc.wait(60)
++    sc.command(OP_AXI_RESET, 6, 1, threshold[1], 2)
++    resp, data = sc.model.read(threshold[1])
++    sc.command(OP_AXI_RD, threshold[1], data, 0xFFFFFFFF, resp)
++    sc.barrier()
++    slot_step(22, 1, {1: [(0, 18, {13: 8})], 2: [(0, 18, {})]})
++    counts = skip_counts(sc, 1, 1, 0)
++    assert counts == {0: 6, 1: 0, 2: 6}, counts
++    sc.check_sums(panels=(1,), streams=(1, 2), banks=(0,), extra_groups=1)
++
++    # stream 7 at threshold 6: group 2 (PRBs 12 to 17) runs across PRB 16, and PRB 17 above
++    # the threshold skips all six
++    partition = sc.model.partitions[1]
++    sc.write(threshold[1], 6)
++    slot_step(30, 0, {7: [(0, 18, {})]})
++    before = partition.sums[(0, 7, 2)]
++    slot_step(30, 1, {7: [(12, 6, {17: 7})]})
++    assert partition.sums[(0, 7, 2)] == before and partition.counts[(0, 7, 2)] == 6
++
++    # PRBs 0 to 2 end slot 30, every fetch of slot 31 misses, and slot 32 reopens bank 0 with
++    # PRBs 3 to 5 (PRB 4 above). Group 0 must start anew at the slot-open PRB 3, so it reads a
++    # zero sum and a count of 3. Group 1 then skips late at PRB 9 over slot 30's word, which the
++    # SRAM still holds, so its first write's zero is restored and the count takes PRBs 6 to 11.
++    slot_step(30, 13, {7: [(0, 3, {})]})
++    slot_step(31, 0, {7: [(0, 6, {})]}, skip=range(6))
++    assert partition.masks[1][7] == 0
++    slot_step(32, 0, {7: [(3, 3, {4: 7}), (6, 6, {9: 7})]})
++    assert partition.sums[(0, 7, 0)] == (0, 0) and partition.sums[(0, 7, 1)] == (0, 0)
++    assert skip_counts(sc, 1, 7, 0) == {0: 3, 1: 6}
++    sc.check_groups(1, 0, streams=(7,), groups=(0, 1, 2), halves=(0, 1))
++
++    # PRBs 3 to 5, then 0 to 2 (PRB 0 above) in one symbol: judged as two parts, so 3 to 5 add
++    slot_step(32, 1, {7: [(3, 3, {}), (0, 3, {0: 7}), (6, 6, {})]})
++    assert skip_counts(sc, 1, 7, 0) == {0: 6, 1: 6}
++    assert partition.sums[(0, 7, 0)] != (0, 0) and partition.sums[(0, 7, 1)] != (0, 0)
++    sc.check_sums(panels=(1,), streams=(7,), banks=(0, 1), extra_groups=1)
++    sc.check_counters(panels=(1,), streams=range(1, 8))
++    sc.read(threshold[1])
++    sc.end()
++    return sc
++
++
++def run_eco_round_trip():
++    return run_reset_round_trip('eco_round_trip')
++
++
+ 
+ RUNS = {
+     'workload': run_workload,
+@@ -1218,12 +1447,18 @@
+     'coef_write': run_coef_write,
+     'backpressure': run_backpressure,
+     'silent_slot': run_silent_slot,
++    'eco_skip': run_eco_skip,
++    'eco_round_trip': run_eco_round_trip,
+ }
+ 
+ 
+ def main(argv):
+     root = os.path.join(dm.ROOT, 'tests', 'cases')
+-    names = argv[1:] or list(RUNS)
++    names = argv[1:]
++    if names[:1] == ['--out']:
++        root = names[1]
++        names = names[2:]
++    names = names or list(RUNS)
+     for name in names:
+         sc = RUNS[name]()
+         folder = sc.write_files(root)
