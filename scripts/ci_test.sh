@@ -33,10 +33,16 @@ signoff_partial() {
 }
 
 # The top's mutants are the longest step and get 5 cores, the partition's
-# function checks 3 and the layout lane below 4. That leaves 3 of the machine's
-# 15 cores for another level's function checks.
+# function checks 3, the patched partition's 3 and the layout lane below 4.
 step mutants_top signoff_partial signoff/dpa_top.toml --only mutants -j 5 --out build/ci/mutants_top &
 step function_panel signoff_partial signoff/dpa_panel.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_panel &
+
+# the late change: the patched partition's function checks, on the last 3 cores
+eco_function() {
+  make --no-print-directory eco-src && signoff_partial signoff/dpa_panel_eco.toml \
+    --only lock,design,bench,coverage,mutants -j 3 --out build/ci/signoff_panel_eco
+}
+step function_panel_eco eco_function &
 
 # the partition through placement, its checks and its early sign-off
 step place_panel make place-panel FLOW_THREADS=4
@@ -56,7 +62,7 @@ wait
 
 passed=$(cat "$status_dir"/*.status | grep -c "^PASS")
 failed=$(cat "$status_dir"/*.status | grep -c "^FAIL")
-expected=10
+expected=11
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "only $((passed + failed)) of $expected steps reported"
   failed=$((expected - passed))
