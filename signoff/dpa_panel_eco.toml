@@ -1,0 +1,122 @@
+include = "signoff/dpa_panel.limits.toml"
+design = "designs/dpa_panel_eco.json"
+
+[files]
+synth = "build/dpa_panel_eco/synth/dpa_panel.v"
+def = "build/dpa_panel_eco/final/dpa_panel.def"
+gds = "build/dpa_panel_eco/final/dpa_panel.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+# the top's memories, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/models/fakeram_32x46.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpa_panel.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpa_panel.sdc"]
+
+# scan enable: the layout flow gives its buffer tree the whole period (floorplan document)
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.0]
+
+# partition port budgets: 55% of the period outside, derived in the floorplan document
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4972]
+output_ns = [0.0, 0.4972]
+
+# scan inputs: 73% outside, after the top's lockup latches (floorplan document)
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.6599]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first placement"
+
+# The fetch response carries the whole store word. The partition uses the
+# mantissas; the exponent and the tag (bits 255:216) are checked by the top.
+[[allow]]
+what = "unread_input"
+names = ["ref_rsp_data[216]", "ref_rsp_data[217]", "ref_rsp_data[218]", "ref_rsp_data[219]", "ref_rsp_data[220]", "ref_rsp_data[221]", "ref_rsp_data[222]", "ref_rsp_data[223]", "ref_rsp_data[224]", "ref_rsp_data[225]", "ref_rsp_data[226]", "ref_rsp_data[227]", "ref_rsp_data[228]", "ref_rsp_data[229]", "ref_rsp_data[230]", "ref_rsp_data[231]", "ref_rsp_data[232]", "ref_rsp_data[233]", "ref_rsp_data[234]", "ref_rsp_data[235]", "ref_rsp_data[236]", "ref_rsp_data[237]", "ref_rsp_data[238]", "ref_rsp_data[239]", "ref_rsp_data[240]", "ref_rsp_data[241]", "ref_rsp_data[242]", "ref_rsp_data[243]", "ref_rsp_data[244]", "ref_rsp_data[245]", "ref_rsp_data[246]", "ref_rsp_data[247]", "ref_rsp_data[248]", "ref_rsp_data[249]", "ref_rsp_data[250]", "ref_rsp_data[251]", "ref_rsp_data[252]", "ref_rsp_data[253]", "ref_rsp_data[254]", "ref_rsp_data[255]"]
+reason = "the exponent and tag bits of the reference word are not used inside the partition"
+
+# The late change is patched into the frozen, routed partition: its ports,
+# pins and their order, its outline and the place of every cell stay. The
+# patch removes the cells that it leaves without a load (the old logic of the
+# changed registers' inputs and the ties on the SRAMs' spare data bits).
+[frozen]
+start = "build/dpa_panel/final/dpa_panel.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "ECO on the closed partition: outline, pins and macros do not move, and only new cells are placed; the cells listed under except are removed because the patch leaves them without a load"
+# the 138 cells that flow/eco/eco_apply.tcl reports as removed (6_eco_apply.txt of the patch round)
+except = ["_49759_", "_49760_", "_49761_", "_49780_", "_49781_", "_49783_", "_49850_", "_49851_",
+  "_49853_", "_49854_", "_49855_", "_49856_", "_49857_", "_49858_", "_49859_", "_49860_",
+  "_49861_", "_49862_", "_49863_", "_49864_", "_49865_", "_49866_", "_49867_", "_49868_",
+  "_49869_", "_49870_", "_49871_", "_49872_", "_49873_", "_49874_", "_49875_", "_49876_",
+  "_49877_", "_49878_", "_49879_", "_49880_", "_49881_", "_49882_", "_49883_", "_49884_",
+  "_49885_", "_49886_", "_49887_", "_49888_", "_49889_", "_49890_", "_49891_", "_49892_",
+  "_49893_", "_49894_", "_49895_", "_49896_", "_49897_", "_49898_", "_49899_", "_49900_",
+  "_49901_", "_49902_", "_49903_", "_49904_", "_49905_", "_49906_", "_52516_", "_52517_",
+  "_52518_", "_52519_", "_52520_", "_52521_", "_52522_", "_52523_", "_52524_", "_52525_",
+  "_52526_", "_52527_", "_52528_", "_52529_", "_52530_", "_52531_", "_52532_", "_52533_",
+  "_52534_", "_52535_", "_52536_", "_52537_", "_52599_", "_52600_", "_52601_", "_52602_",
+  "_52603_", "_52604_", "_52605_", "_52606_", "_52607_", "_52608_", "_52609_", "_52610_",
+  "_52611_", "_52612_", "_52613_", "_52614_", "_52615_", "_52616_", "_52617_", "_52618_",
+  "_52619_", "_52620_", "u_accum.gen_sram[0].u_sram.u_macro_10",
+  "u_accum.gen_sram[0].u_sram.u_macro_11", "u_accum.gen_sram[0].u_sram.u_macro_12",
+  "u_accum.gen_sram[0].u_sram.u_macro_13", "u_accum.gen_sram[0].u_sram.u_macro_14",
+  "u_accum.gen_sram[0].u_sram.u_macro_15", "u_accum.gen_sram[0].u_sram.u_macro_16",
+  "u_accum.gen_sram[0].u_sram.u_macro_9", "u_accum.gen_sram[1].u_sram.u_macro_17",
+  "u_accum.gen_sram[1].u_sram.u_macro_18", "u_accum.gen_sram[1].u_sram.u_macro_19",
+  "u_accum.gen_sram[1].u_sram.u_macro_20", "u_accum.gen_sram[1].u_sram.u_macro_21",
+  "u_accum.gen_sram[1].u_sram.u_macro_22", "u_accum.gen_sram[1].u_sram.u_macro_23",
+  "u_accum.gen_sram[1].u_sram.u_macro_24", "u_accum.gen_sram[2].u_sram.u_macro_25",
+  "u_accum.gen_sram[2].u_sram.u_macro_26", "u_accum.gen_sram[2].u_sram.u_macro_27",
+  "u_accum.gen_sram[2].u_sram.u_macro_28", "u_accum.gen_sram[2].u_sram.u_macro_29",
+  "u_accum.gen_sram[2].u_sram.u_macro_30", "u_accum.gen_sram[2].u_sram.u_macro_31",
+  "u_accum.gen_sram[2].u_sram.u_macro_32", "u_accum.gen_sram[3].u_sram.u_macro_33",
+  "u_accum.gen_sram[3].u_sram.u_macro_34", "u_accum.gen_sram[3].u_sram.u_macro_35",
+  "u_accum.gen_sram[3].u_sram.u_macro_36", "u_accum.gen_sram[3].u_sram.u_macro_37",
+  "u_accum.gen_sram[3].u_sram.u_macro_38", "u_accum.gen_sram[3].u_sram.u_macro_39",
+  "u_accum.gen_sram[3].u_sram.u_macro_40"]
+
+# Targets of the ECO, from its plan: about 240 new registers (the threshold,
+# the active copies, the group in progress and the exponent's way through the
+# datapath), some 600 cells of logic and room for hold buffers, and no frozen
+# cell moved.
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
