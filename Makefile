@@ -5,22 +5,26 @@ all: views-panel views-top image-panel image-top
 
 include flow/flow.mk
 include flow/top.mk
+include flow/eco/eco.mk
+-include eco/eco.mk
 -include scripts/checks.mk
+include flow/handoff.mk
 
 # the landing test, as the README names it
 test:
 	scripts/ci_test.sh
 
-# Both levels from this checkout to GDS and views, the sign-off command on each
-# level (the partition first, because the top's levels check reads its run),
-# then the project's own checks and flat timing on those runs. Every step runs,
-# and the target fails if any of them failed.
+# Every level from this checkout to GDS and views, the late change included,
+# the sign-off command on each level, the project's own checks and flat timing
+# on both builds, and the hand-off set. Every step runs, and the target fails
+# if any of them failed.
 SIGNOFF_JOBS ?= 4
 
 signoff:
 	@status=0; \
-	$(MAKE) all FLOW_THREADS=$(FLOW_THREADS) || exit 1; \
-	signoff run signoff/dpa_panel.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/dpa_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) all eco FLOW_THREADS=$(FLOW_THREADS) || exit 1; \
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_levels.sh || status=1; \
 	$(MAKE) -k check-panel own-checks check-flat || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
+	$(MAKE) handoff FLOW_THREADS=$(FLOW_THREADS) || status=1; \
 	exit $$status

@@ -1,0 +1,33 @@
+#!/usr/bin/env bash
+# Sign-off of every level, two at a time: the frozen and the patched partition
+# first, since each top's levels check reads its partition's run, then the two
+# tops. With nothing open in signoff/pending the runs take the release bars.
+set -u
+cd "$(dirname "$0")/.."
+
+jobs=${SIGNOFF_JOBS:-4}
+release=--release
+if grep -q '[^[:space:]]' signoff/pending 2>/dev/null; then
+  release=
+fi
+logs=build/signoff_logs
+mkdir -p "$logs"
+
+run() {
+  signoff run "signoff/$1.toml" -j "$jobs" $release > "$logs/$1.log" 2>&1
+  echo $? > "$logs/$1.status"
+  echo "$1: $(tail -n 1 "$logs/$1.log")"
+}
+
+run dpa_panel &
+run dpa_panel_eco &
+wait
+run dpa_top &
+run dpa_top_eco &
+wait
+
+status=0
+for level in dpa_panel dpa_panel_eco dpa_top dpa_top_eco; do
+  [ "$(cat "$logs/$level.status" 2>/dev/null)" = 0 ] || status=1
+done
+exit $status
