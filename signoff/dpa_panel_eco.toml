@@ -77,7 +77,7 @@ reason = "the exponent and tag bits of the reference word are not used inside th
 start = "build/dpa_panel/final/dpa_panel.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO on the closed partition: outline, pins and macros do not move, and only new cells are placed; the cells listed under except are removed because the patch leaves them without a load"
-# the 138 cells that flow/eco/eco_apply.tcl reports as removed (6_eco_apply.txt of the patch round)
+# the 255 cells that flow/eco/eco_apply.tcl reports as removed (6_eco_apply.txt of the patch round)
 except = ["_49759_", "_49760_", "_49761_", "_49780_", "_49781_", "_49783_", "_49850_", "_49851_",
   "_49853_", "_49854_", "_49855_", "_49856_", "_49857_", "_49858_", "_49859_", "_49860_",
   "_49861_", "_49862_", "_49863_", "_49864_", "_49865_", "_49866_", "_49867_", "_49868_",
@@ -88,26 +88,40 @@ except = ["_49759_", "_49760_", "_49761_", "_49780_", "_49781_", "_49783_", "_49
   "_49901_", "_49902_", "_49903_", "_49904_", "_49905_", "_49906_", "_52516_", "_52517_",
   "_52518_", "_52519_", "_52520_", "_52521_", "_52522_", "_52523_", "_52524_", "_52525_",
   "_52526_", "_52527_", "_52528_", "_52529_", "_52530_", "_52531_", "_52532_", "_52533_",
-  "_52534_", "_52535_", "_52536_", "_52537_", "_52599_", "_52600_", "_52601_", "_52602_",
+  "_52534_", "_52535_", "_52536_", "_52537_", "_52543_", "_52544_", "_52545_", "_52546_",
+  "_52547_", "_52548_", "_52549_", "_52550_", "_52551_", "_52552_", "_52553_", "_52554_",
+  "_52555_", "_52556_", "_52557_", "_52558_", "_52559_", "_52560_", "_52561_", "_52562_",
+  "_52563_", "_52564_", "_52565_", "_52566_", "_52567_", "_52568_", "_52569_", "_52570_",
+  "_52571_", "_52572_", "_52573_", "_52574_", "_52575_", "_52576_", "_52577_", "_52578_",
+  "_52579_", "_52580_", "_52581_", "_52582_", "_52583_", "_52584_", "_52585_", "_52586_",
+  "_52587_", "_52588_", "_52589_", "_52590_", "_52591_", "_52592_", "_52593_", "_52594_",
+  "_52595_", "_52596_", "_52597_", "_52598_", "_52599_", "_52600_", "_52601_", "_52602_",
   "_52603_", "_52604_", "_52605_", "_52606_", "_52607_", "_52608_", "_52609_", "_52610_",
   "_52611_", "_52612_", "_52613_", "_52614_", "_52615_", "_52616_", "_52617_", "_52618_",
-  "_52619_", "_52620_", "u_accum.gen_sram[0].u_sram.u_macro_10",
-  "u_accum.gen_sram[0].u_sram.u_macro_11", "u_accum.gen_sram[0].u_sram.u_macro_12",
-  "u_accum.gen_sram[0].u_sram.u_macro_13", "u_accum.gen_sram[0].u_sram.u_macro_14",
-  "u_accum.gen_sram[0].u_sram.u_macro_15", "u_accum.gen_sram[0].u_sram.u_macro_16",
-  "u_accum.gen_sram[0].u_sram.u_macro_9", "u_accum.gen_sram[1].u_sram.u_macro_17",
-  "u_accum.gen_sram[1].u_sram.u_macro_18", "u_accum.gen_sram[1].u_sram.u_macro_19",
-  "u_accum.gen_sram[1].u_sram.u_macro_20", "u_accum.gen_sram[1].u_sram.u_macro_21",
-  "u_accum.gen_sram[1].u_sram.u_macro_22", "u_accum.gen_sram[1].u_sram.u_macro_23",
-  "u_accum.gen_sram[1].u_sram.u_macro_24", "u_accum.gen_sram[2].u_sram.u_macro_25",
-  "u_accum.gen_sram[2].u_sram.u_macro_26", "u_accum.gen_sram[2].u_sram.u_macro_27",
-  "u_accum.gen_sram[2].u_sram.u_macro_28", "u_accum.gen_sram[2].u_sram.u_macro_29",
-  "u_accum.gen_sram[2].u_sram.u_macro_30", "u_accum.gen_sram[2].u_sram.u_macro_31",
-  "u_accum.gen_sram[2].u_sram.u_macro_32", "u_accum.gen_sram[3].u_sram.u_macro_33",
-  "u_accum.gen_sram[3].u_sram.u_macro_34", "u_accum.gen_sram[3].u_sram.u_macro_35",
-  "u_accum.gen_sram[3].u_sram.u_macro_36", "u_accum.gen_sram[3].u_sram.u_macro_37",
-  "u_accum.gen_sram[3].u_sram.u_macro_38", "u_accum.gen_sram[3].u_sram.u_macro_39",
-  "u_accum.gen_sram[3].u_sram.u_macro_40"]
+  "_52619_", "_52620_", "_52621_", "_52622_", "_52623_", "_52624_", "_52625_", "_52626_",
+  "_52627_", "_52628_", "_52629_", "_52630_", "_52631_", "_52632_", "_52633_", "_52634_",
+  "_52635_", "_52636_", "_52637_", "_52638_", "_52639_", "_52640_", "_52641_", "_52642_",
+  "_52643_", "_52644_", "_52645_", "_52646_", "_52647_", "_52648_", "_52649_", "_52650_",
+  "_52651_", "_52652_", "_52653_", "_52654_", "_52655_", "_52656_", "_52657_", "_52658_",
+  "_52659_", "_52660_", "_52661_", "_52662_", "_52663_", "_52664_", "_52665_", "_52666_",
+  "_52667_", "_52668_", "_52669_", "_52670_", "_52671_", "_52672_", "_52673_", "_52674_",
+  "_52675_", "_52676_", "rebuffer1104", "rebuffer1105", "rebuffer1178", "rebuffer1179",
+  "rebuffer1180", "u_accum.gen_sram[0].u_sram.u_macro_10", "u_accum.gen_sram[0].u_sram.u_macro_11",
+  "u_accum.gen_sram[0].u_sram.u_macro_12", "u_accum.gen_sram[0].u_sram.u_macro_13",
+  "u_accum.gen_sram[0].u_sram.u_macro_14", "u_accum.gen_sram[0].u_sram.u_macro_15",
+  "u_accum.gen_sram[0].u_sram.u_macro_16", "u_accum.gen_sram[0].u_sram.u_macro_9",
+  "u_accum.gen_sram[1].u_sram.u_macro_17", "u_accum.gen_sram[1].u_sram.u_macro_18",
+  "u_accum.gen_sram[1].u_sram.u_macro_19", "u_accum.gen_sram[1].u_sram.u_macro_20",
+  "u_accum.gen_sram[1].u_sram.u_macro_21", "u_accum.gen_sram[1].u_sram.u_macro_22",
+  "u_accum.gen_sram[1].u_sram.u_macro_23", "u_accum.gen_sram[1].u_sram.u_macro_24",
+  "u_accum.gen_sram[2].u_sram.u_macro_25", "u_accum.gen_sram[2].u_sram.u_macro_26",
+  "u_accum.gen_sram[2].u_sram.u_macro_27", "u_accum.gen_sram[2].u_sram.u_macro_28",
+  "u_accum.gen_sram[2].u_sram.u_macro_29", "u_accum.gen_sram[2].u_sram.u_macro_30",
+  "u_accum.gen_sram[2].u_sram.u_macro_31", "u_accum.gen_sram[2].u_sram.u_macro_32",
+  "u_accum.gen_sram[3].u_sram.u_macro_33", "u_accum.gen_sram[3].u_sram.u_macro_34",
+  "u_accum.gen_sram[3].u_sram.u_macro_35", "u_accum.gen_sram[3].u_sram.u_macro_36",
+  "u_accum.gen_sram[3].u_sram.u_macro_37", "u_accum.gen_sram[3].u_sram.u_macro_38",
+  "u_accum.gen_sram[3].u_sram.u_macro_39", "u_accum.gen_sram[3].u_sram.u_macro_40"]
 
 # Targets of the ECO, from its plan: about 240 new registers (the threshold,
 # the active copies, the group in progress and the exponent's way through the

@@ -41,7 +41,7 @@ $(ECO_PANEL_BUILD)/final.done: $(ECO_PANEL_NETLIST) $(FROZEN_PANEL_BUILD)/final.
 	mkdir -p $(ECO_PANEL_PATCH) $(ECO_PANEL_ROUND) $(ECO_PANEL_FINAL) $(ECO_PANEL_BUILD)/results/asap7/dpa_panel/patch
 	python3 flow/eco/eco_patch.py --top dpa_panel --frozen $(FROZEN_PANEL_BUILD)/synth/dpa_panel.v \
 	  --changed $(ECO_PANEL_NETLIST) --layout $(FROZEN_PANEL_BUILD)/final/dpa_panel.v \
-	  --liberty $(PANEL_SLOW_LIBS) --out $(ECO_PANEL_PATCH)/patch.tcl > $(ECO_PANEL_PATCH)/patch.txt \
+	  --liberty $(PANEL_SLOW_LIBS) --inserted 'scan_out*' --out $(ECO_PANEL_PATCH)/patch.tcl > $(ECO_PANEL_PATCH)/patch.txt \
 	  || { cat $(ECO_PANEL_PATCH)/patch.txt; exit 1; }
 	head -1 $(ECO_PANEL_PATCH)/patch.txt
 	for suffix in odb sdc spef; do \

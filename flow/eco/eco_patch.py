@@ -4,10 +4,11 @@
 We compare the netlist that the frozen layout was built from with the netlist of
 the changed RTL, endpoint by endpoint. An endpoint is an input of a register, clock
 gate, latch or macro, or an output port. Both netlists are simulated from the same
-random values at their leaves (registers, macros, input ports and constants), 8,192
-patterns at a time. An endpoint whose values differ, whose cone reaches a new
+random values at their leaves (registers, macros, input ports and constants), 12,288
+patterns at a time: a third at even odds, a third mostly 0 and a third mostly 1. An endpoint whose values differ, whose cone reaches a new
 register, or that belongs to a new register, gets its cone from the new netlist. The copy stops at any net whose
-values equal a net that the layout still has, so unchanged logic is reused. Nets
+values equal a net that the layout still has and that no new register feeds, so
+unchanged logic is reused. Nets
 that hardly ever toggle are never taken as equal, since their values say little.
 The result is a Tcl file of lists that flow/eco/eco_apply.tcl carries out on
 the routed database. Sign-off's equivalence check then proves the patched netlist
@@ -15,6 +16,7 @@ against the new one.
 """
 
 import argparse
+import fnmatch
 import gzip
 import os
 import random
@@ -27,10 +29,21 @@ sys.setrecursionlimit(200000)
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 from netlist import NetlistError, bits_of, read_netlists  # noqa: E402
 
-WIDTH = 8192
+BLOCK = 4096
+WIDTH = 3 * BLOCK
 MASK = (1 << WIDTH) - 1
 RARE = 32
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
+
+
+def leaf_patterns(leaf):
+    """Values of a leaf: a block at even odds, one mostly 0 and one mostly 1, so
+    that wide AND and OR terms and equality compares are also exercised."""
+    draw = random.Random(leaf).getrandbits
+    even = draw(BLOCK)
+    sparse = draw(BLOCK) & draw(BLOCK) & draw(BLOCK)
+    dense = draw(BLOCK) | draw(BLOCK) | draw(BLOCK)
+    return even | (sparse << BLOCK) | (dense << (2 * BLOCK))
 
 
 def read_libraries(paths):
@@ -161,7 +174,7 @@ class Netlist:
             elif leaf == "const:1":
                 result = MASK
             else:
-                result = random.Random(leaf).getrandbits(WIDTH)
+                result = leaf_patterns(leaf)
         else:
             name, pin = self.driver[net]
             master = self.masters[name]
@@ -229,6 +242,8 @@ def main():
     parser.add_argument("--prefix", default="eco_", help="prefix of new cell and net names")
     parser.add_argument("--out", required=True, help="the patch, as Tcl lists")
     parser.add_argument("--max-cells", type=int, default=3000, help="fail above this many new cells")
+    parser.add_argument("--inserted", nargs="*", default=[],
+                        help="output ports that the layout drives and the RTL does not (scan), as patterns")
     arguments = parser.parse_args()
 
     try:
@@ -240,26 +255,31 @@ def main():
            set(frozen.module.ports) != set(layout.module.ports):
             return fail("the ports differ")
 
-        # endpoints whose values differ, and those of new registers
-        old_endpoints = frozen.endpoints()
+        # Endpoints whose values differ from the routed layout's, and those of new
+        # registers. The layout is simulated itself, since its repairs may have
+        # rebuilt or inverted a net that keeps its name from synthesis.
+        old_endpoints = layout.endpoints()
         new_endpoints = changed.endpoints()
         new_registers = sorted(name for name, master in changed.masters.items()
                                if SEQUENTIAL.match(master) and name not in frozen.masters)
         new_leaves = {"out:%s/%s" % (name, pin) for name in new_registers for pin in changed.output_pins[name]}
         changed_endpoints = []
         for endpoint, net in sorted(new_endpoints.items()):
+            if endpoint.startswith("port:") and \
+               any(fnmatch.fnmatchcase(endpoint[5:], pattern) for pattern in arguments.inserted):
+                continue
             if endpoint not in old_endpoints or changed.reaches(net, new_leaves) or \
-               changed.value(net, functions) != frozen.value(old_endpoints[endpoint], functions):
+               changed.value(net, functions) != layout.value(old_endpoints[endpoint], functions):
                 changed_endpoints.append((endpoint, net))
         dropped_registers = sorted(name for name, master in frozen.masters.items()
                                    if SEQUENTIAL.match(master) and name not in changed.masters)
 
-        # nets of the layout that carry a frozen net's values: same name, same driver
+        # nets of the layout, by their values
         reusable = {}
-        for net, (name, pin) in frozen.driver.items():
-            if SEQUENTIAL.match(frozen.masters[name]) or layout.driver.get(net, (None,))[0] != name:
+        for net, (name, pin) in sorted(layout.driver.items()):
+            if SEQUENTIAL.match(layout.masters[name]):
                 continue
-            values = frozen.value(net, functions)
+            values = layout.value(net, functions)
             count = bin(values).count("1")
             if RARE <= count <= WIDTH - RARE:
                 reusable.setdefault(values, net)
@@ -300,6 +320,10 @@ def main():
             if kind == "const":
                 return None
             raise NetlistError("net %s of the new netlist has no driver" % net)
+        # A net that a new register feeds is never taken as equal to a frozen one: its
+        # values can match only because the patterns missed the new register's effect.
+        if changed.reaches(net, new_leaves):
+            return None
         values = changed.value(net, functions)
         return reusable.get(values)
 
