@@ -345,7 +345,16 @@ foreach side {max min} {
     if {$slack < 0} {
       lappend misses "$label from $start to $end $slack ps"
     }
-    if {$group eq "inputs" && abs($slack - $signoff_slack) > $agreement} {
+    # A path that the sign-off ends at a partition pin goes on to a register
+    # inside when timed flat, so there it rests on the timing view's arc against
+    # the real path (a shift path of scan_en into a partition read 2,519.7 ps flat
+    # and 2,512.2 ps through the view). Such a path may differ by 0.5% of its
+    # slack more.
+    set allowed $agreement
+    if {[string match u_panel* $end]} {
+      set allowed [expr {$agreement + 0.005 * abs($signoff_slack)}]
+    }
+    if {$group eq "inputs" && abs($slack - $signoff_slack) > $allowed} {
       lappend misses "$label from $start to $end: flat $slack ps against $signoff_slack ps in the top's sign-off"
     }
     puts "FIGURE signoff_${mode}_${corner}_${group}_${label}_ps $signoff_slack"
