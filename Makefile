@@ -15,9 +15,9 @@ test:
 	scripts/ci_test.sh
 
 # Every level from this checkout to GDS and views, the late change included,
-# the sign-off command on each level, the project's own checks and flat timing
-# on both builds, and the hand-off set. Every step runs, and the target fails
-# if any of them failed.
+# the sign-off command on each level, and the project's own checks and flat
+# timing on both builds. Every step runs, and the target fails if any of them
+# failed. The hand-off set is make handoff.
 SIGNOFF_JOBS ?= 4
 
 signoff:
@@ -26,5 +26,4 @@ signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_levels.sh || status=1; \
 	$(MAKE) -k check-panel own-checks check-flat || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
-	$(MAKE) handoff FLOW_THREADS=$(FLOW_THREADS) || status=1; \
 	exit $$status
