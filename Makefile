@@ -22,7 +22,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff:
 	@status=0; \
-	$(MAKE) all eco FLOW_THREADS=$(FLOW_THREADS) || exit 1; \
+	$(MAKE) all eco eco-top-start FLOW_THREADS=$(FLOW_THREADS) || exit 1; \
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_levels.sh || status=1; \
 	$(MAKE) -k check-panel own-checks check-flat || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \

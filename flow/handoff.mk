@@ -113,3 +113,18 @@ HANDOFF_DATABASE=$(call handoff_build,$(1))/final/dpa_top.odb HANDOFF_DEF=$(HAND
 	  > $(HANDOFF_DIR)/logs/$(1)/check.log || { cat $(HANDOFF_DIR)/logs/$(1)/check.log; exit 1; }
 	cat $(HANDOFF_DIR)/logs/$(1)/check.log
 endef
+
+# Start of the reassembled top's [frozen] check: the frozen top's final database
+# written as DEF. The reassembly leaves the top's own layout as it is, so the
+# flow's DEF of both tops is the same file, which the check does not take as a
+# start.
+ECO_TOP_START_DEF := $(abspath build/dpa_top_eco/frozen_start.def)
+
+.PHONY: eco-top-start
+eco-top-start: $(ECO_TOP_START_DEF)
+
+$(ECO_TOP_START_DEF): $(abspath build/dpa_top/final/dpa_top.odb) flow/scripts/handoff_def.tcl
+	mkdir -p $(dir $@)
+	HANDOFF_DATABASE=$< HANDOFF_DEF=$@.tmp $(LAYOUT_EXE) -no_splash -exit $(abspath flow/scripts/handoff_def.tcl) \
+	  > $(dir $@)frozen_start.log 2>&1 || { tail -20 $(dir $@)frozen_start.log; exit 1; }
+	mv $@.tmp $@

@@ -38,3 +38,16 @@ dpa_top,setup_slack_ns,0.015164
 dpa_top,synth_cells,33802
 dpa_top,timed_endpoints,63801
 dpa_top,wire_length_um,796201
+dpa_top_eco,bench_prb_cycles,12
+dpa_top_eco,cell_area_um2,7432.71
+dpa_top_eco,core_area_um2,137660
+dpa_top_eco,die_area_um2,139311
+dpa_top_eco,excepted_endpoints,0
+dpa_top_eco,exceptions,3
+dpa_top_eco,hold_slack_ns,0.010353
+dpa_top_eco,period_ns,0.904
+dpa_top_eco,power_mw,222.073
+dpa_top_eco,setup_slack_ns,0.015164
+dpa_top_eco,synth_cells,33802
+dpa_top_eco,timed_endpoints,63801
+dpa_top_eco,wire_length_um,796201

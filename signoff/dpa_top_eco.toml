@@ -302,7 +302,7 @@ sources.VSS = [
 # Its own netlist, placement, pins and outline stay; its rounds only add
 # buffers where the new views ask for them.
 [frozen]
-start = "build/dpa_top/final/dpa_top.def"
+start = "build/dpa_top_eco/frozen_start.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the patched partition keeps its outline and pins, so the top is only retimed and repaired"
 
