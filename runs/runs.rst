@@ -180,3 +180,66 @@ core.
      - 2,414
      - 0
      - 7,323 um2 of cells, 68%
+   * - closure, scan port budgets, scan_en free in shift, fetch word fenced, setup repaired to 15 ps
+     - dpa_panel
+     - GDS, SIGNOFF PASS (signoff-closure)
+     - +20.9 (sign-off)
+     - 0
+     - +7.5 (sign-off)
+     - frozen
+     - 0
+     - 7,043 um2 of cells, 55.2%
+   * - closure, same build
+     - dpa_top
+     - GDS, SIGNOFF PASS (signoff-closure)
+     - +15.2 (sign-off)
+     - 0
+     - +9.1 (sign-off)
+     - frozen
+     - 0
+     - 7,433 um2 of cells, 68%
+   * - eco-1, first patch (structural cone comparison, 21,001 cells)
+     - dpa_panel_eco
+     - patch only, not placed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - eco-1, skip multiplexer in front of the adder
+     - dpa_panel_eco
+     - GDS
+     - -87.7
+     - -913.2
+     - +4.3
+     - 1
+     - 0
+     - not run
+   * - eco-1, new cells packed, no padding
+     - dpa_panel_eco
+     - stopped, RCX-0577 after 866 router markers
+     - not run
+     - not run
+     - not run
+     - 1,018
+     - 866
+     - not run
+   * - eco-1, term cleared a stage early, layout simulated for reuse
+     - dpa_panel_eco
+     - GDS, SIGNOFF PASS (eco-1)
+     - +20.4 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - frozen
+     - 0
+     - 7,179 um2 of cells, 56.0%
+   * - eco-1, top reassembled with the patched views
+     - dpa_top_eco
+     - GDS
+     - +15.5
+     - 0
+     - +12.1
+     - frozen
+     - 0
+     - unchanged
