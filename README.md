@@ -10,67 +10,82 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: both levels are routed and signed off.** `signoff run` ends SIGNOFF PASS on the
-partition (runs/make-signoff-1.rst) and on the top (runs/dpa_top-signoff-2.rst). `make signoff`
-from a clean checkout rebuilt both levels to GDS with the same layouts and ran every check and the
-project's own checks (runs/make-signoff-1.rst). The one open item is the project's own port budget
-check, which fails on the partitions' scan ports (below).
+**Status: every level passes in the working checkout, and the closing run from a clean checkout is pending.** `signoff run` gives SIGNOFF PASS on the frozen partition and top and on the patched partition; the reassembled top passed every check, its frozen check on a second run (runs/eco-1.rst). Every own check passes on both builds. The closing `make signoff` from a clean checkout, laid out as CI lays it, is recorded in runs/make-signoff-2.rst when it ends.
 
 **RTL freeze** is declared at commit c9da209: the RTL of both levels is frozen there, and later
-commits change the bench, the layout scripts and the records only. The die of the top, from 54%
-partition utilization and the hub band, is 471.204 x 295.65 um (139,311 um2, 1.59:1), with the
-partition at 103.14 x 180.36 um.
+commits change the bench, the constraints, the layout scripts and the records only. The die of
+the top, from 54% partition utilization and the hub band, is 471.204 x 295.65 um (139,311 um2,
+1.59:1), with the partition at 103.14 x 180.36 um.
+
+**Late change.** The accumulator skips any group in which a PRB exponent exceeds a programmable
+threshold (coefficient-bus word 0x40) and counts the skipped PRBs in bits 63:56 of each SRAM
+word (specification, section Late change; review in doc/design_review.rst). It is built as an
+ECO on the closed partition: the RTL, model and bench changes are patches in `eco/` that make
+applies to a copy under `build/eco/src`, and `flow/eco/` patches the changed cones into the
+frozen routed partition and reassembles the top with four patched instances. The frozen design
+is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-| target | specification | measured | commit, run |
+Figures are from the sign-off runs recorded in runs/signoff.csv (runs/signoff-closure.rst for
+the frozen levels, runs/eco-1.rst for the late change), recorded at commit 40a51d1.
+
+| target | specification | frozen design | late change (ECO) |
 | --- | --- | --- | --- |
-| core clock, partition | 904 ps at SS, 0.63 V, 100 C | setup +28.7 ps (SS), hold +6.7 ps (FF) | 041a0b3, runs/make-signoff-1.rst |
-| core clock, top | 904 ps | setup +24.5 ps (SS), hold +9.6 ps (FF), views of the partition | e9c3e8d, runs/dpa_top-signoff-2.rst |
-| core clock, flat | 904 ps | register paths of both levels: setup +26.5 ps (SS), hold +6.7 ps (FF), both modes | 907b756, runs/make-signoff-1.rst (`make check-flat`) |
-| throughput | `prb_cycles` at most 12.0 | 12.000 (workload run) | 907b756, runs/make-signoff-1.rst |
-| partition size | about 25,000 cells | 33,545 cells after synthesis at `CORDIC_STAGES` = 13 | 041a0b3, runs/make-signoff-1.rst |
-| top size | 16,000 planned, 32,000 locked | 33,786 cells (the size check allows 1.5 times the locked figure) | 907b756, runs/make-signoff-1.rst |
-| partition area | 54% utilization | 55.2% (103.14 x 180.36 um) | 041a0b3, runs/make-signoff-1.rst |
-| top outline | about 1.6:1 | 471.204 x 295.65 um, 1.59:1, channels 10.04 um (at most 12) | 907b756, runs/make-signoff-1.rst |
-| M7 kept free | one third of the tracks | 33.46% | 907b756, runs/make-signoff-1.rst (`make check-floorplan-top`) |
-| IR drop | 0.5% in the partition, 2.5% at the top | partition 0.24% (VDD), 0.21% (VSS); top 2.33% on both rails, with the partitions drawing their own runs' power | 041a0b3 and e9c3e8d, runs/make-signoff-1.rst, runs/dpa_top-signoff-2.rst |
-| power | | 220.4 mW with the four partitions (38.7 mW each) | 907b756, runs/make-signoff-1.rst |
-| SLVT share | at most 25% of cells per level | partition 3.32% (placed), top 0.96% | 907b756, runs/make-signoff-1.rst |
-| reference fetch | at most 9 cycles without contention | 7 cycles on every partition and bank, 11 with all four and a capture write | 907b756, runs/make-signoff-1.rst (`make check-fetch`) |
-| mutants, partition | bars of the sign-off command | 30 of 30 (all), 19 of 20 (control) | 041a0b3, runs/make-signoff-1.rst |
-| mutants, top | bars of the sign-off command | 30 of 30 (all), 20 of 20 (control) | 907b756, runs/make-signoff-1.rst |
-| drc, top | no violation | none in 288 of 1,440 windows | e9c3e8d, runs/dpa_top-signoff-2.rst |
+| core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +20.9 ps (func SS), +2,476.8 ps (shift SS); hold +7.5 ps (FF, both modes) | setup +20.4 ps, +2,476.3 ps; hold +5.5 ps |
+| core clock, top | 904 ps | setup +15.2 ps (func SS), +2,512.2 ps (shift SS); hold +9.1 ps (FF, both modes), with the partition's views | setup +15.2 ps, +2,477.3 ps; hold +10.4 ps, with the patched views; the top unchanged (0 cells added, removed, resized or moved, 0 nets rerouted) |
+| core clock, flat | 904 ps, every path | register paths setup +28.6 ps (func SS), hold +6.7 ps (FF); port paths +17.4 and +12.8 ps | register paths setup +28.6 ps, hold +5.5 ps (FF); port paths +17.4 and +12.8 ps |
+| port budgets | 55% outside (scan ports 73% in, 70% out) | data in 452.1 of 497.2 ps, out 386.0; scan in 627.0 of 659.9, out 602.9 of 632.8 | data in 448.8, out 389.1; scan in 623.7, out 606.1 |
+| throughput | `prb_cycles` at most 12.0 | 12.0 (workload run) | 12.0 |
+| partition size | about 33,500 cells (corrected plan, floorplan document) | 33,545 cells after synthesis | 34,431 after synthesis; 1,027 cells added, 255 removed, 0 moved, 0 resized, 2,621 nets rerouted |
+| top size | about 33,800 cells (corrected plan), 32,000 locked | 33,802 cells after synthesis (the size check allows 1.5 times the locked figure) | 33,802 (the top netlist is the frozen one) |
+| partition area | 18,610 um2 (103.14 x 180.36 um) | 18,602 um2, 55.2% utilization | 18,602 um2, 56.0% |
+| top outline | 139,320 um2, about 1.6:1 | 139,311 um2, 1.59:1, channels 10.04 um | unchanged |
+| M7 kept free | one third of the tracks | 33.46% | 33.46% |
+| IR drop | 0.5% in the partition, 2.5% at the top | partition 0.21%, top 2.33% on both rails | partition 0.24%, top 2.35% |
+| power | | partition 38.7 mW, top 220.7 mW with the partitions | partition 39.1 mW, top 222.1 mW |
+| SLVT share | at most 25% of cells per level | partition 3.57% (placed), top 1.52% | partition 3.88% (final netlist), top 1.52% |
+| reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 and 11 (top RTL unchanged) |
+| mutants | bars of the sign-off command | partition 30/30 all, 19/20 control; top 30/30, 20/20 | partition 29/30, 19/20 |
+| coverage | bars of the sign-off command | partition 100% lines, 99.5% branches; top 97.4%, 96.2% | partition 100%, 99.6% |
+| drc | no violation | none in 42 of 209 partition windows and 288 of 1,440 top windows | none in 42 and 288 windows |
 
-Open items (the first is in `signoff/pending`):
+Open and noticed (signoff/pending is empty):
 
-* The port budget check (`make check-port-budgets`) fails on the partitions' scan ports beside
-  the lockup latches: up to 633.3 ps outside the partition against the func budget of 497.2 ps.
-  The latch opens at the falling edge, so these ports cannot meet 55% of the period; every data
-  port is within its budget (worst 474.9 ps).
-* One partition mutant (`ingress.sv:360`, `prb_valid` stuck at 1, control set) is not
-  observable from reset: its only reader also needs a held reference response, which implies a
-  non-empty queue. The check's own proof ends undecided, so it stays a survivor.
-* The partition is 33,545 cells against the planned 25,000, and the top 33,786 against 16,000.
-* The hand-off DEF of the top has no M7 blockages; the reservation is in the database and in the
-  placed DEF.
-
-The mutants check reads the RTL with Yosys and simulates its Verilog output in Verilator. A
-variable part-select write came back from Yosys as a select with a negative base, which
-Verilator read as base 0, so every run of the top failed before any mutant. The RTL now writes
-that table through constant selects (`rtl/top/ref_capture.sv`), with the same meaning.
+* Two mutants survive, each with its reason in the sign-off runs. In the frozen partition
+  `ingress.sv:360` (`prb_valid` stuck at 1) is not observable at the ports: its only reader also
+  needs a held reference response, which implies a non-empty queue. In the patched partition
+  `accum.sv:85` (the reset of the per-stream threshold copies) is not observable either, since
+  after a core reset every stream's first PRB carries `slot_open` and loads its copy before it
+  is used.
+* Three cases of the late change's review are covered by no bench run: a group split by another
+  stream's PRB, a threshold write at the slot boundary, and a write accepted just before an AXI
+  reset (doc/design_review.rst, L5, L8 and L10).
+* drc runs on a sample of the windows that the sign-off command draws (42 of 209 in the
+  partition, 288 of 1,440 at the top).
+* Power and IR drop rest on typical-only SRAM views and are estimates; so are all paths through
+  the SRAMs (integration notes).
+* The model saturates `TRK_SKIPS` and `TRK_OVERRUNS` where the tracker document says they wrap;
+  `rtl/top/ref_capture.sv` uses `request_panel` before its declaration. Both are left as they
+  are at RTL freeze.
 
 ## Building and testing
 
-The test command is `make test` (it runs `scripts/ci_test.sh`): the sign-off function checks of
-both levels (lock, design, bench, and the partition's mutants), the partition's synthesis and
-placement, its floorplan and scan check, equivalence of the placed netlist against the RTL, and
-the early sign-off of both levels.
+The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by side, the
+sign-off function checks of both levels and of the patched partition (lock, design, bench,
+coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
+equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
+CI runs it, in a clean clone of commit e1f775b with an empty HOME, it passed its 11 steps in
+11 min 20 s, the top's mutants taking 680 s of it, while a sign-off run shared the machine.
 
-`make` builds both levels to GDS and their hand-off views (LEF, Liberty at SS, TT and FF, netlist,
-SPEF, SDC) into `build/`, which should be a link to a folder outside the checkout, and the two
-layout pictures. `make signoff` does the same, then runs `signoff run` on the partition and on the
-top, the project's own checks (`make own-checks`) and flat timing (`make check-flat`).
+`make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
+SDC) into `build/`, which should be a link to a folder outside the checkout, and the two layout
+pictures. `make eco` builds the late change on top of them. `make handoff` writes the hand-off
+set of all four levels into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF at
+three corners, SDC per mode, and the top's DEF with the M7 reservation), as doc/integration.rst
+describes. `make signoff` builds everything, runs `signoff run` on all four levels
+(`scripts/signoff_levels.sh`, with `--release` when signoff/pending is empty), and the project's
+own checks and flat timing on both builds (`make own-checks check-flat own-checks-eco`).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), Verilator,
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 platform, Python 3.11, and the
@@ -84,9 +99,10 @@ synthesis, layout, simulation and equivalence tools named in `tools/README.rst`.
 | `rtl/` | SystemVerilog: `common/` (package, wrappers), `panel/` (partition), `top/`, `models/` (macro simulation models) |
 | `model/` | bit-exact Python model and the generator of `tests/cases/` |
 | `tb/` | the self-checking top-level testbench |
+| `eco/` | the late change: patches of the RTL, the model and the bench, and the rule that applies them |
 | `constraints/` | SDC of both levels, both modes |
-| `flow/` | layout configuration and scripts, by level |
+| `flow/` | layout configuration and scripts, by level; `flow/eco/` holds the late change's layout stage |
 | `tools/` | tool command lines, synthesis script, versions |
-| `signoff/` | sign-off configurations, locked limits, pending items |
+| `signoff/` | sign-off configurations of the four levels, locked limits, pending items |
 | `scripts/` | the project's own checks |
 | `runs/` | run table and records |
