@@ -11,12 +11,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  =================  ===============================================================
  file               content
-@@ -140,6 +141,21 @@
+@@ -140,6 +141,22 @@
                         group and one with two groups apart are skipped. A lag sum below its
                         minimum, found while the third pass reads, followed at once by another
                         stream's estimate on the same partition.
-+``eco_skip``           ECO build only. Group skip by exponent on one partition: the reset        Late
-+                       threshold with exponents up to 15, then 6 with one PRB above it first,    change
++``eco_skip``           ECO build only. Group skip by exponent on all four partitions, which get  Late
++                       the same streams, exponents and ``THRESHOLD`` values: the reset           change
++                       threshold with exponents up to 15, then 6 with one PRB above it first,
 +                       in the middle and last in a group, every PRB of a group and group 45
 +                       above it, a PRB at exactly 6, a missed PRB above it, a late skip that
 +                       restores a nonzero word, and a stream above it in every group for a

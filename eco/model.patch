@@ -150,7 +150,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      top_reg = dm.ADDR_TRK_GAIN
      window = dm.panel_addr(1, dm.CB_COEF + 3)
      accesses = [(0, top_reg, 0xA5C3_5252), (1, top_reg, 0x3C5A_0101), (0, window, 0x8765_4321),
-@@ -1205,6 +1205,235 @@
+@@ -1205,6 +1205,261 @@
      sc.end()
      return sc
  
@@ -171,29 +171,38 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
 +def run_eco_skip():
-+    """Group skip by exponent, step by step.
++    """Group skip by exponent, step by step, on every partition.
 +
-+    Panel 0 sends the reference (stream 0) and panel 1 the streams under test, 60 cycles
-+    behind. Slot 10 runs at the reset threshold with exponents up to 15 and skips nothing. Slot
-+    11 runs at 6: one PRB above it first, in the middle and last in a group, every PRB of a
-+    group above it, group 45, a PRB at exactly 6, a missed PRB above it, a group skipped in
-+    one symbol and added in the next (so that a late skip restores a nonzero word), and
-+    stream 4 above it in every group for the whole slot. The threshold is set to 9 in mid-slot
-+    11, which slot 11 must ignore and slot 12 use. Stream 6 then repeats one group until its
-+    count stops at 255. A core reset and an AXI reset follow, each in mid-traffic with skips
-+    active and with an access in the first cycle after it. Stream 7 closes the run with group 2
-+    across PRB 16, a group continued from two slots earlier in a reopened bank after a slot of
-+    misses, a late skip over a stale SRAM word and a section going back within a group.
++    Panel 0 sends the reference (stream 0) and, after it in every step, the streams under test,
++    which panels 1 to 3 send as well, 60 cycles behind. All four partitions get the same
++    streams, exponents and THRESHOLD values, so that the skip of each one is seen at the top's
++    ports. Slot 10 runs at the reset threshold with exponents up to 15 and skips nothing. Slot 11 runs at 6: one PRB above it first, in the
++    middle and last in a group, every PRB of a group above it, group 45, a PRB at exactly 6, a
++    missed PRB above it, a group skipped in one symbol and added in the next (so that a late
++    skip restores a nonzero word), and stream 4 above it in every group for the whole slot. The
++    threshold is set to 9 in mid-slot 11, which slot 11 must ignore and slot 12 use. Stream 6
++    then repeats one group until its count stops at 255. A core reset and an AXI reset follow,
++    each in mid-traffic with skips active and with an access in the first cycle after it.
++    Stream 7 closes the run with group 2 across PRB 16, a group continued from two slots
++    earlier in a reopened bank after a slot of misses, a late skip over a stale SRAM word and a
++    section going back within a group.
 +    """
 +    sc = Scenario('eco_skip', seed=111)
 +    rng = random.Random(111)
-+    threshold = {panel: dm.panel_addr(panel, dm.CB_THRESHOLD) for panel in range(dm.PANELS)}
++    panels = range(dm.PANELS)
++    threshold = {panel: dm.panel_addr(panel, dm.CB_THRESHOLD) for panel in panels}
 +    sc.write(dm.ADDR_CTRL, 1)
-+    initial_coefficients(sc, rng, panels=(0, 1))
-+    offsets = {1: 60}
++    initial_coefficients(sc, rng)
++    offsets = {panel: 60 for panel in panels if panel}
 +    low = (0, 18)
-+    top = (264, 9)
-+    wide = (0, 60)
++
++    def write_thresholds(value):
++        for panel in panels:
++            sc.write(threshold[panel], value)
++
++    def read_thresholds():
++        for panel in panels:
++            sc.read(threshold[panel])
 +
 +    def reference(slot, symbol, ranges, skip=()):
 +        """The reference PRBs in the order of their first use, in ascending runs."""
@@ -208,13 +217,15 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +                runs.append([prb, prb + 1])
 +        return [exponent_section(sc, 0, 0, slot, symbol, a, b - a) for a, b in runs]
 +
-+    def slot_step(slot, symbol, streams, skip=()):
-+        """streams maps stream -> list of (first, count, exponents)."""
++    def slot_step(slot, symbol, streams, skip=(), cut=None):
++        """streams maps stream -> list of (first, count, exponents), sent on every panel."""
 +        ranges = [(first, count) for sections in streams.values() for first, count, _ in sections]
-+        plan = {0: reference(slot, symbol, ranges, skip),
-+                1: [exponent_section(sc, 1, stream, slot, symbol, first, count, exponents)
-+                    for stream, sections in streams.items() for first, count, exponents in sections]}
-+        return sc.step(plan, offsets=offsets)
++        plan = {panel: [exponent_section(sc, panel, stream, slot, symbol, first, count, exponents)
++                        for stream, sections in streams.items()
++                        for first, count, exponents in sections]
++                for panel in panels}
++        plan[0] = reference(slot, symbol, ranges, skip) + plan[0]
++        return sc.step(plan, offsets=offsets, cut=cut)
 +
 +    every = lambda first, count, value: {prb: value for prb in range(first, first + count)}
 +
@@ -227,13 +238,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +            4: [(0, 60, every(0, 60, 13))],
 +            5: [(0, 60, {})],
 +        })
-+    sc.read(threshold[1])
-+    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(0,), extra_groups=0)
-+    assert all(not any(skip_counts(sc, 1, s, 0).values()) for s in range(1, 6))
++    read_thresholds()
++    sc.check_sums(panels=panels, streams=range(1, 6), banks=(0,), extra_groups=0)
++    assert all(not any(skip_counts(sc, p, s, 0).values()) for p in panels for s in range(1, 6))
 +
-+    # slot 11 at threshold 6 on panel 1, written while slot 10 is still open
-+    sc.write(threshold[1], 0xFFFF_FFF6)
-+    sc.read(threshold[1])
++    # slot 11 at threshold 6, written while slot 10 is still open
++    write_thresholds(0xFFFF_FFF6)
++    read_thresholds()
 +    slot_step(11, 0, {
 +        1: [(0, 18, {0: 9, 4: 6, 9: 7, 17: 15})],
 +        2: [(0, 18, every(0, 18, 7))],
@@ -249,11 +260,11 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        4: [(0, 60, {prb: 7 + prb % 9 for prb in range(60)})],
 +        5: [(0, 60, {})],
 +    }, skip=(14,))
-+    assert sc.model.partitions[1].misses == [0, 1, 1, 0, 1, 1, 0, 0]
-+    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(1,), extra_groups=1)
++    assert all(sc.model.partitions[p].misses == [0, 1, 1, 0, 1, 1, 0, 0] for p in panels)
++    sc.check_sums(panels=panels, streams=range(1, 6), banks=(1,), extra_groups=1)
 +
 +    # threshold 9 written in mid-slot: slot 11 keeps judging with 6
-+    sc.write(threshold[1], 9)
++    write_thresholds(9)
 +    slot_step(11, 2, {
 +        1: [(0, 18, {5: 7, 6: 8, 12: 10})],
 +        2: [(0, 18, {7: 6})],
@@ -261,12 +272,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        4: [(0, 60, every(0, 60, 8))],
 +        5: [(0, 60, {})],
 +    })
-+    counts = skip_counts(sc, 1, 1, 1)
-+    assert counts[0] == 12 and counts[1] == 12 and counts[2] == 12, counts
-+    assert set(skip_counts(sc, 1, 3, 1).items()) >= {(44, 0), (45, 9)}
-+    # stream 4's PRB 14 of symbol 1 is above the threshold too, but missed and not counted
-+    assert skip_counts(sc, 1, 4, 1) == {g: 17 if g == 2 else 18 for g in range(10)}
-+    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(1,), extra_groups=1)
++    for panel in panels:
++        counts = skip_counts(sc, panel, 1, 1)
++        assert counts[0] == 12 and counts[1] == 12 and counts[2] == 12, counts
++        assert set(skip_counts(sc, panel, 3, 1).items()) >= {(44, 0), (45, 9)}
++        # stream 4's PRB 14 of symbol 1 is above the threshold too, but missed and not counted
++        assert skip_counts(sc, panel, 4, 1) == {g: 17 if g == 2 else 18 for g in range(10)}
++    sc.check_sums(panels=panels, streams=range(1, 6), banks=(1,), extra_groups=1)
 +
 +    # slot 12 at threshold 9; slot 11 closes, and stream 4, skipped in every group, gives no
 +    # estimate while stream 5 with the same band updates
@@ -278,83 +290,93 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        5: [(0, 60, {})],
 +    })
 +    sc.sync()
-+    entries = {e['stream']: e for e in sc.model.tracker_log if e['panel'] == 1 and e['slot'] == 11}
-+    assert entries[4]['result'] == 'skipped' and entries[5]['result'] == 'updated', entries
-+    # the tracker tests bits [55:0] only: ten groups in the event, every one a zero sum with a
-+    # nonzero count, so no written pair, one TRK_SKIPS and no change of COEF or loop state
-+    skipped = entries[4]
-+    assert skipped['groups'] == 10
-+    assert all(w & ((1 << 56) - 1) == 0 and w >> 56 for w in skipped['groups_words'][:10])
-+    assert skipped['coef_after'] == skipped['coef_before'] == sc.model.partitions[1].pending[4]
-+    assert skipped['loop_after'] == skipped['loop_before'] and skipped['loop_valid']
++    skipped = {}
++    for panel in panels:
++        entries = {e['stream']: e for e in sc.model.tracker_log
++                   if (e['panel'], e['slot']) == (panel, 11)}
++        assert entries[4]['result'] == 'skipped' and entries[5]['result'] == 'updated', entries
++        # the tracker tests bits [55:0] only: ten groups in the event, every one a zero sum with
++        # a nonzero count, so no written pair, one TRK_SKIPS and no change of COEF or loop state
++        entry = skipped[panel] = entries[4]
++        assert entry['groups'] == 10
++        assert all(w & ((1 << 56) - 1) == 0 and w >> 56 for w in entry['groups_words'][:10])
++        assert entry['coef_after'] == entry['coef_before'] == sc.model.partitions[panel].pending[4]
++        assert entry['loop_after'] == entry['loop_before'] and entry['loop_valid']
++        counts = skip_counts(sc, panel, 1, 0)
++        assert counts[0] == 0 and counts[1] == 6, counts
 +    sc.check_tracker_counters()
-+    sc.check_coefficients(panels=(1,), streams=(4, 5), words=(dm.CB_COEF,))
-+    counts = skip_counts(sc, 1, 1, 0)
-+    assert counts[0] == 0 and counts[1] == 6, counts
-+    sc.check_sums(panels=(1,), streams=range(1, 6), banks=(0, 1), extra_groups=1)
++    sc.check_coefficients(panels=panels, streams=(4, 5), words=(dm.CB_COEF,))
++    sc.check_sums(panels=panels, streams=range(1, 6), banks=(0, 1), extra_groups=1)
 +
 +    # slot 12 closes: stream 4's update starts from the loop state that slot 10 left
 +    slot_step(13, 0, {4: [(0, 60, {})], 5: [(0, 60, {})]})
 +    sc.sync()
-+    entry = [e for e in sc.model.tracker_log if (e['panel'], e['stream'], e['slot']) == (1, 4, 12)][0]
-+    assert entry['result'] == 'updated' and entry['loop_before'] == skipped['loop_before'], entry
-+    sc.check_coefficients(panels=(1,), streams=(4, 5), words=(dm.CB_COEF,))
++    for panel in panels:
++        entry = [e for e in sc.model.tracker_log
++                 if (e['panel'], e['stream'], e['slot']) == (panel, 4, 12)][0]
++        assert entry['result'] == 'updated', entry
++        assert entry['loop_before'] == skipped[panel]['loop_before'], entry
++    sc.check_coefficients(panels=panels, streams=(4, 5), words=(dm.CB_COEF,))
 +
 +    # count limit: group 10 of stream 6 repeated within one symbol, 42 times above the
 +    # threshold (252), then once more (258, held at 255), then once below it and once above
 +    def repeats(hot, times):
-+        plan = {1: [exponent_section(sc, 1, 6, 13, 0, 60, 6, every(60, 6, 12 if hot else 5))
-+                    for _ in range(times)]}
-+        if not sc.model.partitions[1].seen[6]:
-+            plan[0] = reference(13, 0, [(60, 6)])
++        plan = {panel: [exponent_section(sc, panel, 6, 13, 0, 60, 6, every(60, 6, 12 if hot else 5))
++                        for _ in range(times)] for panel in panels}
++        if not sc.model.partitions[0].seen[6]:
++            plan[0] = reference(13, 0, [(60, 6)]) + plan[0]
 +        sc.step(plan, offsets=offsets)
 +
 +    repeats(True, 42)
 +    sc.check_groups(1, 0, streams=(6,), groups=(9, 10, 11), halves=(0, 1))
 +    repeats(True, 1)
-+    sc.check_groups(1, 0, streams=(6,), groups=(10,), halves=(0, 1))
++    for panel in panels:
++        sc.check_groups(panel, 0, streams=(6,), groups=(10,), halves=(0, 1))
 +    repeats(False, 1)
 +    repeats(True, 1)
-+    assert skip_counts(sc, 1, 6, 0) == {10: 255}
-+    sc.check_groups(1, 0, streams=(6,), groups=(10,), halves=(0, 1))
++    for panel in panels:
++        assert skip_counts(sc, panel, 6, 0) == {10: 255}
++        sc.check_groups(panel, 0, streams=(6,), groups=(9, 10, 11), halves=(0, 1))
 +
 +    # core reset in mid-traffic with skips active, then THRESHOLD read in the first cycle
-+    sc.write(threshold[2], 3)
-+    plan = {0: reference(14, 0, [low]),
-+            1: [exponent_section(sc, 1, s, 14, 0, 0, 18, every(0, 18, 12)) for s in (1, 2)]}
-+    sc.step(plan, offsets=offsets, cut=(1, 40))
++    write_thresholds(3)
++    slot_step(14, 0, {s: [low + (every(0, 18, 12),)] for s in (1, 2)}, cut=(1, 40))
 +    sc.core_reset()
 +    sc.read(threshold[1], blocking=False)
 +    sc.write(dm.ADDR_CTRL, 1, blocking=False)
 +    sc.join()
-+    sc.read(threshold[2])
++    read_thresholds()
 +    for symbol in range(2):
 +        slot_step(20, symbol, {1: [low + (every(0, 18, 15),)], 2: [low + ({3: 12},)]})
-+    assert not any(skip_counts(sc, 1, 1, 0).values())
-+    sc.check_sums(panels=(1,), streams=(1, 2), banks=(0, 1), extra_groups=1)
++    assert not any(any(skip_counts(sc, p, s, b).values())
++                   for p in panels for s in (1, 2) for b in (0, 1))
++    sc.check_sums(panels=panels, streams=(1, 2), banks=(0, 1), extra_groups=1)
 +
 +    # AXI reset in mid-traffic with skips active: THRESHOLD and the skipping stay
-+    sc.write(threshold[1], 5)
++    write_thresholds(5)
 +    slot_step(21, 0, {1: [(0, 18, {})], 2: [(0, 18, {})]})
 +    slot_step(22, 0, {1: [(0, 18, {1: 6})], 2: [(0, 18, every(0, 18, 7))]})
 +    sc.wait(60)
-+    sc.command(OP_AXI_RESET, 6, 1, threshold[1], 2)
-+    resp, data = sc.model.read(threshold[1])
-+    sc.command(OP_AXI_RD, threshold[1], data, 0xFFFFFFFF, resp)
++    sc.command(OP_AXI_RESET, 6, 1, threshold[3], 2)
++    resp, data = sc.model.read(threshold[2])
++    sc.command(OP_AXI_RD, threshold[2], data, 0xFFFFFFFF, resp)
 +    sc.barrier()
 +    slot_step(22, 1, {1: [(0, 18, {13: 8})], 2: [(0, 18, {})]})
-+    counts = skip_counts(sc, 1, 1, 0)
-+    assert counts == {0: 6, 1: 0, 2: 6}, counts
-+    sc.check_sums(panels=(1,), streams=(1, 2), banks=(0,), extra_groups=1)
++    for panel in panels:
++        counts = skip_counts(sc, panel, 1, 0)
++        assert counts == {0: 6, 1: 0, 2: 6}, counts
++    read_thresholds()
++    sc.check_sums(panels=panels, streams=(1, 2), banks=(0,), extra_groups=1)
 +
 +    # stream 7 at threshold 6: group 2 (PRBs 12 to 17) runs across PRB 16, and PRB 17 above
 +    # the threshold skips all six
-+    partition = sc.model.partitions[1]
-+    sc.write(threshold[1], 6)
++    write_thresholds(6)
 +    slot_step(30, 0, {7: [(0, 18, {})]})
-+    before = partition.sums[(0, 7, 2)]
++    before = {panel: sc.model.partitions[panel].sums[(0, 7, 2)] for panel in panels}
 +    slot_step(30, 1, {7: [(12, 6, {17: 7})]})
-+    assert partition.sums[(0, 7, 2)] == before and partition.counts[(0, 7, 2)] == 6
++    for panel in panels:
++        partition = sc.model.partitions[panel]
++        assert partition.sums[(0, 7, 2)] == before[panel] and partition.counts[(0, 7, 2)] == 6
 +
 +    # PRBs 0 to 2 end slot 30, every fetch of slot 31 misses, and slot 32 reopens bank 0 with
 +    # PRBs 3 to 5 (PRB 4 above). Group 0 must start anew at the slot-open PRB 3, so it reads a
@@ -362,19 +384,23 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # SRAM still holds, so its first write's zero is restored and the count takes PRBs 6 to 11.
 +    slot_step(30, 13, {7: [(0, 3, {})]})
 +    slot_step(31, 0, {7: [(0, 6, {})]}, skip=range(6))
-+    assert partition.masks[1][7] == 0
 +    slot_step(32, 0, {7: [(3, 3, {4: 7}), (6, 6, {9: 7})]})
-+    assert partition.sums[(0, 7, 0)] == (0, 0) and partition.sums[(0, 7, 1)] == (0, 0)
-+    assert skip_counts(sc, 1, 7, 0) == {0: 3, 1: 6}
-+    sc.check_groups(1, 0, streams=(7,), groups=(0, 1, 2), halves=(0, 1))
++    for panel in panels:
++        partition = sc.model.partitions[panel]
++        assert partition.masks[1][7] == 0
++        assert partition.sums[(0, 7, 0)] == (0, 0) and partition.sums[(0, 7, 1)] == (0, 0)
++        assert skip_counts(sc, panel, 7, 0) == {0: 3, 1: 6}
++        sc.check_groups(panel, 0, streams=(7,), groups=(0, 1, 2), halves=(0, 1))
 +
 +    # PRBs 3 to 5, then 0 to 2 (PRB 0 above) in one symbol: judged as two parts, so 3 to 5 add
 +    slot_step(32, 1, {7: [(3, 3, {}), (0, 3, {0: 7}), (6, 6, {})]})
-+    assert skip_counts(sc, 1, 7, 0) == {0: 6, 1: 6}
-+    assert partition.sums[(0, 7, 0)] != (0, 0) and partition.sums[(0, 7, 1)] != (0, 0)
-+    sc.check_sums(panels=(1,), streams=(7,), banks=(0, 1), extra_groups=1)
-+    sc.check_counters(panels=(1,), streams=range(1, 8))
-+    sc.read(threshold[1])
++    for panel in panels:
++        partition = sc.model.partitions[panel]
++        assert skip_counts(sc, panel, 7, 0) == {0: 6, 1: 6}
++        assert partition.sums[(0, 7, 0)] != (0, 0) and partition.sums[(0, 7, 1)] != (0, 0)
++    sc.check_sums(panels=panels, streams=(7,), banks=(0, 1), extra_groups=1)
++    sc.check_counters(panels=panels)
++    read_thresholds()
 +    sc.end()
 +    return sc
 +
@@ -386,7 +412,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  RUNS = {
      'workload': run_workload,
-@@ -1218,12 +1447,18 @@
+@@ -1218,12 +1473,18 @@
      'coef_write': run_coef_write,
      'backpressure': run_backpressure,
      'silent_slot': run_silent_slot,
