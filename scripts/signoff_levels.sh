@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Sign-off of every level, two at a time: the frozen and the patched partition
+# Sign-off of every level: the frozen and the patched partition side by side
 # first, since each top's levels check reads its partition's run, then the two
-# tops. With nothing open in signoff/pending the runs take the release bars.
+# tops one after the other, because two top runs side by side at 7 jobs each
+# outgrew the machine's 47 GB. With nothing open in signoff/pending the runs
+# take the release bars.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -22,9 +24,8 @@ run() {
 run dpa_panel &
 run dpa_panel_eco &
 wait
-run dpa_top &
-run dpa_top_eco &
-wait
+run dpa_top
+run dpa_top_eco
 
 status=0
 for level in dpa_panel dpa_panel_eco dpa_top dpa_top_eco; do
