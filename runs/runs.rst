@@ -243,3 +243,12 @@ core.
      - frozen
      - 0
      - unchanged
+   * - make-signoff-2, release run in a clean clone of b67c322
+     - all four levels
+     - SIGNOFF PASS with --release on each (the frozen top's run repeated after a memory kill)
+     - as recorded
+     - 0
+     - as recorded
+     - frozen
+     - 0
+     - as recorded

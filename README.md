@@ -10,7 +10,14 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: every level passes in the working checkout, and the closing run from a clean checkout is pending.** `signoff run` gives SIGNOFF PASS on the frozen partition and top and on the patched partition; the reassembled top passed every check, its frozen check on a second run (runs/eco-1.rst). Every own check passes on both builds. The closing `make signoff` from a clean checkout, laid out as CI lays it, is recorded in runs/make-signoff-2.rst when it ends.
+**Status: release 1.0 at commit b67c322.** `make signoff` from a clean checkout of b67c322,
+laid out as CI lays it with the locked limits beside it, rebuilt all four levels to GDS and views
+(the frozen DEFs byte for byte those of the working build) and gave SIGNOFF PASS with the release
+bars on the frozen partition and top, the patched partition and the reassembled top, and every
+own check and flat timing passed on both builds (runs/make-signoff-2.rst). The frozen top's run
+in it was killed by the kernel for memory while both tops ran side by side, and was run again in
+the same clone with the same configuration; the tops are now signed off one after the other.
+signoff/pending is empty.
 
 **RTL freeze** is declared at commit c9da209: the RTL of both levels is frozen there, and later
 commits change the bench, the constraints, the layout scripts and the records only. The die of
@@ -27,8 +34,9 @@ is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-Figures are from the sign-off runs recorded in runs/signoff.csv (runs/signoff-closure.rst for
-the frozen levels, runs/eco-1.rst for the late change), recorded at commit 40a51d1.
+Figures are from the sign-off runs recorded in runs/signoff.csv at commit 40a51d1
+(runs/signoff-closure.rst for the frozen levels, runs/eco-1.rst for the late change). The
+release run of runs/make-signoff-2.rst gave the same figures.
 
 | target | specification | frozen design | late change (ECO) |
 | --- | --- | --- | --- |
@@ -46,8 +54,8 @@ the frozen levels, runs/eco-1.rst for the late change), recorded at commit 40a51
 | power | | partition 38.7 mW, top 220.7 mW with the partitions | partition 39.1 mW, top 222.1 mW |
 | SLVT share | at most 25% of cells per level | partition 3.57% (placed), top 1.52% | partition 3.88% (final netlist), top 1.52% |
 | reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 and 11 (top RTL unchanged) |
-| mutants | bars of the sign-off command | partition 30/30 all, 19/20 control; top 30/30, 20/20 | partition 29/30, 19/20 |
-| coverage | bars of the sign-off command | partition 100% lines, 99.5% branches; top 97.4%, 96.2% | partition 100%, 99.6% |
+| mutants | bars of the sign-off command | partition 30/30 all, 19/20 control; top 30/30, 20/20 | partition 29/30, 19/20; top 28/30, 20/20 |
+| coverage | bars of the sign-off command | partition 100% lines, 99.5% branches; top 97.4%, 96.2% | partition 100%, 99.6%; top 97.5%, 96.3% |
 | drc | no violation | none in 42 of 209 partition windows and 288 of 1,440 top windows | none in 42 and 288 windows |
 
 Open and noticed (signoff/pending is empty):
@@ -58,6 +66,12 @@ Open and noticed (signoff/pending is empty):
   `accum.sv:85` (the reset of the per-stream threshold copies) is not observable either, since
   after a core reset every stream's first PRB carries `slot_open` and loads its copy before it
   is used.
+* Two mutants of the reassembled top survived in the patched accumulators of `u_panel3`
+  (`r_prb_offset[0]` stuck at 1) and `u_panel2` (`l_same` stuck at 1 in the term's clear), because
+  the run `eco_skip` skipped groups on one partition only. After the closing run, `eco_skip` skips
+  on all four partitions (commit 0daeceb), and each of the two mutants, applied by hand to its
+  instance, now fails that run. The mutants check of the reassembled top has not been run again
+  with it, so its figure stays 28 of 30.
 * Three cases of the late change's review are covered by no bench run: a group split by another
   stream's PRB, a threshold write at the slot boundary, and a write accepted just before an AXI
   reset (doc/design_review.rst, L5, L8 and L10).
