@@ -41,6 +41,7 @@ module ref_capture (
   logic [1:0]  mode;
   logic [1:0]  tap_panel;
   logic [2:0]  tap_stream;
+  logic [1:0]  request_panel;
   logic        expect_header;
   logic        slot_known;
   logic [7:0]  current_slot;
@@ -123,7 +124,6 @@ module ref_capture (
   // The requested selection is copied here, and whether it differs from the active one is kept
   // in a register of its own, so that neither comparison lies in the loop from one header to
   // the next.
-  logic [1:0] request_panel;
   logic [2:0] request_stream;
   logic       pending;
   logic       reference_header;
