@@ -9,6 +9,7 @@ include flow/eco/eco.mk
 -include eco/eco.mk
 -include scripts/checks.mk
 include flow/handoff.mk
+include tools/equiv_rtl.mk
 
 # the landing test, as the README names it
 test:
