@@ -551,7 +551,7 @@ class Top:
                                        'finished the previous one' % (event['panel'], event['stream']))
                 # the older estimate is dropped and the new event is processed
                 self.queue.remove(queued)
-                self.overruns = min(MASK16, self.overruns + 1)
+                self.overruns = (self.overruns + 1) & MASK16
                 break
         self.queue.append(event)
 
@@ -576,7 +576,7 @@ class Top:
                 self.loop_valid |= 1 << index
                 self.updates = (self.updates + 1) & MASK16
             else:
-                self.skips = min(MASK16, self.skips + 1)
+                self.skips = (self.skips + 1) & MASK16
         self.queue = []
 
     # registers

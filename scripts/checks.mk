@@ -10,9 +10,9 @@ CHECKS_BUILD := $(abspath build)/checks
 CHECK_RUN := scripts/check_run.sh
 
 .PHONY: own-checks check-xprop check-fetch check-scan-panel check-slvt-panel check-flat \
-  check-floorplan-top check-slvt-top check-scan-top check-port-budgets
+  check-floorplan-top check-slvt-top check-scan-top check-port-budgets check-model
 own-checks: check-xprop check-fetch check-scan-panel check-slvt-panel \
-  check-floorplan-top check-slvt-top check-scan-top check-port-budgets
+  check-floorplan-top check-slvt-top check-scan-top check-port-budgets check-model
 
 # RTL of dpa_top with the macro models, package first
 CHECK_RTL = rtl/common/dpa_pkg.sv \
@@ -23,6 +23,24 @@ CHECK_RTL = rtl/common/dpa_pkg.sv \
 check_rtl_list = mkdir -p $(1) && for file in $(abspath $(CHECK_RTL)) $(abspath $(2)); do \
   if [ "$$file" = "$(abspath $(3))" ]; then echo $(1)/$(notdir $(3)); else echo $$file; fi; \
   done > $(1)/files.f
+
+# tracker counters of the model at their 16-bit limit; the bad copy saturates them
+CHECK_MODEL_SOURCE ?= .
+MODEL_BAD_SED = tests/cases/model_counters_saturate.sed
+
+check-model:
+	@rm -rf $(CHECKS_BUILD)/model_bad
+	@mkdir -p $(CHECKS_BUILD)/model_bad/rtl/common
+	@cp -r $(CHECK_MODEL_SOURCE)/model $(CHECKS_BUILD)/model_bad/
+	@cp $(CHECK_MODEL_SOURCE)/rtl/common/dpa_pkg.sv $(CHECKS_BUILD)/model_bad/rtl/common/
+	@sed -i -f $(MODEL_BAD_SED) $(CHECKS_BUILD)/model_bad/model/dpa_model.py
+	@! cmp -s $(CHECK_MODEL_SOURCE)/model/dpa_model.py $(CHECKS_BUILD)/model_bad/model/dpa_model.py \
+	  || { echo "FAIL  check-model: $(MODEL_BAD_SED) changed nothing"; exit 1; }
+	@$(CHECK_RUN) "check-model, bad input $(notdir $(MODEL_BAD_SED))" $(CHECKS_BUILD)/model_bad/check.log \
+	  --bad "TRK_OVERRUNS after 65,536 overruns reads 0xffff" -- \
+	  python3 tests/model/counters.py --model $(CHECKS_BUILD)/model_bad/model
+	@$(CHECK_RUN) "check-model" $(CHECKS_BUILD)/model/check.log \
+	  -- python3 tests/model/counters.py --model $(CHECK_MODEL_SOURCE)/model
 
 # four-state reset of the RTL from power-up; the bad copy leaves scrub_done without reset
 XPROP_BENCH = tests/xcheck/xcheck_tb.sv

@@ -55,6 +55,9 @@ step views_panel make views-panel-placed FLOW_THREADS=4
 step synth_top make synth-top FLOW_THREADS=4 TOP_PANEL_VIEWS="$PWD/build/dpa_panel/views_placed"
 step early_top signoff_partial signoff/dpa_top.toml --early build/dpa_top/synth/dpa_top.v -j 4 --out build/ci/early_top
 
+# the model's tracker counters at their limit
+step model_counters make --no-print-directory check-model
+
 # the top's function checks and coverage, once the layout lane is free
 step function_top signoff_partial signoff/dpa_top.toml --only lock,design,bench,coverage -j 4 --out build/ci/signoff_top
 
@@ -62,7 +65,7 @@ wait
 
 passed=$(cat "$status_dir"/*.status | grep -c "^PASS")
 failed=$(cat "$status_dir"/*.status | grep -c "^FAIL")
-expected=11
+expected=12
 if [ $((passed + failed)) -ne "$expected" ]; then
   echo "only $((passed + failed)) of $expected steps reported"
   failed=$((expected - passed))

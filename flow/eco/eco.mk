@@ -131,7 +131,7 @@ top-eco-views:
 # The project's own checks on the ECO levels: the changed RTL for the four-state
 # reset and the fetch, the patched netlists and layouts for the rest, and flat
 # timing from the ECO levels' sign-off runs
-ECO_CHECK_VARS = CHECKS_BUILD=$(abspath build)/checks_eco \
+ECO_CHECK_VARS = CHECKS_BUILD=$(abspath build)/checks_eco CHECK_MODEL_SOURCE=$(ECO_SRC) \
   CHECK_RTL="$(addprefix $(ECO_SRC)/,$(CHECK_RTL))" \
   XPROP_BAD_FILE=$(ECO_SRC)/$(XPROP_BAD_FILE) FETCH_BAD_FILE=$(ECO_SRC)/$(FETCH_BAD_FILE) \
   SCAN_PANEL_NETLIST=$(ECO_PANEL_FINAL)/dpa_panel.v SLVT_PANEL_DESIGN=$(ECO_PANEL_FINAL)/dpa_panel.v \
