@@ -895,8 +895,8 @@ section Late change). Its bench runs the runs above, and ``eco_round_trip`` in p
        that another accumulated PRB splits
      - Each rising run is judged as a part of its own (Zwickau-DPA specification, section Late
        change).
-     - ``eco_skip`` for a section going back and one sent again, the split by another PRB not
-       covered by a bench run
+     - ``eco_skip`` for a section going back and one sent again, ``eco_split_group`` for a
+       split by another stream's PRB or by another group of the stream
    * - Every PRB of a group above the threshold, and group 45 of three PRBs
      - As above, with a count of six, or three for group 45, per symbol.
      - ``eco_skip``
@@ -913,9 +913,11 @@ section Late change). Its bench runs the runs above, and ``eco_round_trip`` in p
    * - ``THRESHOLD`` written close to a stream's slot boundary
      - A write whose response left before the slot's first header reached the partition is used
        for the slot. One whose request arrives 4 cycles or more after the last sample of the
-       slot's first PRB was on ``out_data`` is used from the next slot. Between the two the order
-       is free for that one slot.
-     - not covered by a bench run
+       slot's first PRB was on ``out_data`` is used from the next slot. A write between the two
+       is used either for that slot or from the next slot on, for every PRB of the slot alike,
+       and these are the only two outcomes. The bench accepts exactly these two and checks that
+       the slot's words show one of them.
+     - ``eco_thr_window``
    * - A group skipped again and again within one slot
      - The count stops at 255 and the sums of the symbols not skipped go on.
      - ``eco_skip``
@@ -927,5 +929,6 @@ section Late change). Its bench runs the runs above, and ``eco_round_trip`` in p
    * - AXI reset alone in mid-traffic with skips active
      - ``THRESHOLD`` keeps its value and skipping goes on. A read of ``THRESHOLD`` in the first
        cycle after the reset returns the value in effect, which for a write accepted just
-       before the reset can be the old or the new one.
-     - ``eco_skip``
+       before the reset can be the old or the new one, and the skips that follow use the value
+       that this read returned.
+     - ``eco_skip``, ``eco_thr_axi_reset``

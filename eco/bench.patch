@@ -11,7 +11,31 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  =================  ===============================================================
  file               content
-@@ -140,6 +141,22 @@
+@@ -60,6 +61,23 @@
+ as they arrive and the rest is dropped, and after the reset the first section of every panel is
+ a short section that the alignment discards.
+ 
++Two accepted outcomes
++=====================
++
++Where the interface leaves the order free and the outcome shows in the registers (ECO build:
++a ``THRESHOLD`` write between the bounds of a slot boundary, or accepted just before an AXI
++reset), the generator follows a second model from that point, with the other outcome. A read
++whose answer differs between the two models becomes the command ``0x15`` (``OP_AXI_RD_ALT``:
++address in bits [15:0] of the first word, the response of outcome 0 in [17:16] and of outcome 1
++in [19:18], then the data of outcome 0, the data of outcome 1 and the mask). The bench accepts
++either answer. The first such read that tells them apart fixes the outcome, which the bench
++prints, and every later one of the case must give the same. Command ``0x16``
++(``OP_ALT_END``, case number in the first word) closes the case and fails it if no read decided
++the outcome. The generator joins the two models again only where every register and
++accumulator word agrees. ``OP_AXI_RESET`` (``0x08``) with bit 1 of its second word writes its
++fourth word to the address in its third and asserts the AXI reset in the AXI cycle after the
++write was accepted.
++
+ Runs
+ ====
+ 
+@@ -140,6 +158,39 @@
                         group and one with two groups apart are skipped. A lag sum below its
                         minimum, found while the third pass reads, followed at once by another
                         stream's estimate on the same partition.
@@ -31,6 +55,131 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                       word, and a section going back within a group.
 +``eco_round_trip``     ECO build only. ``reset_round_trip`` with the ECO model, in which word    Late
 +                       0x40 reads back the four bits written to it.                              change
++``eco_split_group``    ECO build only, ``THRESHOLD`` 6 on all four partitions. Stream 2 sends    L5
++                       PRBs 0 to 2 of a group, stream 5 one PRB, then stream 2 PRBs 3 to 5, in
++                       one symbol: PRB 4 above the threshold (second part only) and, in group
++                       1, PRB 7 (first part only). Each side is a part of its own, so each
++                       group counts 3 and keeps the sum of the other part. Then group 0 split
++                       by PRBs 12 to 17 of the same stream, PRB 5 above the threshold.
++``eco_thr_window``     ECO build only. ``THRESHOLD`` of partition 1 written close to a slot      L8
++                       boundary of stream 3: answered just before the slot's first header
++                       (used for the slot), issued after the last sample of the slot's first
++                       PRB has left ``bf1_data`` (used from the next slot), and twice between
++                       the two, once while ``bf1_ready`` is held low and the first PRB waits:
++                       either outcome, the same in every read of the case, and the next slot
++                       judged with the new value.
++``eco_thr_axi_reset``  ECO build only. A ``THRESHOLD`` write accepted in the AXI cycle before    L10
++                       an AXI reset, twice. The first read, in the first cycle after the reset,
++                       returns the old or the new value, and the next slot's skips and a later
++                       read follow the value that it returned.
  =====================  ========================================================================  ==========
  
  Review items R8 and R9 concern routing and IR drop and are not covered here, and neither is the
+@@ -156,7 +207,8 @@
+ * Whether one of the repeated writes actually falls between the tracker's read and write of
+   ``COEF``. The start times are spread over one write and read-back period, but the bench
+   cannot see the window.
+-* A write in flight at an AXI reset, whose effect the interface leaves open. Only reads are in
++* A write in flight at an AXI reset, whose effect the interface leaves open, other than the
++  ``THRESHOLD`` writes of ``eco_thr_axi_reset``. Otherwise only reads are in
+   flight at those resets.
+ * ``s_axi_awprot`` and ``s_axi_arprot`` are held at zero.
+ * ``MISSES`` up to its saturation at 65,535, which needs 32,768 misses or more before the top
+diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
+--- a/tb/dpa_tb.sv
++++ b/tb/dpa_tb.sv
+@@ -34,6 +34,8 @@
+   localparam logic [7:0] OP_AXI_RD_NB = 8'h12;
+   localparam logic [7:0] OP_AXI_WR_NB = 8'h13;
+   localparam logic [7:0] OP_AXI_JOIN = 8'h14;
++  localparam logic [7:0] OP_AXI_RD_ALT = 8'h15;
++  localparam logic [7:0] OP_ALT_END = 8'h16;
+   localparam logic [7:0] MAGIC = 8'hA5;
+ 
+   // beat and expectation entries
+@@ -765,6 +767,40 @@
+     end
+   endtask
+ 
++  // A case with two accepted outcomes: every OP_AXI_RD_ALT read of the case must return the
++  // answer of outcome 0 or of outcome 1, the first read that tells them apart fixes the outcome,
++  // and the later reads must keep to it. OP_ALT_END closes the case and fails it if no read
++  // decided the outcome.
++  int alt_outcome = -1;
++  int alt_reads = 0;
++
++  task automatic alt_read(input logic [15:0] addr, input logic [31:0] data0, input logic [31:0] data1,
++                          input logic [31:0] mask, input logic [1:0] resp0, input logic [1:0] resp1);
++    logic [31:0] data;
++    logic [1:0] resp;
++    logic done;
++    logic match0;
++    logic match1;
++    axi_read(addr, data, resp, done);
++    reads_checked++;
++    alt_reads++;
++    if (!done)
++      return;
++    match0 = resp === resp0 && (data & mask) === (data0 & mask);
++    match1 = resp === resp1 && (data & mask) === (data1 & mask);
++    if (!match0 && !match1)
++      report($sformatf("AXI read %04h: expected %08h response %0d (outcome 0) or %08h response %0d (outcome 1), mask %08h, seen %08h response %0d",
++                       addr, data0, resp0, data1, resp1, mask, data, resp));
++    else if (match0 != match1) begin
++      if (alt_outcome < 0) begin
++        alt_outcome = match0 ? 0 : 1;
++        $display("%0d: read %04h gave %08h, outcome %0d", cycle, addr, data, alt_outcome);
++      end else if (alt_outcome != (match0 ? 0 : 1))
++        report($sformatf("AXI read %04h gave %08h, the answer of outcome %0d, after earlier reads of outcome %0d",
++                         addr, data, match0 ? 0 : 1, alt_outcome));
++    end
++  endtask
++
+   // write address without data, with an optional core reset meanwhile
+   task automatic address_only(input logic [15:0] addr, input logic [31:0] data, input int hold,
+                               input logic with_reset);
+@@ -887,6 +923,16 @@
+           checked_write(a[15:0], b, c[3:0], c[9:8]);
+         OP_AXI_RD:
+           checked_read(a[15:0], b, c, d[1:0]);
++        OP_AXI_RD_ALT:
++          alt_read(a[15:0], b, c, d, a[17:16], a[19:18]);
++        OP_ALT_END: begin
++          if (alt_outcome < 0)
++            report($sformatf("case %0d: none of %0d reads told the two outcomes apart", a, alt_reads));
++          else
++            $display("case %0d: outcome %0d, %0d reads", a, alt_outcome, alt_reads);
++          alt_outcome = -1;
++          alt_reads = 0;
++        end
+         OP_AXI_WR_NB: begin
+           pending_nb++;
+           fork
+@@ -960,7 +1006,26 @@
+           core_reset_pulse(int'(a));
+         end
+         OP_AXI_RESET: begin
+-          if (b[0]) begin
++          if (b[1]) begin
++            // a write of d to c accepted in the AXI cycle before the reset
++            fork
++              automatic logic [31:0] fc = c;
++              automatic logic [31:0] fd = d;
++              begin
++                logic [1:0] lost_resp;
++                logic lost_done;
++                axi_write(fc[15:0], fd, 4'hF, lost_resp, lost_done);
++              end
++            join_none
++            deadline = cycle + AXI_TIMEOUT;
++            do
++              @(posedge axi_sample);
++            while (!(s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready) && cycle < deadline);
++            if (cycle >= deadline)
++              report($sformatf("write to %04h before the AXI reset not accepted", c[15:0]));
++            $display("%0d: write %04h <= %08h accepted, AXI reset in the next AXI cycle", cycle, c[15:0], d);
++            fall();
++          end else if (b[0]) begin
+             fork
+               automatic logic [31:0] fc = c;
+               begin

@@ -123,14 +123,17 @@ diff -ruN a/model/dpa_model.py b/model/dpa_model.py
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1,5 +1,5 @@
+@@ -1,7 +1,8 @@
  #!/usr/bin/env python3
 -"""Write the top-level testbench vectors of every run into tests/cases/<run>/."""
 +"""Write the top-level testbench vectors of every run into tests/cases/<run>/ (or --out DIR)."""
  
  import cmath
++import copy
  import math
-@@ -11,7 +11,7 @@
+ import os
+ import random
+@@ -11,7 +12,7 @@
  
  import dpa_model as dm  # noqa: E402
  
@@ -139,7 +142,132 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  # bench commands
  OP_END = 0x00
-@@ -619,8 +619,8 @@
+@@ -35,6 +36,8 @@
+ OP_AXI_RD_NB = 0x12
+ OP_AXI_WR_NB = 0x13
+ OP_AXI_JOIN = 0x14
++OP_AXI_RD_ALT = 0x15
++OP_ALT_END = 0x16
+ OP_MAGIC = 0xA5
+ 
+ # beat file entries
+@@ -121,6 +124,9 @@
+         self.remainder = [None] * dm.PANELS
+         self.notes = []
+         self.sent_prbs = [[0] * dm.STREAMS for _ in range(dm.PANELS)]
++        # the other outcome of a case whose order the interface leaves free, see fork()
++        self.alt = None
++        self.alt_reads = 0
+ 
+     def expect_count(self, panel):
+         """PRBs expected on a panel in the current epoch so far."""
+@@ -136,6 +142,7 @@
+ 
+     # rough cycle cost of each command, for the watchdog
+     COST = {OP_WAIT: 0, OP_AXI_WR: 60, OP_AXI_RD: 60, OP_AXI_WR_NB: 60, OP_AXI_RD_NB: 60,
++            OP_AXI_RD_ALT: 60,
+             OP_BARRIER: 400, OP_CORE_RESET: 400, OP_RT: 400, OP_AW_ONLY: 200, OP_AXI_RESET: 100,
+             OP_WAIT_OUT: 200, OP_SPRAY_STOP: 200}
+ 
+@@ -150,6 +157,8 @@
+         if self.model.queue and (0x1000 <= addr < 0x2000 or addr in (dm.ADDR_CTRL, dm.ADDR_TRK_GAIN)):
+             self.sync()
+         resp = self.model.write(addr, data, strb)
++        if self.alt is not None:
++            assert self.alt.write(addr, data, strb) == resp
+         self.command(OP_AXI_WR if blocking else OP_AXI_WR_NB, addr, data, strb | resp << 8)
+         return resp
+ 
+@@ -159,9 +168,49 @@
+         resp, data = self.model.read(addr)
+         if expected is not None:
+             data = expected
++        if self.alt is not None and expected is None:
++            alt_resp, alt_data = self.alt.read(addr)
++            if (alt_resp, alt_data & mask) != (resp, data & mask):
++                # either outcome is accepted, but every read of one case must take the same one
++                assert blocking
++                self.command(OP_AXI_RD_ALT, addr | resp << 16 | alt_resp << 18, data, alt_data, mask)
++                self.alt_reads += 1
++                return resp, data
+         self.command(OP_AXI_RD if blocking else OP_AXI_RD_NB, addr, data, mask, resp)
+         return resp, data
+ 
++    # two accepted outcomes
++
++    def fork(self):
++        """Follow a second model from here: self.model is outcome 0 and self.alt outcome 1.
++
++        Both get the same beats and accesses unless a run gives one of them its own. A read whose
++        answer differs between them becomes an OP_AXI_RD_ALT, at which the bench accepts either
++        answer, and the first read that tells them apart fixes the outcome for the later ones.
++        """
++        assert self.alt is None and not self.model.queue
++        self.alt = copy.deepcopy(self.model, {id(self.model.tracker): self.model.tracker})
++        self.alt_reads = 0
++
++    def alt_end(self, case, converged=True):
++        """Close a case of two outcomes. The bench checks that a read decided one of them.
++
++        With converged, both models must look the same from here on (every register and
++        accumulator word), so that the run goes on with one.
++        """
++        assert self.alt is not None and self.alt_reads, 'no read tells the two outcomes apart'
++        self.sync()
++        if converged:
++            for addr in list(range(0, dm.ADDR_TRK_SKIPS + 4, 4)) + \
++                    [dm.panel_addr(p, w) for p in range(dm.PANELS) for w in range(0x48)] + \
++                    [dm.acc_addr(p, b, s, g, h) for p in range(dm.PANELS) for b in (0, 1)
++                     for s in range(dm.STREAMS) for g in range(dm.GROUPS) for h in (0, 1)]:
++                assert self.model.read(addr) == self.alt.read(addr), hex(addr)
++            for one, other in zip(self.model.partitions, self.alt.partitions):
++                assert one.active_threshold == other.active_threshold
++        self.command(OP_ALT_END, case)
++        self.alt = None
++
+     def join(self):
+         self.command(OP_AXI_JOIN)
+ 
+@@ -175,6 +224,8 @@
+             self.command(OP_TRK_WAIT, timeout)
+             self.budget += 1500 * len(self.model.queue)
+         self.model.run_tracker()
++        if self.alt is not None:
++            self.alt.run_tracker()
+ 
+     def bf_mode(self, mode, panels=(0, 1, 2, 3)):
+         self.command(OP_BF_MODE, sum(1 << j for j in panels), mode)
+@@ -259,7 +310,11 @@
+         self.model.capture.listener = on_capture
+         for time, _, panel, position, data, last in timed:
+             current['where'] = (time, position, panel)
+-            for output in self.model.feed(panel, data, last, on_fetch):
++            outputs = self.model.feed(panel, data, last, on_fetch)
++            if self.alt is not None:
++                assert [(o['tag'], o['samples'], o['hit']) for o in outputs] == \
++                    [(o['tag'], o['samples'], o['hit']) for o in self.alt.feed(panel, data, last)]
++            for output in outputs:
+                 self.expect[panel].append((EXP_PRB, output['tag'], output['samples']))
+                 self.sent_prbs[panel][output['stream']] += 1
+         self.model.capture.listener = None
+@@ -311,6 +366,7 @@
+         the partition and the capture discard it. Panels in align_with_traffic get no dummy
+         section afterwards, so their next real section is the one that is discarded.
+         """
++        assert self.alt is None
+         self.resets += 1
+         for panel in range(dm.PANELS):
+             self.beats[panel].append((MARK_RESET, self.resets))
+@@ -396,6 +452,8 @@
+ 
+     def end(self):
+         self.sync()
++        if self.alt is not None:
++            self.alt_end(0xFF, converged=False)
+         for panel in range(dm.PANELS):
+             self.beats[panel].append((MARK_END, 0))
+             self.expect[panel].append((EXP_END, 0, None))
+@@ -619,8 +677,8 @@
      return sc
  
  
@@ -150,7 +278,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      top_reg = dm.ADDR_TRK_GAIN
      window = dm.panel_addr(1, dm.CB_COEF + 3)
      accesses = [(0, top_reg, 0xA5C3_5252), (1, top_reg, 0x3C5A_0101), (0, window, 0x8765_4321),
-@@ -1205,6 +1205,261 @@
+@@ -1205,6 +1263,454 @@
      sc.end()
      return sc
  
@@ -409,15 +537,211 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return run_reset_round_trip('eco_round_trip')
 +
 +
++def eco_reference(sc, slot, symbol, runs):
++    """The reference (stream 0 of panel 0) for the given (first, count) runs of PRBs."""
++    return [exponent_section(sc, 0, 0, slot, symbol, first, count) for first, count in runs]
++
++
++def run_eco_split_group():
++    """Review item L5: a group of one symbol split by another stream's PRB.
++
++    On every partition, at THRESHOLD 6, stream 2 sends PRBs 0 to 2 of a group, stream 5 one PRB,
++    then stream 2 PRBs 3 to 5. Each side is a part of its own: with PRB 4 above the threshold
++    (second part only) PRBs 0 to 2 stay added and the count grows by 3, and with PRB 7 above it
++    (first part only) the group keeps its earlier sum for PRBs 6 to 8 and adds PRBs 9 to 11, again
++    with 3. Judged as one part, either group would lose all six PRBs with a count of 6. The next
++    symbol splits group 0 by another group of the same stream (PRBs 0 to 2, 12 to 17, 3 to 5).
++    """
++    sc = Scenario('eco_split_group', seed=151)
++    panels = range(dm.PANELS)
++    offsets = {panel: 60 for panel in panels if panel}
++    a, b = 2, 5
++    for panel in panels:
++        sc.write(dm.panel_addr(panel, dm.CB_THRESHOLD), 6)
++
++    def split_step(symbol, sections, reference):
++        plan = {panel: [exponent_section(sc, panel, stream, 50, symbol, first, count, exponents)
++                        for stream, first, count, exponents in sections] for panel in panels}
++        plan[0] = eco_reference(sc, 50, symbol, reference) + plan[0]
++        sc.step(plan, offsets=offsets)
++
++    # symbol 0: both groups of stream 2 and group 0 of stream 5 get an earlier sum
++    split_step(0, [(a, 0, 12, {}), (b, 0, 6, {})], [(0, 12)])
++    before = {panel: {g: sc.model.partitions[panel].sums[(0, a, g)] for g in (0, 1)} for panel in panels}
++    # symbol 1: each group of stream 2 split by one PRB of stream 5
++    split_step(1, [(a, 0, 3, {}), (b, 1, 1, {}), (a, 3, 3, {4: 7}),
++                   (a, 6, 3, {7: 7}), (b, 7, 1, {}), (a, 9, 3, {})], [(0, 12)])
++    for panel in panels:
++        partition = sc.model.partitions[panel]
++        assert skip_counts(sc, panel, a, 0) == {0: 3, 1: 3}, skip_counts(sc, panel, a, 0)
++        assert skip_counts(sc, panel, b, 0) == {0: 0, 1: 0}
++        for g in (0, 1):
++            assert partition.sums[(0, a, g)] not in ((0, 0), before[panel][g])
++    sc.check_sums(panels=panels, streams=(a, b), banks=(0,), extra_groups=1)
++    # symbol 2: group 0 split by group 2 of the same stream, PRB 5 above the threshold
++    split_step(2, [(a, 0, 3, {}), (a, 12, 6, {}), (a, 3, 3, {5: 7})], [(0, 6), (12, 6)])
++    for panel in panels:
++        assert skip_counts(sc, panel, a, 0) == {0: 6, 1: 3, 2: 0}, skip_counts(sc, panel, a, 0)
++    sc.check_sums(panels=panels, streams=(a,), banks=(0,), extra_groups=1)
++    sc.check_counters(panels=panels, streams=(a, b))
++    sc.end()
++    return sc
++
++
++def run_eco_thr_window():
++    """Review item L8: a THRESHOLD write close to a stream's slot boundary.
++
++    Stream 3 of panel 1, 60 cycles behind the reference on panel 0, with PRBs above the
++    threshold in one group of each slot, and THRESHOLD of partition 1 written:
++    (a) answered just before the slot's first header is presented: used for that slot;
++    (b) issued once the last sample of the slot's first PRB has left bf1: used from the next slot;
++    (c) between the two, once while bf1_ready is held low and the slot's first PRB waits at the
++        port, and once without a hold: the bench accepts the slot judged with the old or with the
++        new value (outcome 0 is the new value for that slot, outcome 1 the old), and checks that
++        the slot's words show one of them and the next slot the new value.
++    """
++    sc = Scenario('eco_thr_window', seed=161)
++    panel, stream = 1, 3
++    threshold = dm.panel_addr(panel, dm.CB_THRESHOLD)
++    offsets = {panel: 60}
++
++    def slot_step(slot, exponents, period=None, level=False):
++        plan = {0: eco_reference(sc, slot, 0, [(0, 12)]),
++                panel: [exponent_section(sc, panel, stream, slot, 0, 0, 12, exponents)]}
++        return sc.step(plan, period=period, offsets=None if level else offsets)
++
++    def words(banks=(0, 1)):
++        sc.check_groups(panel, banks[0], streams=(stream,), groups=(0, 1, 2), halves=(0, 1))
++        for bank in banks[1:]:
++            sc.check_groups(panel, bank, streams=(stream,), groups=(0, 1, 2), halves=(0, 1))
++
++    # slot 40 at the reset value 15: nothing skipped
++    slot_step(40, {2: 7, 8: 7})
++    assert skip_counts(sc, panel, stream, 0) == {0: 0, 1: 0}
++
++    # (a) 6 answered just before slot 41's first header: slot 41 skips group 0. Panel 1 is level
++    # with the reference panel here, so that its header follows the write's response at once.
++    sc.write(threshold, 6)
++    slot_step(41, {2: 7}, level=True)
++    assert skip_counts(sc, panel, stream, 1) == {0: 6, 1: 0}
++    words(banks=(1,))
++
++    # (b) 15 issued after the last sample of slot 42's first PRB left bf1: slot 42 still skips
++    # group 1 with 6, slot 43 adds it with 15
++    first = sc.expect_count(panel)
++    slot_step(42, {8: 7}, period=0)
++    assert sc.expect[panel][-12][1] == (42 << 16) | (stream << 9), 'first PRB of slot 42'
++    sc.command(OP_WAIT_OUT, panel, first + 1)
++    sc.write(threshold, 15)
++    sc.barrier()
++    slot_step(43, {8: 7})
++    assert skip_counts(sc, panel, stream, 0) == {0: 0, 1: 6}
++    assert skip_counts(sc, panel, stream, 1) == {0: 0, 1: 0}
++    words()
++
++    def between(case, slot, value, before_write, hold):
++        """value written between the bounds of slot; outcome 0 uses it for slot, outcome 1 not."""
++        sc.fork()
++        assert sc.model.write(threshold, value) == dm.RESP_OKAY
++        if hold:
++            sc.bf_mode(BF_HELD, panels=(panel,))
++        slot_step(slot, {4: 7}, period=before_write)
++        if hold:
++            sc.wait(hold)
++        assert sc.alt.write(threshold, value) == dm.RESP_OKAY
++        sc.command(OP_AXI_WR, threshold, value, 0xF | dm.RESP_OKAY << 8)
++        if hold:
++            sc.bf_mode(BF_ALWAYS, panels=(panel,))
++        sc.barrier()
++        bank = sc.model.partitions[panel].parity[stream]
++        counts = {0: 6 if value < 7 else 0, 1: 0}
++        assert skip_counts(sc, panel, stream, bank) == counts
++        assert sc.alt.partitions[panel].counts[(bank, stream, 0)] == 6 - counts[0]
++        # the next slot takes the new value in both outcomes
++        slot_step(slot + 1, {4: 7})
++        assert skip_counts(sc, panel, stream, 1 - bank) == counts
++        words(banks=(bank, 1 - bank))
++        sc.read(threshold)
++        # the slot's bank opened again: both outcomes agree from here on
++        slot_step(slot + 2, {})
++        sc.alt_end(case)
++
++    # (c) 6 written while bf1_ready is held low for 400 cycles and slot 44's first PRB waits
++    between(1, 44, 6, 0, 400)
++    # (c) 15 written 20 cycles after slot 47's first header was presented, with no hold
++    between(2, 47, 15, 80, 0)
++    sc.check_counters(panels=(panel,), streams=(stream,))
++    sc.end()
++    return sc
++
++
++def run_eco_thr_axi_reset():
++    """Review item L10: a THRESHOLD write accepted in the cycle before an AXI reset.
++
++    Stream 3 of panel 1 with PRBs above the old value. The write is accepted, and the AXI reset
++    comes in the next AXI cycle. The first read of THRESHOLD, in the first cycle after the reset,
++    must return the old or the new value (outcome 0 the new, outcome 1 the old), and the next
++    slot's skips, its words and a later read must follow the same one. Twice: 6 to 15 with a
++    6-cycle reset, and 6 to 2 with a 10-cycle reset.
++    """
++    sc = Scenario('eco_thr_axi_reset', seed=171)
++    panel, stream = 1, 3
++    threshold = dm.panel_addr(panel, dm.CB_THRESHOLD)
++    offsets = {panel: 60}
++
++    def slot_step(slot, exponents):
++        plan = {0: eco_reference(sc, slot, 0, [(0, 12)]),
++                panel: [exponent_section(sc, panel, stream, slot, 0, 0, 12, exponents)]}
++        return sc.step(plan, offsets=offsets)
++
++    def words(bank):
++        sc.check_groups(panel, bank, streams=(stream,), groups=(0, 1, 2), halves=(0, 1))
++
++    sc.write(threshold, 6)
++    slot_step(60, {3: 7})
++    assert skip_counts(sc, panel, stream, 0) == {0: 6, 1: 0}
++
++    def write_at_reset(case, slot, value, length, exponents, counts):
++        sc.fork()
++        assert sc.model.write(threshold, value) == dm.RESP_OKAY
++        sc.wait(60)
++        sc.command(OP_AXI_RESET, length, 2, threshold, value)
++        sc.read(threshold)
++        slot_step(slot, exponents)
++        bank = sc.model.partitions[panel].parity[stream]
++        assert skip_counts(sc, panel, stream, bank) == counts[0]
++        assert {g: sc.alt.partitions[panel].counts[(bank, stream, g)] for g in counts[1]} == counts[1]
++        words(bank)
++        sc.read(threshold)
++        return bank
++
++    # 6 to 15: outcome 1 keeps skipping groups 0 and 1
++    bank = write_at_reset(1, 61, 15, 6, {3: 7, 9: 8}, ({0: 0, 1: 0}, {0: 6, 1: 6}))
++    # both outcomes agree again once THRESHOLD is written and the bank has opened again
++    sc.write(threshold, 6)
++    slot_step(62, {})
++    slot_step(63, {})
++    sc.alt_end(1)
++    # 6 to 2: outcome 0 skips groups 0 and 1 as well
++    write_at_reset(2, 64, 2, 10, {3: 4, 10: 5}, ({0: 6, 1: 6}, {0: 0, 1: 0}))
++    sc.alt_end(2, converged=False)
++    sc.check_counters(panels=(panel,), streams=(stream,))
++    sc.end()
++    return sc
++
++
  
  RUNS = {
      'workload': run_workload,
-@@ -1218,12 +1473,18 @@
+@@ -1218,12 +1724,21 @@
      'coef_write': run_coef_write,
      'backpressure': run_backpressure,
      'silent_slot': run_silent_slot,
 +    'eco_skip': run_eco_skip,
 +    'eco_round_trip': run_eco_round_trip,
++    'eco_split_group': run_eco_split_group,
++    'eco_thr_window': run_eco_thr_window,
++    'eco_thr_axi_reset': run_eco_thr_axi_reset,
  }
  
  
