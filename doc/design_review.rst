@@ -225,9 +225,9 @@ already behaved as the fix requires, the fix is to the text and the bench case c
      - The rule that forms parts is stated in full, with every case in which it departs from
        the definition. The rule is kept, because judging these cases by the definition would
        need the symbol of each PRB and a saved word for every group.
-     - ``eco_skip`` (a section going back, a section sent again), ``eco_split_group`` (a group
-       split by another stream's PRB, above the threshold in the second part only and in the
-       first part only, and split by another group of the same stream)
+     - ``eco_skip`` (a section going back, a section sent again, and its closing case L5: a
+       group split by another stream's PRB, above the threshold in the second part only and in
+       the first part only, and split by another group of the same stream)
    * - L6
      - Every group of a stream skipped for a slot. One paragraph had the tracker test nonzero
        sums, another implied that zero-sum groups count as written, and the two give different
@@ -256,8 +256,8 @@ already behaved as the fix requires, the fix is to the text and the bench case c
      - The window is bounded by port events. A write answered before the slot's first header
        arrives is used for the slot, one that arrives 4 cycles or more after the last sample of
        the slot's first PRB is used from the next slot, and the order is free between them.
-     - ``eco_thr_window`` (both bounds, and a write between them with and without the output
-       port held, either outcome accepted)
+     - ``eco_skip``, closing case L8 (both bounds, and a write between them with and without
+       the output port held, either outcome accepted)
    * - L9
      - A write 100 cycles after a slot opened is first seen in the event of the next slot, about
        two slots later, and in the coefficients later still, not one slot after the write.
@@ -272,7 +272,7 @@ already behaved as the fix requires, the fix is to the text and the bench case c
      - low
      - The read returns the value in effect, which is the old or the new one for a write
        accepted just before the reset, as for any register.
-     - ``eco_skip`` (AXI reset with no write in flight), ``eco_thr_axi_reset`` (a write
+     - ``eco_skip`` (AXI reset with no write in flight, and its closing case L10: a write
        accepted in the cycle before the reset, old or new value, and the skips that follow)
 
 Checked and found sound

@@ -895,8 +895,8 @@ section Late change). Its bench runs the runs above, and ``eco_round_trip`` in p
        that another accumulated PRB splits
      - Each rising run is judged as a part of its own (Zwickau-DPA specification, section Late
        change).
-     - ``eco_skip`` for a section going back and one sent again, ``eco_split_group`` for a
-       split by another stream's PRB or by another group of the stream
+     - ``eco_skip``, for a section going back and one sent again, and in its closing case L5
+       for a split by another stream's PRB or by another group of the stream
    * - Every PRB of a group above the threshold, and group 45 of three PRBs
      - As above, with a count of six, or three for group 45, per symbol.
      - ``eco_skip``
@@ -917,7 +917,7 @@ section Late change). Its bench runs the runs above, and ``eco_round_trip`` in p
        is used either for that slot or from the next slot on, for every PRB of the slot alike,
        and these are the only two outcomes. The bench accepts exactly these two and checks that
        the slot's words show one of them.
-     - ``eco_thr_window``
+     - ``eco_skip`` (closing case L8)
    * - A group skipped again and again within one slot
      - The count stops at 255 and the sums of the symbols not skipped go on.
      - ``eco_skip``
@@ -931,4 +931,4 @@ section Late change). Its bench runs the runs above, and ``eco_round_trip`` in p
        cycle after the reset returns the value in effect, which for a write accepted just
        before the reset can be the old or the new one, and the skips that follow use the value
        that this read returned.
-     - ``eco_skip``, ``eco_thr_axi_reset``
+     - ``eco_skip``, with closing case L10 for a write just before the reset

@@ -53,25 +53,25 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                       with PRB 17 above, a group continued from two slots earlier in a
 +                       reopened bank after a slot of misses, a late skip over a stale SRAM
 +                       word, and a section going back within a group.
++                       With the tracker off, the run closes with three review cases. L8:         L5, L8,
++                       ``THRESHOLD`` of partition 1 written close to a slot boundary of stream   L10
++                       3, answered just before the slot's first header (used for the slot),
++                       issued after the last sample of the slot's first PRB has left
++                       ``bf1_data`` (used from the next slot), and twice between the two, once
++                       while ``bf1_ready`` is held low and the first PRB waits. Either outcome
++                       is accepted, the same in every read of the case, and the next slot is
++                       judged with the new value. L5: at ``THRESHOLD`` 6 on all four
++                       partitions, stream 4 sends PRBs 0 to 2 of a group, stream 5 one PRB,
++                       then stream 4 PRBs 3 to 5, in one symbol, with PRB 4 above the threshold
++                       (second part only) and, in group 1, PRB 7 (first part only). Each side
++                       is a part of its own, so each group counts 3 and keeps the sum of the
++                       other part. Then group 0 is split by PRBs 12 to 17 of the same stream,
++                       PRB 5 above the threshold. L10: a ``THRESHOLD`` write accepted in the
++                       AXI cycle before an AXI reset, twice. The first read, in the first cycle
++                       after the reset, returns the old or the new value, and the next slot's
++                       skips and a later read follow the value that it returned.
 +``eco_round_trip``     ECO build only. ``reset_round_trip`` with the ECO model, in which word    Late
 +                       0x40 reads back the four bits written to it.                              change
-+``eco_split_group``    ECO build only, ``THRESHOLD`` 6 on all four partitions. Stream 2 sends    L5
-+                       PRBs 0 to 2 of a group, stream 5 one PRB, then stream 2 PRBs 3 to 5, in
-+                       one symbol: PRB 4 above the threshold (second part only) and, in group
-+                       1, PRB 7 (first part only). Each side is a part of its own, so each
-+                       group counts 3 and keeps the sum of the other part. Then group 0 split
-+                       by PRBs 12 to 17 of the same stream, PRB 5 above the threshold.
-+``eco_thr_window``     ECO build only. ``THRESHOLD`` of partition 1 written close to a slot      L8
-+                       boundary of stream 3: answered just before the slot's first header
-+                       (used for the slot), issued after the last sample of the slot's first
-+                       PRB has left ``bf1_data`` (used from the next slot), and twice between
-+                       the two, once while ``bf1_ready`` is held low and the first PRB waits:
-+                       either outcome, the same in every read of the case, and the next slot
-+                       judged with the new value.
-+``eco_thr_axi_reset``  ECO build only. A ``THRESHOLD`` write accepted in the AXI cycle before    L10
-+                       an AXI reset, twice. The first read, in the first cycle after the reset,
-+                       returns the old or the new value, and the next slot's skips and a later
-+                       read follow the value that it returned.
  =====================  ========================================================================  ==========
  
  Review items R8 and R9 concern routing and IR drop and are not covered here, and neither is the
@@ -81,7 +81,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
    cannot see the window.
 -* A write in flight at an AXI reset, whose effect the interface leaves open. Only reads are in
 +* A write in flight at an AXI reset, whose effect the interface leaves open, other than the
-+  ``THRESHOLD`` writes of ``eco_thr_axi_reset``. Otherwise only reads are in
++  ``THRESHOLD`` writes of ``eco_skip``'s case L10. Otherwise only reads are in
    flight at those resets.
  * ``s_axi_awprot`` and ``s_axi_arprot`` are held at zero.
  * ``MISSES`` up to its saturation at 65,535, which needs 32,768 misses or more before the top

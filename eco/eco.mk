@@ -5,7 +5,7 @@
 ECO_COPY := build/eco/src
 ECO_COPY_TREES := rtl model tb tests/cases designs constraints
 ECO_COPY_PATCHES := eco/model.patch eco/rtl.patch $(wildcard eco/bench.patch)
-ECO_CASE_RUNS := eco_skip eco_round_trip eco_split_group eco_thr_window eco_thr_axi_reset
+ECO_CASE_RUNS := eco_skip eco_round_trip
 
 .PHONY: eco-src eco-cases
 

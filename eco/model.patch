@@ -311,9 +311,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    threshold is set to 9 in mid-slot 11, which slot 11 must ignore and slot 12 use. Stream 6
 +    then repeats one group until its count stops at 255. A core reset and an AXI reset follow,
 +    each in mid-traffic with skips active and with an access in the first cycle after it.
-+    Stream 7 closes the run with group 2 across PRB 16, a group continued from two slots
++    Stream 7 follows with group 2 across PRB 16, a group continued from two slots
 +    earlier in a reopened bank after a slot of misses, a late skip over a stale SRAM word and a
-+    section going back within a group.
++    section going back within a group. With the tracker off, the run closes with the review
++    cases L8 (slots 40 to 49), L5 (slot 50) and L10 (slots 60 to 64).
 +    """
 +    sc = Scenario('eco_skip', seed=111)
 +    rng = random.Random(111)
@@ -529,6 +530,13 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    sc.check_sums(panels=panels, streams=(7,), banks=(0, 1), extra_groups=1)
 +    sc.check_counters(panels=panels)
 +    read_thresholds()
++
++    # review cases L8, L5 and L10, with the tracker off
++    sc.sync()
++    sc.write(dm.ADDR_CTRL, 0)
++    section_thr_window(sc)
++    section_split_group(sc)
++    section_thr_axi_reset(sc)
 +    sc.end()
 +    return sc
 +
@@ -542,20 +550,19 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    return [exponent_section(sc, 0, 0, slot, symbol, first, count) for first, count in runs]
 +
 +
-+def run_eco_split_group():
++def section_split_group(sc):
 +    """Review item L5: a group of one symbol split by another stream's PRB.
 +
-+    On every partition, at THRESHOLD 6, stream 2 sends PRBs 0 to 2 of a group, stream 5 one PRB,
-+    then stream 2 PRBs 3 to 5. Each side is a part of its own: with PRB 4 above the threshold
++    On every partition, at THRESHOLD 6, stream 4 sends PRBs 0 to 2 of a group, stream 5 one PRB,
++    then stream 4 PRBs 3 to 5. Each side is a part of its own: with PRB 4 above the threshold
 +    (second part only) PRBs 0 to 2 stay added and the count grows by 3, and with PRB 7 above it
 +    (first part only) the group keeps its earlier sum for PRBs 6 to 8 and adds PRBs 9 to 11, again
 +    with 3. Judged as one part, either group would lose all six PRBs with a count of 6. The next
 +    symbol splits group 0 by another group of the same stream (PRBs 0 to 2, 12 to 17, 3 to 5).
 +    """
-+    sc = Scenario('eco_split_group', seed=151)
 +    panels = range(dm.PANELS)
 +    offsets = {panel: 60 for panel in panels if panel}
-+    a, b = 2, 5
++    a, b = 4, 5
 +    for panel in panels:
 +        sc.write(dm.panel_addr(panel, dm.CB_THRESHOLD), 6)
 +
@@ -565,10 +572,10 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        plan[0] = eco_reference(sc, 50, symbol, reference) + plan[0]
 +        sc.step(plan, offsets=offsets)
 +
-+    # symbol 0: both groups of stream 2 and group 0 of stream 5 get an earlier sum
++    # symbol 0: both groups of stream 4 and group 0 of stream 5 get an earlier sum
 +    split_step(0, [(a, 0, 12, {}), (b, 0, 6, {})], [(0, 12)])
 +    before = {panel: {g: sc.model.partitions[panel].sums[(0, a, g)] for g in (0, 1)} for panel in panels}
-+    # symbol 1: each group of stream 2 split by one PRB of stream 5
++    # symbol 1: each group of stream 4 split by one PRB of stream 5
 +    split_step(1, [(a, 0, 3, {}), (b, 1, 1, {}), (a, 3, 3, {4: 7}),
 +                   (a, 6, 3, {7: 7}), (b, 7, 1, {}), (a, 9, 3, {})], [(0, 12)])
 +    for panel in panels:
@@ -584,11 +591,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        assert skip_counts(sc, panel, a, 0) == {0: 6, 1: 3, 2: 0}, skip_counts(sc, panel, a, 0)
 +    sc.check_sums(panels=panels, streams=(a,), banks=(0,), extra_groups=1)
 +    sc.check_counters(panels=panels, streams=(a, b))
-+    sc.end()
-+    return sc
 +
 +
-+def run_eco_thr_window():
++def section_thr_window(sc):
 +    """Review item L8: a THRESHOLD write close to a stream's slot boundary.
 +
 +    Stream 3 of panel 1, 60 cycles behind the reference on panel 0, with PRBs above the
@@ -600,7 +605,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        new value (outcome 0 is the new value for that slot, outcome 1 the old), and checks that
 +        the slot's words show one of them and the next slot the new value.
 +    """
-+    sc = Scenario('eco_thr_window', seed=161)
 +    panel, stream = 1, 3
 +    threshold = dm.panel_addr(panel, dm.CB_THRESHOLD)
 +    offsets = {panel: 60}
@@ -615,7 +619,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +        for bank in banks[1:]:
 +            sc.check_groups(panel, bank, streams=(stream,), groups=(0, 1, 2), halves=(0, 1))
 +
-+    # slot 40 at the reset value 15: nothing skipped
++    # slot 40 at 15, the reset value: nothing skipped
++    sc.write(threshold, 15)
 +    slot_step(40, {2: 7, 8: 7})
 +    assert skip_counts(sc, panel, stream, 0) == {0: 0, 1: 0}
 +
@@ -671,11 +676,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    # (c) 15 written 20 cycles after slot 47's first header was presented, with no hold
 +    between(2, 47, 15, 80, 0)
 +    sc.check_counters(panels=(panel,), streams=(stream,))
-+    sc.end()
-+    return sc
 +
 +
-+def run_eco_thr_axi_reset():
++def section_thr_axi_reset(sc):
 +    """Review item L10: a THRESHOLD write accepted in the cycle before an AXI reset.
 +
 +    Stream 3 of panel 1 with PRBs above the old value. The write is accepted, and the AXI reset
@@ -684,7 +687,6 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    slot's skips, its words and a later read must follow the same one. Twice: 6 to 15 with a
 +    6-cycle reset, and 6 to 2 with a 10-cycle reset.
 +    """
-+    sc = Scenario('eco_thr_axi_reset', seed=171)
 +    panel, stream = 1, 3
 +    threshold = dm.panel_addr(panel, dm.CB_THRESHOLD)
 +    offsets = {panel: 60}
@@ -726,22 +728,17 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    write_at_reset(2, 64, 2, 10, {3: 4, 10: 5}, ({0: 6, 1: 6}, {0: 0, 1: 0}))
 +    sc.alt_end(2, converged=False)
 +    sc.check_counters(panels=(panel,), streams=(stream,))
-+    sc.end()
-+    return sc
 +
 +
  
  RUNS = {
      'workload': run_workload,
-@@ -1218,12 +1724,21 @@
+@@ -1218,12 +1724,18 @@
      'coef_write': run_coef_write,
      'backpressure': run_backpressure,
      'silent_slot': run_silent_slot,
 +    'eco_skip': run_eco_skip,
 +    'eco_round_trip': run_eco_round_trip,
-+    'eco_split_group': run_eco_split_group,
-+    'eco_thr_window': run_eco_thr_window,
-+    'eco_thr_axi_reset': run_eco_thr_axi_reset,
  }
  
  
