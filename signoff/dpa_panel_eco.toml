@@ -27,10 +27,25 @@ sdc = ["constraints/dpa_panel.sdc"]
 name = "shift"
 sdc = ["constraints/dpa_panel.sdc"]
 
-# scan enable: the layout flow gives its buffer tree the whole period (floorplan document)
+# Port budgets. The first rule that matches a port in its mode binds, so the
+# scan ports come ahead of the rest.
+
+# scan enable: held at 0 in func, and timed against the shift budget in shift (floorplan document)
 [[timing.port]]
 name = ["scan_en"]
+modes = ["func"]
 input_ns = [0.0, 0.0]
+
+# scan ports: 73% and 70% outside, beside the top's lockup latches (floorplan document)
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.6599]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.6328]
 
 # partition port budgets: 55% of the period outside, derived in the floorplan document
 [[timing.port]]
@@ -38,12 +53,6 @@ name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.4972]
 output_ns = [0.0, 0.4972]
-
-# scan inputs: 73% outside, after the top's lockup latches (floorplan document)
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 0.6599]
 
 [[timing.port]]
 name = ["*"]
