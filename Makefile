@@ -18,8 +18,10 @@ test:
 # Every level from this checkout to GDS and views, the late change included,
 # the sign-off command on each level, and the project's own checks and flat
 # timing on both builds. Every step runs, and the target fails if any of them
-# failed. The hand-off set is make handoff.
-SIGNOFF_JOBS ?= 4
+# failed. The hand-off set is make handoff. The two partitions are signed off
+# side by side and the tops one after the other, so 7 jobs a run keep the 15
+# cores busy.
+SIGNOFF_JOBS ?= 7
 
 signoff:
 	@status=0; \
