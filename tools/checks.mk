@@ -1,4 +1,5 @@
-# Simulator command lines of the project's own checks; the rules are in scripts/checks.mk
+# Tool command lines of the project's own checks, whose rules are in scripts/checks.mk, and the
+# rule equiv-products
 
 CHECK_SIMULATOR ?= poppy
 CHECK_THREADS ?= 2
@@ -18,3 +19,62 @@ check-tools:
 # Flat timing of the top and its partitions in the layout tool's timer
 CHECK_TIMER ?= $(LAYOUT_EXE)
 CHECK_TIME = $(CHECK_TIMER) -exit
+
+# Product registers of the correlator and the ramp on the final netlists of both builds. Each
+# product's fan-in, cut at the registers that feed it, is proved against tests/equiv/products.sv
+# register by register, and the whole netlist against the RTL with the partition's own job. The
+# bad copy of the frozen netlist has the gate that drives one product bit complemented.
+PRODUCTS_BUILD = $(abspath build)/equiv_products
+PRODUCTS_THREADS ?= 4
+PRODUCTS_BREAK = u_correlator.product_ii[10]
+PRODUCTS_CUTS = data_i=u_cordic.result_x[15:8] data_q=u_cordic.result_y[15:8] \
+  ref_i=u_cordic.side[15][52:44] ref_q=u_cordic.side[15][43:35] \
+  slope=u_ramp.select_slope[15:0] index=u_ramp.select_index[11:0]
+PRODUCTS_POINTS = product_ii=u_correlator.product_ii[16:0] product_qq=u_correlator.product_qq[16:0] \
+  product_qi=u_correlator.product_qi[16:0] product_iq=u_correlator.product_iq[16:0] \
+  ramp_product=u_ramp.product[15:0]
+PRODUCTS_ECO_SOURCES = $(addprefix $(ECO_SRC)/,$(PANEL_COMMON) $(PANEL_RTL))
+
+PRODUCTS_PROVE = python3 $(TOOLS_DIR)/equiv_products.py --liberty $(PANEL_SLOW_LIBS) \
+  --reference-command "$(SYNTHESIS_REFERENCE)" --equivalence-command "$(EQUIVALENCE)" \
+  --threads $(PRODUCTS_THREADS)
+# $(call PRODUCTS_CONES,NETLIST,FOLDER)
+PRODUCTS_CONES = $(PRODUCTS_PROVE) cones --seconds 600 --job $(TOOLS_DIR)/eqcheck_products.yaml.in \
+  --reference tests/equiv/products.sv --cut $(foreach field,$(PRODUCTS_CUTS),'$(field)') \
+  --point $(foreach field,$(PRODUCTS_POINTS),'$(field)') --netlist $(1) --out $(2)
+# $(call PRODUCTS_WHOLE,NETLIST,FOLDER,LEVEL_BUILD,SOURCES)
+PRODUCTS_WHOLE = $(PRODUCTS_PROVE) whole --seconds 600 --job $(EQUIVALENCE_JOB_TEMPLATE) \
+  --remove-port scan_out --low scan_en --hints $(3)/synth/equivalence/stages $(3)/synth/equivalence/hints \
+  --sources $(4) --netlist $(1) --out $(2)
+
+.PHONY: equiv-products
+equiv-products: tool-check eco-src
+	@for netlist in $(PANEL_BUILD)/final/dpa_panel.v $(ECO_PANEL_FINAL)/dpa_panel.v; do \
+	  test -f $$netlist || { echo "FAIL  equiv-products: missing $$netlist"; exit 1; }; done
+	@rm -rf $(PRODUCTS_BUILD)
+	@mkdir -p $(PRODUCTS_BUILD)/netlists
+	@cp $(PANEL_BUILD)/final/dpa_panel.v $(PRODUCTS_BUILD)/netlists/dpa_panel.v
+	@cp $(ECO_PANEL_FINAL)/dpa_panel.v $(PRODUCTS_BUILD)/netlists/dpa_panel_eco.v
+	@cd $(PRODUCTS_BUILD)/netlists && sha256sum dpa_panel.v dpa_panel_eco.v | tee sums.txt
+
+	@$(CHECK_RUN) "equiv-products cones, bad input $(PRODUCTS_BREAK)" $(PRODUCTS_BUILD)/bad_cones.log \
+	  --bad "difference at $(PRODUCTS_BREAK:u_correlator.%=%)" \
+	  -- $(call PRODUCTS_CONES,$(PRODUCTS_BUILD)/netlists/dpa_panel.v,$(PRODUCTS_BUILD)/bad_cones) \
+	  --break '$(PRODUCTS_BREAK)'
+	@$(CHECK_RUN) "equiv-products whole, bad input $(PRODUCTS_BREAK)" $(PRODUCTS_BUILD)/bad_whole.log \
+	  --bad "CHECK FAIL NOT-EQUIVALENT (exit 1)" \
+	  -- $(call PRODUCTS_WHOLE,$(PRODUCTS_BUILD)/netlists/dpa_panel.v,$(PRODUCTS_BUILD)/bad_whole,$(PANEL_BUILD),$(PANEL_SOURCES)) \
+	  --break '$(PRODUCTS_BREAK)'
+
+	@status=0; \
+	$(CHECK_RUN) "equiv-products cones, dpa_panel" $(PRODUCTS_BUILD)/dpa_panel_cones.log \
+	  -- $(call PRODUCTS_CONES,$(PRODUCTS_BUILD)/netlists/dpa_panel.v,$(PRODUCTS_BUILD)/dpa_panel_cones) || status=1; \
+	$(CHECK_RUN) "equiv-products whole, dpa_panel" $(PRODUCTS_BUILD)/dpa_panel_whole.log \
+	  -- $(call PRODUCTS_WHOLE,$(PRODUCTS_BUILD)/netlists/dpa_panel.v,$(PRODUCTS_BUILD)/dpa_panel_whole,$(PANEL_BUILD),$(PANEL_SOURCES)) \
+	  || status=1; \
+	$(CHECK_RUN) "equiv-products cones, dpa_panel_eco" $(PRODUCTS_BUILD)/dpa_panel_eco_cones.log \
+	  -- $(call PRODUCTS_CONES,$(PRODUCTS_BUILD)/netlists/dpa_panel_eco.v,$(PRODUCTS_BUILD)/dpa_panel_eco_cones) || status=1; \
+	$(CHECK_RUN) "equiv-products whole, dpa_panel_eco" $(PRODUCTS_BUILD)/dpa_panel_eco_whole.log \
+	  -- $(call PRODUCTS_WHOLE,$(PRODUCTS_BUILD)/netlists/dpa_panel_eco.v,$(PRODUCTS_BUILD)/dpa_panel_eco_whole,$(ECO_PANEL_BUILD),$(PRODUCTS_ECO_SOURCES)) \
+	  || status=1; \
+	exit $$status
