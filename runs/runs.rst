@@ -252,3 +252,12 @@ core.
      - frozen
      - 0
      - as recorded
+   * - make-signoff-3, release 1.0.1 run in a clean clone of e68a4df
+     - all four levels
+     - SIGNOFF PASS with --release on each
+     - as recorded
+     - 0
+     - as recorded
+     - frozen
+     - 0
+     - as recorded

@@ -10,17 +10,23 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.0 at commit b67c322.** `make signoff` from a clean checkout of b67c322,
+**Status: release 1.0.1 at commit e68a4df.** `make signoff` from a clean checkout of e68a4df,
 laid out as CI lays it with the locked limits beside it, rebuilt all four levels to GDS and views
-(the frozen DEFs byte for byte those of the working build) and gave SIGNOFF PASS with the release
-bars on the frozen partition and top, the patched partition and the reassembled top, and every
-own check and flat timing passed on both builds (runs/make-signoff-2.rst). The frozen top's run
-in it was killed by the kernel for memory while both tops ran side by side, and was run again in
-the same clone with the same configuration; the tops are now signed off one after the other.
-signoff/pending is empty.
+and gave SIGNOFF PASS with the release bars on the frozen partition and top, the patched
+partition and the reassembled top, and every own check and flat timing passed on both builds
+(runs/make-signoff-3.rst). It took 107 minutes at 7 sign-off jobs a run, the tops one after the other. Release 1.0.1 closes what release 1.0 left open: the
+late change's review cases L5, L8 and L10 have bench cases, the reassembled top's mutants read
+30 of 30 and 20 of 20, the model's tracker counters wrap as specified, `ref_capture.sv` declares
+`request_panel` ahead of its use (the only RTL change, proved equal to release 1.0's top RTL),
+the partition's port rules bind in their modes, and the product registers that the sign-off's
+RTL comparison only simulates are proved by the project's own check. Release 1.0 stays at
+commit b67c322 (runs/make-signoff-2.rst). signoff/pending is empty.
 
 **RTL freeze** is declared at commit c9da209: the RTL of both levels is frozen there, and later
-commits change the bench, the constraints, the layout scripts and the records only. The die of
+commits change the bench, the constraints, the layout scripts and the records only, but for
+commit bb2a540 of release 1.0.1, which moves the declaration of `request_panel` in
+`ref_capture.sv` ahead of its use and leaves the synthesized top netlist byte for byte as it was
+(`make equiv-top-rtl` proves both RTL versions equal to it). The die of
 the top, from 54% partition utilization and the hub band, is 471.204 x 295.65 um (139,311 um2,
 1.59:1), with the partition at 103.14 x 180.36 um.
 
@@ -34,9 +40,10 @@ is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-Figures are from the sign-off runs recorded in runs/signoff.csv at commit 40a51d1
-(runs/signoff-closure.rst for the frozen levels, runs/eco-1.rst for the late change). The
-release run of runs/make-signoff-2.rst gave the same figures.
+Figures are from the release 1.0.1 run of commit e68a4df (runs/make-signoff-3.rst). Every
+layout figure equals release 1.0's (runs/make-signoff-2.rst, runs/signoff.csv at commit
+40a51d1, runs/signoff-closure.rst and runs/eco-1.rst), and the record check of each level
+passed against runs/signoff.csv. Figures that moved since release 1.0 show both values.
 
 | target | specification | frozen design | late change (ECO) |
 | --- | --- | --- | --- |
@@ -54,7 +61,7 @@ release run of runs/make-signoff-2.rst gave the same figures.
 | power | | partition 38.7 mW, top 220.7 mW with the partitions | partition 39.1 mW, top 222.1 mW |
 | SLVT share | at most 25% of cells per level | partition 3.57% (placed), top 1.52% | partition 3.88% (final netlist), top 1.52% |
 | reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 and 11 (top RTL unchanged) |
-| mutants | bars of the sign-off command | partition 30/30 all, 19/20 control; top 30/30, 20/20 | partition 29/30, 19/20; top 28/30, 20/20 |
+| mutants | bars of the sign-off command | partition 30/30 all, 19/20 control; top 30/30, 20/20 | partition 29/30, 19/20; top 30/30, 20/20 (release 1.0: 28/30, 20/20) |
 | coverage | bars of the sign-off command | partition 100% lines, 99.5% branches; top 97.4%, 96.2% | partition 100%, 99.6%; top 97.5%, 96.3% |
 | drc | no violation | none in 42 of 209 partition windows and 288 of 1,440 top windows | none in 42 and 288 windows |
 
@@ -66,22 +73,28 @@ Open and noticed (signoff/pending is empty):
   `accum.sv:85` (the reset of the per-stream threshold copies) is not observable either, since
   after a core reset every stream's first PRB carries `slot_open` and loads its copy before it
   is used.
-* Two mutants of the reassembled top survived in the patched accumulators of `u_panel3`
-  (`r_prb_offset[0]` stuck at 1) and `u_panel2` (`l_same` stuck at 1 in the term's clear), because
-  the run `eco_skip` skipped groups on one partition only. After the closing run, `eco_skip` skips
-  on all four partitions (commit 0daeceb), and each of the two mutants, applied by hand to its
-  instance, now fails that run. The mutants check of the reassembled top has not been run again
-  with it, so its figure stays 28 of 30.
-* Three cases of the late change's review are covered by no bench run: a group split by another
-  stream's PRB, a threshold write at the slot boundary, and a write accepted just before an AXI
-  reset (doc/design_review.rst, L5, L8 and L10).
+* The sign-off's RTL comparison of each partition is not a full proof. It leaves 51 register
+  bits of the frozen partition and 52 of the patched one to 64 random runs of 20,000 cycles
+  (`not a full proof: 51 of 33738 compare points rest on 20000 random cycles`): the middle bits
+  of the correlator's four products and the ramp's 16-bit `product`. `make equiv-products`
+  proves the cone of each of the 84 product register bits on both final netlists against a
+  reference of the RTL's product lines, cut at the registers that feed it, whose own next states
+  the sign-off proves, and the whole final netlists against the RTL at their outputs and SRAM
+  pins (runs/equiv-products.rst). With `scan_en` low every product register's next state is
+  thus proved. The sign-off's note stays, the scan path of these registers rests on the scan
+  shift simulation, and the check is not part of `make test` or `make signoff`.
+* The late change's review cases L5, L8 and L10 are sections at the end of the run `eco_skip`,
+  not runs of their own, because the sign-off allows twelve bench runs and both ECO designs
+  have twelve. In L8 the write after the slot's first PRB reaches the partition 13 cycles after
+  the last sample, not at the 4-cycle bound, since the bench sees only the chip's ports. In
+  L10 the RTL always returns the new value, so only the bad inputs took the old-value branch.
 * drc runs on a sample of the windows that the sign-off command draws (42 of 209 in the
   partition, 288 of 1,440 at the top).
 * Power and IR drop rest on typical-only SRAM views and are estimates; so are all paths through
   the SRAMs (integration notes).
-* The model saturates `TRK_SKIPS` and `TRK_OVERRUNS` where the tracker document says they wrap;
-  `rtl/top/ref_capture.sv` uses `request_panel` before its declaration. Both are left as they
-  are at RTL freeze.
+* Three ordering rules of the interface document have no bench run (an `ACC` read of an open
+  bank while it is written, an AXI write and read of one address together, `REF_SEL` written
+  again before a change completes).
 
 ## Building and testing
 
@@ -89,8 +102,7 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, in a clean clone of commit e1f775b with an empty HOME, it passed its 11 steps in
-11 min 20 s, the top's mutants taking 680 s of it, while a sign-off run shared the machine.
+CI runs it, and the model's counter check, 12 steps in all.
 
 `make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
 SDC) into `build/`, which should be a link to a folder outside the checkout, and the two layout
@@ -99,7 +111,10 @@ set of all four levels into `build/handoff` (GDS, LEF, Liberty at three corners,
 three corners, SDC per mode, and the top's DEF with the M7 reservation), as doc/integration.rst
 describes. `make signoff` builds everything, runs `signoff run` on all four levels
 (`scripts/signoff_levels.sh`, with `--release` when signoff/pending is empty), and the project's
-own checks and flat timing on both builds (`make own-checks check-flat own-checks-eco`).
+own checks and flat timing on both builds (`make own-checks check-flat own-checks-eco`), with
+7 sign-off jobs a run by default. `make equiv-products` proves the product registers of both
+final netlists, and `make equiv-top-rtl` proves the top RTL of release 1.0 and of the checkout
+equal (tools/README.rst).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), Verilator,
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 platform, Python 3.11, and the
