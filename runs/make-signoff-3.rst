@@ -96,5 +96,23 @@ accepted values changed to 6 and 9 fails the bench::
 Hand-off and landing test
 -------------------------
 
-``make handoff`` runs in this clone after the target, and the landing test in a clean clone of
-the head that states the release; both are recorded here once they have run.
+``make handoff FLOW_THREADS=4`` ran in this clone after the target, in 11 min 24 s, and wrote
+the hand-off set of all four levels into ``build/handoff``. For each top its M7 check first
+failed on both bad inputs (``the DEF has no M7 blockage``, and an abstract with one M7 shape
+within 0.032 um of a reserved stripe), then passed on the set:
+
+::
+
+  hand-off DEF: 154 M7 blockages
+  DEF: 154 M7 blockages, 154 over the full height; 2464 of 7363 tracks reserved (33.46%)
+  PASS hand-off M7 reservation
+
+The landing test (``bash .ci/run``, with CI=true, no standard input and an environment of PATH
+alone, so with no HOME) ran in a clean clone of commit 7ca03f0, which states the release, beside
+a copy of the locked limits, while ``make handoff`` shared the machine. It passed its 12 steps in
+9 min 38 s, the top's mutants taking 578 s of it::
+
+  PASS  model_counters (4 s)
+  PASS  function_panel_eco (449 s)
+  PASS  mutants_top (578 s)
+  12 passed, 0 failed

@@ -14,7 +14,9 @@ hardened partition `dpa_panel`.
 laid out as CI lays it with the locked limits beside it, rebuilt all four levels to GDS and views
 and gave SIGNOFF PASS with the release bars on the frozen partition and top, the patched
 partition and the reassembled top, and every own check and flat timing passed on both builds
-(runs/make-signoff-3.rst). It took 107 minutes at 7 sign-off jobs a run, the tops one after the other. Release 1.0.1 closes what release 1.0 left open: the
+(runs/make-signoff-3.rst). It took 107 minutes at 7 sign-off jobs a run, the tops one after the other,
+and `make handoff` then wrote the hand-off set of all four levels in the same clone, its M7
+check passing after both bad inputs failed. Release 1.0.1 closes what release 1.0 left open: the
 late change's review cases L5, L8 and L10 have bench cases, the reassembled top's mutants read
 30 of 30 and 20 of 20, the model's tracker counters wrap as specified, `ref_capture.sv` declares
 `request_panel` ahead of its use (the only RTL change, proved equal to release 1.0's top RTL),
@@ -102,7 +104,9 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, and the model's counter check, 12 steps in all.
+CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit 7ca03f0
+with no HOME it passed its 12 steps in 9 min 38 s, while `make handoff` shared the machine
+(runs/make-signoff-3.rst).
 
 `make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
 SDC) into `build/`, which should be a link to a folder outside the checkout, and the two layout
