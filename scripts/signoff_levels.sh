@@ -2,14 +2,14 @@
 # Sign-off of every level: the frozen and the patched partition side by side
 # first, since each top's levels check reads its partition's run, then the two
 # tops one after the other, because two top runs side by side at 7 jobs each
-# outgrew the machine's 47 GB. With nothing open in signoff/pending the runs
+# outgrew the machine's 47 GB. With nothing open in tb/pending the runs
 # take the release bars.
 set -u
 cd "$(dirname "$0")/.."
 
 jobs=${SIGNOFF_JOBS:-4}
 release=--release
-if grep -q '[^[:space:]]' signoff/pending 2>/dev/null; then
+if grep -q '[^[:space:]]' tb/pending 2>/dev/null; then
   release=
 fi
 logs=build/signoff_logs
