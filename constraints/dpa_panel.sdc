@@ -69,9 +69,15 @@ set coefficient_out [get_ports {cb_rvalid cb_rdata[*]}]
 # core
 set control_in [get_ports rst_n]
 
+# Every input comes from a station register of the top, whose clock-to-output
+# and wire at the fast corner keep it at least 25.5 ps after the mean arrival
+# (floorplan document, Partition port budgets). The inside pads hold for 15 ps
+# of that, and the top keeps the rest.
+set input_min 15
+
 foreach group [list $ingress_in $egress_in $reference_in $accumulator_in $coefficient_in $control_in] {
   set_input_delay {*}$outside -max $budget $group
-  set_input_delay {*}$outside -min 0 $group
+  set_input_delay {*}$outside -min $input_min $group
 }
 
 # scan chains
@@ -80,8 +86,11 @@ foreach group [list $ingress_in $egress_in $reference_in $accumulator_in $coeffi
 # at that edge. The scan inputs get 73% of the period outside and the scan outputs
 # 70%, and the inside is timed against the rest. The derivation is in the
 # floorplan document.
+# A lockup latch that opens at the falling edge sends the scan inputs, at least
+# 461.7 ps after the mean arrival at the fast corner, so they are padded inside
+# for 400 ps.
 set_input_delay {*}$outside -max [expr {0.73 * $period}] [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 400 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.70 * $period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

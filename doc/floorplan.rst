@@ -741,14 +741,18 @@ keep more than 150 ps, so the split stays at 55%.
      - Mode
      - Maximum (ps)
      - Minimum (ps)
-   * - every data input and output, ``rst_n``
+   * - every data input, ``rst_n``
+     - func
+     - 497.2
+     - 15
+   * - every data output
      - func
      - 497.2
      - 0
    * - ``scan_in``
      - func
      - 659.9
-     - 0
+     - 400
    * - ``scan_out``
      - func
      - 632.8
@@ -756,14 +760,30 @@ keep more than 150 ps, so the split stays at 55%.
    * - every input and output, ``scan_en`` included
      - shift
      - 5,500 (``scan_in`` 7,300, ``scan_out`` 7,000)
-     - 0
+     - inputs 15 (``scan_in`` 400, ``scan_en`` 0), outputs 0
    * - ``scan_en``
      - func (layout flow)
      - 0
      - 0
 
-The minimum is 0 in both directions, because the station register may stand right at the pin. Hold
-is then repaired inside the partition, at the cost of a few buffers on the pin registers' inputs.
+Up to release 1.0.1 the minimum was 0 in both directions, and the partition padded every input for
+it, 780 hold buffers in all. But every input comes from a register of the top, so its earliest
+arrival is known there. At the fast corner we took, over the four instances, the earliest data
+arrival at each partition input less the mean clock arrival at that partition's registers (the
+top's arrival at its ``clk`` pin plus its own mean insertion delay of 166.1 ps). Every data group
+is set by an SDFHx1 of a band station: about 40 ps of clock-to-output, 13 to 20 ps of cells and
+at most 2 ps of wire, less 20 to 28 ps by which the station's clock leads the partition's mean.
+The least figures are 25.5 ps (``ref_rsp_data``), 27.0 ps (``in_data``), 28.6 ps (``cb_wdata``),
+31.9 ps (``acc_req``), 41.8 ps (``out_ready``) and 82.7 ps (``rst_n``). The scan inputs come from
+the lockup latches, which open at the falling edge, at least 461.7 ps after the mean.
+
+The inputs now get a minimum of 15 ps and the scan inputs 400 ps, in both modes. That leaves at
+least 10.5 ps of the least data arrival and 61.7 ps of the least scan arrival to the top, whose
+hold repair keeps its own margin of 8 ps (10 ps in its ECO round) on those paths, so each path is
+padded once, at the level where its delay is known. Flat timing across both levels times these
+paths whole and shows that the split holds. The outputs keep a minimum of 0: the top receives
+them in its station registers and pads the path there. Hold inside the partition is still
+repaired to 6 ps over these minimums.
 ``scan_en`` changes only between shift and capture, so it has the whole period for its buffer tree
 to the 11,567 scan flip-flops in the layout flow. Sign-off holds it at 0 in func and leaves it free
 in shift, where it has the 5,500 ps of the other inputs. Shift timing thus covers the enable's
@@ -789,3 +809,117 @@ the top's layouts so far, depending on where the latch and a repeater landed. ``
 The flop's QN also drives its functional loads, so that this path took about 230 ps before the
 layout flow was given the budget. In func mode
 SI is not selected, but both paths are still timed at the core period, as every port path is.
+
+Power and area recovery
+=======================
+
+Release 1.0.1 meets every target, but its layouts spend power on clocks that toggle registers
+which hold their value, and area on hold buffers. This section gives the breakdown of that
+release (runs/breakdown-1.0.1.rst) and the measures of release 1.1, each with the saving that we
+expect from it. The goals stand in the sign-off configurations of all four levels.
+
+Where the power goes
+--------------------
+
+The figures are the sign-off's power at TT on the bench's workload, so they are estimates on the
+typical SRAM views. Power outside the macros is ``power_mw`` less ``macro_power_mw``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Release 1.0.1
+     - dpa_panel
+     - dpa_top
+     - Share
+   * - power outside the macros (mW)
+     - 14.32
+     - 18.41
+     -
+   * - registers (mW)
+     - 9.38
+     - 11.58
+     - 63 to 66%
+   * - clock tree and gates (mW)
+     - 4.47
+     - 6.21
+     - 31 to 34%
+   * - logic, repair, port and hold buffers (mW)
+     - 0.47
+     - 0.63
+     - 3%
+   * - leakage of the standard cells (mW)
+     - 0.03
+     - 0.03
+     - under 0.2%
+   * - cell area (um2)
+     - 7,043
+     - 7,433
+     -
+   * - hold buffers (cells, um2)
+     - 2,462, 202
+     - 6,169, 490
+     -
+
+Almost all of it is clock. A register of ours draws about 1 uW at TT whether or not its data
+moves, because its clock pin toggles every cycle. Of the partition's 11,079 registers, 5,631 are
+clocked every cycle and toggle their output in under 1% of the cycles (7.3 mW). The largest
+groups are the ingress FIFO and PRB queue (2,904 registers, 3.71 mW) and the reference buffer
+(436, 0.56 mW). At the top 5,878 such registers draw 7.7 mW, mostly the crossbar's read and
+select registers (1,884, 2.55 mW), the reference capture (1,019, 1.32 mW), the reference store,
+the coefficient bus and the AXI registers (792, 0.98 mW). The logic itself, hold buffers
+included, is 3% of the power, and leakage hardly counts at TT, so neither is worth a measure
+for power.
+
+Measures
+--------
+
+Hold buffers are counted by class in the breakdown. In the partition the inputs take 780, scan
+links between two clock subtrees 1,215 (597 of them between the egress gates) and links inside
+one subtree 220. At the top the partition outputs take 1,288, the scan links 2,065, the reference
+capture to store paths 983, the panel inputs 891 and the SRAM pins 558. Without its buffers almost
+every input of the partition would miss hold, because its minimum input delay is 0 and its
+capturing registers sit late in the tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Measure
+     - Cause it removes
+     - Expected saving
+   * - Clock gates in front of storage registers (ingress, reference buffer; crossbar,
+       reference capture and store, coefficient bus)
+     - registers that hold their value but are clocked every cycle
+     - partition 2.5 to 3.5 mW, top 2.5 to 3.5 mW of power outside the macros (15 to 25%), and
+       the enable multiplexers of the gated registers in area
+   * - Scan chains ordered by clock leaf after the tree, at both levels
+     - scan links between two leaves or between a gated and a free branch
+     - most of the partition's 1,435 and the top's 2,065 scan-link hold buffers
+   * - Partition input minimum budgets from the top's sending registers (Partition port
+       budgets)
+     - inputs padded inside the partition for a zero minimum that no top path comes near
+     - most of the partition's 780 input hold buffers
+   * - The kit's hold cells (HB1xp67 to HB4xp67, RVT) in hold repair only
+     - several BUFx2 or BUFx4 in a row where one slower cell does
+     - about a fifth of the hold buffers' area, more where a path needs over 20 ps
+   * - Hold repair that stops where each end meets the margin
+     - padding beyond the margin: the top's first ECO round met its 10 ps after 533 buffers and
+       went on to 1,481, and the partition's repair at global route added 642 for 25 ends
+     - about a third of the top's hold buffers
+
+The hold margins of the flow stay at 6 ps in the partition and 8 ps at the top, and those of the
+ECO rounds at 4 and 10 ps. The partition outputs keep their padding at the top, where the path's
+delay is known. Useful skew at the top's panel input registers (the ``pnl*`` ports have a zero
+minimum in the specification) and the repeaters on the top's long crossbar routes are left for a
+later release: the first costs the 500 ps input budget some of its room and the second saves
+under 0.2 mW. A change of threshold voltage for leakage saves under 0.03 mW at the power corner.
+
+Goals
+-----
+
+Against release 1.0.1, at every level: power outside the macros at least 10% lower (partition
+12.884 mW, patched partition 13.189 mW, both tops 16.571 mW), cell area lower than 7,042.8,
+7,179.4 and 7,432.7 um2, and at most half as many hold buffers (1,231 in the partition, 1,251
+in the patched partition, 3,084 at both tops), counted by ``make check-hold-buffers``. The partition's utilization is reported
+against the specified 54%.

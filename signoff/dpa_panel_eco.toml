@@ -36,28 +36,35 @@ name = ["scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.0]
 
-# scan ports: 73% and 70% outside, beside the top's lockup latches (floorplan document)
+# scan ports: 73% and 70% outside, beside the top's lockup latches, and scan inputs
+# at least 400 ps after the mean arrival (floorplan document)
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.6599]
+input_ns = [0.4, 0.6599]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.6328]
 
-# partition port budgets: 55% of the period outside, derived in the floorplan document
+# partition port budgets: 55% of the period outside, and inputs at least
+# 15 ps after the mean arrival, derived in the floorplan document
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.4972]
+input_ns = [0.015, 0.4972]
 output_ns = [0.0, 0.4972]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.4, 5.5]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.0, 5.5]
+input_ns = [0.015, 5.5]
 output_ns = [0.0, 5.5]
 
 [[timing.port]]
@@ -143,3 +150,20 @@ max = 1500
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Power and area recovery of release 1.1, against release 1.0.1's sign-off run
+# of this level (power at TT on the bench's workload, floorplan document,
+# Power and area recovery): power outside the macros 14.655 mW, cell area
+# 7179.4 um2. The floors are 10% less power outside the macros and less cell area.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.189
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7179.3
+
+# utilization against the specification's 54% (release 1.0.1: 55.989%), recorded only
+[[goal]]
+figure = "utilisation_pct"

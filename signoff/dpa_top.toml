@@ -297,3 +297,16 @@ sources.VSS = [
   ["M9", 450.544, 252.528],
   ["M9", 444.400, 252.528],
 ]
+
+# Power and area recovery of release 1.1, against release 1.0.1's sign-off run
+# of this level (power at TT on the bench's workload, floorplan document,
+# Power and area recovery): power outside the macros 18.413 mW, cell area
+# 7432.7 um2. The floors are 10% less power outside the macros and less cell area.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 16.571
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7432.6
