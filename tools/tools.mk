@@ -14,7 +14,7 @@ SYNTHESIS_REFERENCE = $(SYNTHESIS_EXE) ref
 SYNTHESIS_SUMMARY = grep -E "FLOW-04[0-2]"
 
 # layout: the stock flow with the layout tool in place of OpenROAD
-LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) HOLD_REPAIR_ARGS=-hold_missed_only
 
 # The layout tool's tree builder spends skew on timing unless its own option
 # bounds it; the bound is the design's CLOCK_SKEW_LIMIT.
