@@ -275,6 +275,98 @@ already behaved as the fix requires, the fix is to the text and the bench case c
      - ``eco_skip`` (AXI reset with no write in flight, and its closing case L10: a write
        accepted in the cycle before the reset, old or new value, and the skips that follow)
 
+Clock gating
+============
+
+The clock gates added for power (Zwickau-DPA specification, section Test modes and scan) were
+reviewed by working the cases below through the gated RTL. A gate latches its enable while the
+clock is low, so an enable that is high in a cycle opens the gate for the edge that ends it. That
+is the edge at which the register with an enable loaded before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A reset of one cycle at the crossbar. At that edge ``bank_select`` still holds its
+       power-up value, so a partition's response registers can load a nonzero word while
+       ``rsp_valid`` goes low. In the next cycle neither a pick nor ``rsp_valid`` opens the gate,
+       and the word stays where the ungated registers load zero. The store's read tags and the
+       coefficient bus responses behave the same way.
+     - low
+     - The gates are also open in the first cycle after a reset (``reset_tail``), so the ports
+       equal those of the ungated RTL after a reset of any length. The reset controller holds
+       every unit in reset for at least two edges, and the stations read the data only with its
+       valid, so the fault would not have been seen in operation.
+     - equivalence of ``ref_xbar``, ``ref_store`` and ``coef_bus`` from a one-cycle reset
+       (fails with the bad input that drops the term)
+   * - G2
+     - The zero after a response. The crossbar's response registers load zero in the cycle
+       after a pick, and the stations and the partition's pin registers copy it. A gate enabled
+       by the pick alone would hold the response word until the next response.
+     - low
+     - The enable includes the partition's ``rsp_valid``, which is high in exactly the cycle
+       after a pick, so the zero is loaded. The store's read tags (``read_select``) and the
+       coefficient bus responses (``trk_rsp_valid``, ``axi_rsp_valid``) do the same.
+     - equivalence of the three units
+   * - G3
+     - Reset with the gate shut. A register with a synchronous reset behind a gate keeps its
+       old value through reset while its enable is low.
+     - none
+     - No gated register has a synchronous reset. Registers that must read zero after a reset
+       have gates that open while ``rst_n`` is low.
+     - four-state reset check
+   * - G4
+     - Scan shift with the functional enable low. Every gate has ``scan_en`` on its test
+       enable, so shift clocks every gated register and the chains pass through them as
+       through any other flip-flop. In the capture cycle ``scan_en`` is low and a gated
+       register with its enable low keeps the shifted value, which pattern generation sees
+       through the gate's enable.
+     - none
+     - None needed.
+     - scan shift checks of both levels
+   * - G5
+     - A write in the cycle the gate opens. Beat ``k`` is written in the cycle the write pointer
+       reaches ``k``. The enable (``beat_valid`` and the pointer compare) comes from registers in
+       that cycle and is latched before the edge, so the entry loads at the same edge as
+       before. Back-to-back writes go to different entries and open different gates.
+     - none
+     - None needed.
+     - equivalence of ``ingress``, ``workload``, ``backpressure``
+   * - G6
+     - A read of an ungated neighbour. The ingress section registers were split:
+       ``section_prb``, ``section_left``, ``section_open``, ``phase`` and ``beat_index`` change
+       with every PRB or beat and stay on the free clock, while the header fields beside them
+       load only on an accepted header. The record reads both, and both load at the header's
+       edge. The gated clock arrives later than the free one by the gate's delay, so a path from
+       a free register into a gated one has less hold margin.
+     - low
+     - No change to the RTL. The clock tree balances the gate's delay, and hold is checked at
+       sign-off on the routed levels.
+     - equivalence of ``ingress``, sign-off timing of both levels (hold)
+   * - G7
+     - The crossbar's don't-care bank data. Bank ``b`` loads only in a cycle in which its
+       ``read_select`` bits are nonzero, so a bank that is not read keeps a stale word (unknown
+       after power-up). Its ``pick`` bits are the ``bank_select`` bits loaded from the same
+       ``read_select`` at the same edge, so whenever a pick of bank ``b`` is set the bank was
+       loaded at that edge, and a stale word only meets pick bits that are zero.
+     - none
+     - None needed.
+     - equivalence of ``ref_xbar``, four-state reset check (``ref_rsp_data`` with a hit),
+       ``ref_order``, ``partial_band``
+   * - G8
+     - A completed PRB held in the parser by a full queue. The beat stays in the stage while
+       ``queue_full`` is high, ``stage_take`` is low, and neither the word gates nor the stage
+       gate open, as the enables of the ungated registers were low.
+     - none
+     - None needed.
+     - equivalence of ``ingress``, ``backpressure``
+
 Checked and found sound
 =======================
 

@@ -603,10 +603,68 @@ turn, with a lockup latch wherever the chain changes clock. Chain lengths are to
 insertion.
 
 Clock gates are the kit's ``ICGx1`` behind the ``clock_gate`` wrapper, with the test enable on
-``scan_en``. The gated groups are the CORDIC pipeline (enabled while a sample is in it or entering
-it), the coefficient registers (enabled on a write or a reset), the egress FIFO storage (enabled
-on a push), the egress station's output register (enabled when a sample moves into it) and the
-tracker datapath (enabled while the tracker is busy or an event is pending).
+``scan_en``. The gated groups are listed below. Storage that is written with an enable has one
+gate per entry or word, enabled by exactly that write, so it holds the same values as before.
+Registers that load a zero in every cycle without a response are clocked for a response, in the
+cycle after it (to load the zero), during a reset and in the first cycle after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Unit
+     - Gated registers
+     - Enable
+   * - ``cordic``
+     - pipeline
+     - a sample in it or entering it
+   * - ``ramp``
+     - coefficient registers
+     - a write or a reset
+   * - ``egress``, ``panel_station``
+     - FIFO storage, one gate per entry
+     - a push into the entry
+   * - ``panel_station``
+     - output register
+     - a sample moving into it
+   * - ``tracker``
+     - datapath
+     - the tracker busy or an event pending
+   * - ``ingress``
+     - beat FIFO (24 entries), PRB word registers (6), PRB queue (4 entries), one gate each
+     - a write to the entry or word
+   * - ``ingress``
+     - parser stage register
+     - a beat taken from the FIFO
+   * - ``ingress``
+     - section header fields and stream slot table
+     - an accepted header
+   * - ``refbuf``
+     - response entries (2)
+     - a response written to the entry
+   * - ``ref_capture``
+     - header copies (candidate, previous, current and first slot)
+     - a header in the selected panel's beat stream
+   * - ``ref_capture``
+     - region entries (3)
+     - a commit to the region
+   * - ``ref_xbar``
+     - bank data and hit, one gate per bank
+     - a read of the bank
+   * - ``ref_xbar``
+     - response data and hit, one gate per partition
+     - a pick, the cycle after a response, a reset and the cycle after it
+   * - ``ref_store``
+     - read tag and found bit, one gate per bank
+     - a read, the cycle after one, a reset and the cycle after it
+   * - ``coef_bus``
+     - tracker and AXI response data
+     - a response, the cycle after one, a reset and the cycle after it
+
+A bank of ``ref_xbar`` that is not read keeps a stale word. The select registers pass a bank's word
+on only while its ``bank_select`` bits are set, and those bits are loaded at the same edge as the
+word, so the stale word is never selected. The response registers need the cycle after a reset as
+well, because a reset of one cycle can load them from an unknown select.
 
 In the RTL, ``scan_out`` is driven to zero and ``scan_in`` is unused. The chains are inserted and
 stitched by the flow.

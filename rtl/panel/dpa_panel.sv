@@ -133,6 +133,7 @@ module dpa_panel
   ingress u_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .beat_valid   (in_valid_q),
     .beat_data    (in_data_q),
     .beat_last    (in_last_q),
@@ -161,6 +162,7 @@ module dpa_panel
   refbuf u_refbuf (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .fetch_valid  (fetch_valid),
     .fetch_slot   (fetch_slot),
     .fetch_symbol (fetch_symbol),

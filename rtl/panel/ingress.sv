@@ -8,6 +8,7 @@ module ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // beats from the pin registers
   input  logic beat_valid,
@@ -56,17 +57,30 @@ module ingress
                        && (beat_data[56:48] != 9'd0)
                        && (beat_prb_end <= 10'(PRB_LIMIT));
 
-  // beat FIFO
+  // beat FIFO, one clock gate per entry
   logic [65:0] beat_store [BEAT_DEPTH];
   logic [4:0] beat_write_ptr;
   logic [4:0] beat_read_ptr;
   logic [4:0] beat_count;
   logic beat_pop;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      beat_store[beat_write_ptr] <= {beat_header_ok, beat_last, beat_data};
+  for (genvar k = 0; k < BEAT_DEPTH; k++) begin : g_beat
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid && beat_write_ptr == 5'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [65:0] entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= {beat_header_ok, beat_last, beat_data};
     end
+
+    assign beat_store[k] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -106,10 +120,17 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_pop) begin
-      {stage_header_ok, stage_last, stage_data} <= beat_store[beat_read_ptr];
-    end
+  logic stage_clk;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (beat_pop),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    {stage_header_ok, stage_last, stage_data} <= beat_store[beat_read_ptr];
   end
 
   // header fields
@@ -229,21 +250,29 @@ module ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_accept) begin
-      stream_slot[header_stream] <= header_slot;
-    end
+  // slot table and section header fields, written only by an accepted header
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_accept),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    stream_slot[header_stream] <= header_slot;
+    section_stream <= header_stream;
+    section_slot <= header_slot;
+    section_symbol <= header_symbol;
+    section_parity <= header_parity;
   end
 
   // section registers
   always_ff @(posedge clk) begin
     if (header_accept) begin
-      section_stream <= header_stream;
-      section_slot <= header_slot;
-      section_symbol <= header_symbol;
       section_prb <= header_first;
       section_left <= header_count;
-      section_parity <= header_parity;
       section_open <= header_open;
       phase <= 1'b0;
       beat_index <= 2'd0;
@@ -258,44 +287,70 @@ module ingress
     end
   end
 
-  // PRB word assembly
+  // PRB word assembly, one clock gate per word
   logic [31:0] word [6];
   logic [31:0] low_half;
   logic [31:0] high_half;
+  logic word_write;
+  logic [5:0] word_load;
+  logic [31:0] word_next [6];
 
   assign low_half = stage_data[31:0];
   assign high_half = stage_data[63:32];
+  assign word_write = stage_take && (state == PAYLOAD);
 
-  always_ff @(posedge clk) begin
-    if (stage_take && (state == PAYLOAD)) begin
-      unique case ({phase, beat_index})
-        3'b000: begin
-          word[0] <= low_half;
-          word[1] <= high_half;
-        end
-        3'b001: begin
-          word[2] <= low_half;
-          word[3] <= high_half;
-        end
-        3'b010: begin
-          word[4] <= low_half;
-          word[5] <= high_half;
-        end
-        3'b011: begin
-          word[0] <= high_half;
-        end
-        3'b100: begin
-          word[1] <= low_half;
-          word[2] <= high_half;
-        end
-        3'b101: begin
-          word[3] <= low_half;
-          word[4] <= high_half;
-        end
-        default: begin
-        end
-      endcase
+  always_comb begin
+    word_load = 6'b0;
+    for (int w = 0; w < 6; w++) begin
+      word_next[w] = low_half;
     end
+    case ({phase, beat_index})
+      3'b000: begin
+        word_load[1:0] = 2'b11;
+        word_next[1] = high_half;
+      end
+      3'b001: begin
+        word_load[3:2] = 2'b11;
+        word_next[3] = high_half;
+      end
+      3'b010: begin
+        word_load[5:4] = 2'b11;
+        word_next[5] = high_half;
+      end
+      3'b011: begin
+        word_load[0] = 1'b1;
+        word_next[0] = high_half;
+      end
+      3'b100: begin
+        word_load[2:1] = 2'b11;
+        word_next[2] = high_half;
+      end
+      3'b101: begin
+        word_load[4:3] = 2'b11;
+        word_next[4] = high_half;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  for (genvar w = 0; w < 6; w++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_write && word_load[w]),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    logic [31:0] value;
+
+    always_ff @(posedge word_clk) begin
+      value <= word_next[w];
+    end
+
+    assign word[w] = value;
   end
 
   // record of the completed PRB
@@ -325,7 +380,7 @@ module ingress
     record.slot_open = section_open;
   end
 
-  // PRB queue
+  // PRB queue, one clock gate per entry
   prb_t queue [QUEUE_DEPTH];
   logic [1:0] queue_write_ptr;
   logic [1:0] queue_read_ptr;
@@ -333,10 +388,23 @@ module ingress
   logic [2:0] queue_count;
   logic [2:0] queue_unfetched;
 
-  always_ff @(posedge clk) begin
-    if (prb_emit) begin
-      queue[queue_write_ptr] <= record;
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (prb_emit && queue_write_ptr == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    prb_t entry;
+
+    always_ff @(posedge entry_clk) begin
+      entry <= record;
     end
+
+    assign queue[k] = entry;
   end
 
   always_ff @(posedge clk) begin

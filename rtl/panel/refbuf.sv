@@ -5,6 +5,7 @@
 module refbuf (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // oldest PRB without a fetch
   input  logic fetch_valid,
@@ -68,11 +69,27 @@ module refbuf (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rsp_take) begin
-      entry_mant[write_ptr] <= rsp_mant;
-      entry_hit[write_ptr] <= rsp_hit;
+  // response entries, one clock gate each
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rsp_take && write_ptr == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [215:0] mant;
+    logic hit;
+
+    always_ff @(posedge entry_clk) begin
+      mant <= rsp_mant;
+      hit <= rsp_hit;
     end
+
+    assign entry_mant[k] = mant;
+    assign entry_hit[k] = hit;
   end
 
   assign ref_valid = (held != 2'd0);

@@ -5,6 +5,7 @@
 module coef_bus (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // tracker client
   input  logic         trk_valid,
@@ -121,8 +122,35 @@ module coef_bus (
     end
   end
 
+  // Response data is zero but for a response, so each word is clocked only for a response, in
+  // the cycle after it and from reset to the first cycle after it, which keeps the zeros in place.
+  logic reset_tail;
+  logic trk_rsp_clk;
+  logic axi_rsp_clk;
+
   always_ff @(posedge clk) begin
+    reset_tail <= !rst_n;
+  end
+
+  clock_gate u_trk_rsp_gate (
+    .clk         (clk),
+    .enable      (|trk_hit || trk_rsp_valid || !rst_n || reset_tail),
+    .test_enable (scan_en),
+    .gated_clk   (trk_rsp_clk)
+  );
+
+  clock_gate u_axi_rsp_gate (
+    .clk         (clk),
+    .enable      (|axi_hit || axi_rsp_valid || !rst_n || reset_tail),
+    .test_enable (scan_en),
+    .gated_clk   (axi_rsp_clk)
+  );
+
+  always_ff @(posedge trk_rsp_clk) begin
     trk_rsp_data <= trk_data;
+  end
+
+  always_ff @(posedge axi_rsp_clk) begin
     axi_rsp_data <= axi_data;
   end
 

@@ -445,6 +445,7 @@ module dpa_top (
   ref_capture u_ref_capture (
     .clk            (clk),
     .rst_n          (capture_rst_n),
+    .scan_en        (scan_en),
     .beat_valid     (in_valid),
     .beat_last      (in_last),
     .beat_data      (in_data),
@@ -471,6 +472,7 @@ module dpa_top (
   ref_store u_ref_store (
     .clk           (clk),
     .rst_n         (store_rst_n),
+    .scan_en       (scan_en),
     .write_valid   (write_valid),
     .write_bank    (write_bank),
     .write_addr    (write_addr),
@@ -492,6 +494,7 @@ module dpa_top (
   ref_xbar u_ref_xbar (
     .clk         (clk),
     .rst_n       (store_rst_n),
+    .scan_en     (scan_en),
     .read_data   (read_data),
     .read_select (read_select),
     .read_found  (read_found),
@@ -582,6 +585,7 @@ module dpa_top (
   coef_bus u_coef_bus (
     .clk           (clk),
     .rst_n         (coef_rst_n),
+    .scan_en       (scan_en),
     .trk_valid     (trk_cb_valid),
     .trk_ready     (trk_cb_ready),
     .trk_panel     (trk_cb_panel),

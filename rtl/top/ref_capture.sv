@@ -6,6 +6,7 @@
 module ref_capture (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // beats at the partition ingress ports, lane j = panel j
   input  logic [3:0]   beat_valid,
@@ -186,8 +187,18 @@ module ref_capture (
     end
   end
 
-  // current_slot only matters once a header has been taken, so every reference header may load it
-  always_ff @(posedge clk) begin
+  // header copies, clocked only on a header
+  // current_slot only matters once a header has been taken, so every reference header may load it.
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (reference_header) begin
       current_slot <= header_slot;
     end
@@ -258,22 +269,38 @@ module ref_capture (
     end
   end
 
+  always_ff @(posedge header_clk) begin
+    candidate_slot <= header_slot;
+    candidate_symbol <= header_symbol;
+  end
+
   always_ff @(posedge clk) begin
-    if (header) begin
-      candidate_slot <= header_slot;
-      candidate_symbol <= header_symbol;
-    end
     if (allocate) begin
       commit_region <= region_next;
     end
-    // Each region is written through a constant select. Yosys writes a variable part-select
-    // write back out as a select with a negative base, which Verilator reads as base 0.
-    for (int r = 0; r < 3; r++) begin
-      if (commit && commit_region == 2'(r)) begin
-        region_slot[8*r +: 8] <= candidate_slot;
-        region_symbol[4*r +: 4] <= candidate_symbol;
-      end
+  end
+
+  // region entries, one clock gate each
+  for (genvar r = 0; r < 3; r++) begin : g_region
+    logic region_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit && commit_region == 2'(r)),
+      .test_enable (scan_en),
+      .gated_clk   (region_clk)
+    );
+
+    logic [7:0] slot;
+    logic [3:0] symbol;
+
+    always_ff @(posedge region_clk) begin
+      slot <= candidate_slot;
+      symbol <= candidate_symbol;
     end
+
+    assign region_slot[8*r +: 8] = slot;
+    assign region_symbol[4*r +: 4] = symbol;
   end
 
   always_ff @(posedge clk) begin
@@ -317,8 +344,8 @@ module ref_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header && header_ok) begin
+  always_ff @(posedge header_clk) begin
+    if (header_ok) begin
       previous_slot <= header_slot;
       previous_symbol <= header_symbol;
     end

@@ -6,6 +6,7 @@
 module ref_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // capture writes, one port per bank pair
   input  logic [1:0]   write_valid,
@@ -87,6 +88,14 @@ module ref_store (
       request_second[8*j +: 8] <= {1'b0, fetch_prb[9*j+2 +: 7]} + 8'd69;
       request_third[8*j +: 8] <= {1'b0, fetch_prb[9*j+2 +: 7]} + 8'd138;
     end
+  end
+
+  // The read tag registers below hold zero but for a read, so they are clocked only for a read,
+  // in the cycle after it and from reset to the first cycle after it.
+  logic reset_tail;
+
+  always_ff @(posedge clk) begin
+    reset_tail <= !rst_n;
   end
 
   // bank arbiters
@@ -192,10 +201,25 @@ module ref_store (
       end
     end
 
-    always_ff @(posedge clk) begin
-      read_found[b] <= served_found;
-      read_tag[21*b +: 21] <= served_tag;
+    logic read_clk;
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (pick != 4'b0 || read_select[4*b +: 4] != 4'b0 || !rst_n || reset_tail),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    logic        found;
+    logic [20:0] tag;
+
+    always_ff @(posedge read_clk) begin
+      found <= served_found;
+      tag <= served_tag;
     end
+
+    assign read_found[b] = found;
+    assign read_tag[21*b +: 21] = tag;
   end
 
 endmodule

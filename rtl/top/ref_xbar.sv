@@ -3,6 +3,7 @@
 module ref_xbar (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   // per bank, in the cycle after the SRAM access
   input  logic [1023:0] read_data,
@@ -41,9 +42,29 @@ module ref_xbar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    bank_data <= read_data;
-    bank_hit <= read_hit;
+  // Each bank's data and hit are loaded only when the bank is read. The select registers pass a
+  // bank's word on only while its bank_select bits are set, and those are loaded at the same edge,
+  // so a bank that was not read holds a stale word that nothing selects.
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic bank_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|read_select[4*b +: 4]),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    logic [255:0] data;
+    logic         hit;
+
+    always_ff @(posedge bank_clk) begin
+      data <= read_data[256*b +: 256];
+      hit <= read_hit[b];
+    end
+
+    assign bank_data[256*b +: 256] = data;
+    assign bank_hit[b] = hit;
   end
 
   // select registers
@@ -82,9 +103,35 @@ module ref_xbar (
     end
   end
 
+  // A partition's response registers take the zero that follows a response, so they are
+  // clocked while it has a pick, in the cycle after one, and from reset to the first cycle after
+  // it. Without the last term a one-cycle reset could leave a stale word in place of zero.
+  logic reset_tail;
+
   always_ff @(posedge clk) begin
-    rsp_hit <= select_hit;
-    rsp_data <= select_data;
+    reset_tail <= !rst_n;
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_response
+    logic response_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (|pick[4*j +: 4] || rsp_valid[j] || !rst_n || reset_tail),
+      .test_enable (scan_en),
+      .gated_clk   (response_clk)
+    );
+
+    logic [255:0] data;
+    logic         hit;
+
+    always_ff @(posedge response_clk) begin
+      data <= select_data[256*j +: 256];
+      hit <= select_hit[j];
+    end
+
+    assign rsp_data[256*j +: 256] = data;
+    assign rsp_hit[j] = hit;
   end
 
 endmodule
