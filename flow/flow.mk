@@ -12,7 +12,8 @@ PANEL_NETLIST := $(PANEL_BUILD)/synth/dpa_panel.v
 
 PANEL_RESULTS := $(PANEL_BUILD)/results/asap7/dpa_panel/base
 PANEL_REPORTS := $(PANEL_BUILD)/reports/asap7/dpa_panel/base
-PANEL_ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl report_clock.tcl report_routed.tcl report_ir.tcl)
+PANEL_ROUTE_SCRIPTS := $(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl grt_repair.tcl hold_repair.tcl scan_order.tcl report_clock.tcl \
+  report_routed.tcl report_ir.tcl)
 PANEL_LATE_SCRIPTS := $(addprefix flow/scripts/,eco.tcl write_views.tcl layout_image.tcl)
 PANEL_FLOW_SCRIPTS := $(addprefix flow/scripts/,macros.tcl pdn.tcl pins.tcl report_placed.tcl scan_stitch.tcl \
   scan_swap.tcl spares.tcl sram_cluster.tcl)

@@ -35,7 +35,8 @@ TOP_PANEL_GDS ?= $(abspath build/dpa_panel/final/dpa_panel.gds)
 # The source and view lists are prerequisites too, so that a stand-in rebuilds.
 TOP_SOURCE_LIST := $(TOP_BUILD)/synth.sources
 $(shell mkdir -p $(TOP_BUILD) && echo '$(TOP_SOURCES) $(TOP_PANEL_VIEWS)' | cmp -s - $(TOP_SOURCE_LIST) || echo '$(TOP_SOURCES) $(TOP_PANEL_VIEWS)' > $(TOP_SOURCE_LIST))
-TOP_ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_cts_pre.tcl top_cts_post.tcl top_report_clock.tcl top_report_routed.tcl top_load_routed.tcl)
+TOP_ROUTE_SCRIPTS := $(addprefix flow/scripts/,top_cts_pre.tcl top_cts_post.tcl top_report_clock.tcl top_report_routed.tcl top_load_routed.tcl \
+  hold_repair.tcl scan_order.tcl)
 TOP_LATE_SCRIPTS := $(addprefix flow/scripts/,top_eco.tcl top_write_views.tcl top_image.tcl)
 TOP_FLOW_SCRIPTS := $(filter-out $(TOP_ROUTE_SCRIPTS) $(TOP_LATE_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) \
   flow/scripts/scan_swap.tcl

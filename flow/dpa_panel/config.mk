@@ -56,6 +56,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# global route: the stock repair runs in the hook, with hold repaired apart
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PANEL_SCRIPTS)/grt_repair.tcl
+
 # clock tree
 # Port budgets and timing repair wait for the tree, so the stock repair after
 # the tree is skipped and cts_post.tcl repairs against the re-read constraints.

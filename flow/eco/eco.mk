@@ -36,7 +36,7 @@ final-panel-eco: synth-panel-eco
 	$(MAKE) --no-print-directory $(ECO_PANEL_BUILD)/final.done FLOW_THREADS=$(FLOW_THREADS)
 
 $(ECO_PANEL_BUILD)/final.done: $(ECO_PANEL_NETLIST) $(FROZEN_PANEL_BUILD)/final.done \
-    flow/eco/eco_patch.py flow/eco/eco_apply.tcl flow/eco/eco.mk
+    flow/eco/eco_patch.py flow/eco/eco_apply.tcl flow/scripts/hold_repair.tcl flow/eco/eco.mk
 	rm -rf $(ECO_PANEL_BUILD)/results $(ECO_PANEL_BUILD)/logs $(ECO_PANEL_BUILD)/reports $(ECO_PANEL_FINAL)
 	mkdir -p $(ECO_PANEL_PATCH) $(ECO_PANEL_ROUND) $(ECO_PANEL_FINAL) $(ECO_PANEL_BUILD)/results/asap7/dpa_panel/patch
 	python3 flow/eco/eco_patch.py --top dpa_panel --frozen $(FROZEN_PANEL_BUILD)/synth/dpa_panel.v \
@@ -92,7 +92,8 @@ ECO_TOP_VARS = TOP_BUILD=$(ECO_TOP_BUILD) TOP_PANEL_VIEWS=$(ECO_PANEL_VIEWS) \
 final-top-eco: views-panel-eco
 	$(MAKE) --no-print-directory $(ECO_TOP_BUILD)/final.done FLOW_THREADS=$(FLOW_THREADS)
 
-$(ECO_TOP_BUILD)/final.done: $(ECO_PANEL_BUILD)/views.done $(FROZEN_TOP_FINAL)/dpa_top.odb flow/eco/top_eco_round.tcl flow/eco/eco.mk
+$(ECO_TOP_BUILD)/final.done: $(ECO_PANEL_BUILD)/views.done $(FROZEN_TOP_FINAL)/dpa_top.odb flow/eco/top_eco_round.tcl \
+  flow/scripts/hold_repair.tcl flow/eco/eco.mk
 	$(MAKE) --no-print-directory top-eco-layout $(ECO_TOP_VARS)
 	touch $@
 
@@ -140,7 +141,10 @@ ECO_CHECK_VARS = CHECKS_BUILD=$(abspath build)/checks_eco CHECK_MODEL_SOURCE=$(E
   FLOORPLAN_PANEL_LEF=$(ECO_TOP_BUILD)/panel/dpa_panel.lef \
   SCAN_TOP_NETLIST=$(ECO_TOP_BUILD)/final/dpa_top.v SCAN_TOP_PANEL_NETLIST=$(ECO_PANEL_FINAL)/dpa_panel.v \
   BUDGET_TOP_DIR=$(ECO_TOP_BUILD)/final BUDGET_PANEL_DIR=$(ECO_PANEL_BUILD) \
-  FLAT_TOP_DIR=$(abspath build/signoff/dpa_top_eco) FLAT_PANEL_DIR=$(abspath build/signoff/dpa_panel_eco)
+  FLAT_TOP_DIR=$(abspath build/signoff/dpa_top_eco) FLAT_PANEL_DIR=$(abspath build/signoff/dpa_panel_eco) \
+  HOLD_PANEL_DEF=$(ECO_PANEL_FINAL)/dpa_panel.def HOLD_TOP_DEF=$(ECO_TOP_BUILD)/final/dpa_top.def \
+  HOLD_PANEL_LIMIT=$(HOLD_PANEL_ECO_LIMIT) HOLD_TOP_LIMIT=$(HOLD_TOP_ECO_LIMIT) \
+  HOLD_PANEL_REFERENCE=$(HOLD_PANEL_ECO_REFERENCE) HOLD_TOP_REFERENCE=$(HOLD_TOP_ECO_REFERENCE)
 
 .PHONY: own-checks-eco
 own-checks-eco: eco-src

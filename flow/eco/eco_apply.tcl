@@ -4,6 +4,7 @@
 # ECO_PATCH the script only repairs what the extracted layout still misses.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. scripts hold_repair.tcl]
 load_design 6_0_routed.odb 6_0_routed.sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
@@ -405,7 +406,7 @@ foreach path [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGI
   }
 }
 eco_note "$hold_nets frozen nets opened for hold repair"
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+with_hold_cells {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_repair_args -verbose}
 foreach net $held_nets {
   $net setDoNotTouch 0
 }

@@ -5,6 +5,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. scripts top_load_routed.tcl]
+source [file join [file dirname [info script]] .. scripts hold_repair.tcl]
 load_routed_top 6_0_routed.odb 6_0_routed.spef
 set_dont_use $::env(DONT_USE_CELLS)
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
@@ -108,7 +109,7 @@ if {[llength $misses]} {
     }
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  with_hold_cells {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_repair_args -verbose}
   set locked {}
   foreach inst $start_cells {
     $inst setDoNotTouch 0
@@ -123,8 +124,14 @@ if {[llength $misses]} {
   }
   check_placement -verbose
   global_route -end_incremental
+  # A call that stops with violations left goes on from its wires in the next.
   detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
   set markers [detailed_route_num_drvs]
+  for {set call 2} {$markers > 0 && $call <= 3} {incr call} {
+    puts "ECO: $markers violations after the router's call [expr {$call - 1}], calling it again"
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+    set markers [detailed_route_num_drvs]
+  }
   if {$markers > 0} {
     error "ECO: the router left $markers violations"
   }

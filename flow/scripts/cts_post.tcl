@@ -84,6 +84,8 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # The port budgets count from the mean arrival at the registers, which the
 # SDC reads off the built tree.
 set ::clock_tree_built 1
@@ -92,7 +94,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_repair.tcl]
+with_hold_cells {repair_timing_helper -hold {*}$::hold_repair_args}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 # routed again and the rows refilled. A clean layout passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] hold_repair.tcl]
 load_design 6_0_routed.odb 6_0_routed.sdc
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
@@ -48,7 +49,7 @@ if {[llength $misses]} {
   global_route -start_incremental
   repair_design -verbose
   repair_timing -setup -setup_margin 0 -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  with_hold_cells {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::hold_repair_args -verbose}
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

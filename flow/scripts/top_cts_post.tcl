@@ -90,6 +90,8 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # The port budgets count from the mean arrival at the registers, which the
 # SDC reads off the built tree.
 set ::clock_tree_built 1
@@ -176,7 +178,9 @@ estimate_parasitics -placement
 report_top_clocks $::env(REPORTS_DIR)/4_clock_balanced.txt
 
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_repair.tcl]
+with_hold_cells {repair_timing_helper -hold {*}$::hold_repair_args}
 
 # The reset inputs reach the first stage of their synchronizers through a port
 # buffer alone, while the clock there comes through the whole tree, so the
