@@ -16,9 +16,10 @@ test:
 	scripts/ci_test.sh
 
 # Every level from this checkout to GDS and views, the late change included,
-# the sign-off command on each level, and the project's own checks and flat
-# timing on both builds. Every step runs, and the target fails if any of them
-# failed. The hand-off set is make handoff. The two partitions are signed off
+# the sign-off command on each level, the project's own checks and flat timing
+# on both builds, and the proof of the product registers that stands beside
+# the sign-off's comparison of them over random cycles. Every step runs, and
+# the target fails if any of them failed. The hand-off set is make handoff. The two partitions are signed off
 # side by side and the tops one after the other, so 7 jobs a run keep the 15
 # cores busy.
 SIGNOFF_JOBS ?= 7
@@ -29,4 +30,5 @@ signoff:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff_levels.sh || status=1; \
 	$(MAKE) -k check-panel own-checks check-flat || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
+	$(MAKE) equiv-products || status=1; \
 	exit $$status

@@ -1,6 +1,6 @@
 # The project's own checks beside sign-off: four-state reset, reference fetch latency, scan
-# shift, SLVT share, the top's floorplan and the partition port budgets. Each target runs its
-# bad input first, which must fail, then the design.
+# shift, SLVT share, the top's floorplan, the partition port budgets and the hold buffer count.
+# Each target runs its bad input first, which must fail, then the design.
 
 include tools/checks.mk
 
@@ -10,9 +10,11 @@ CHECKS_BUILD := $(abspath build)/checks
 CHECK_RUN := scripts/check_run.sh
 
 .PHONY: own-checks check-xprop check-fetch check-scan-panel check-slvt-panel check-flat \
-  check-floorplan-top check-slvt-top check-scan-top check-port-budgets check-model
+  check-floorplan-top check-slvt-top check-scan-top check-port-budgets check-model \
+  check-hold-buffers check-hold-cells
 own-checks: check-xprop check-fetch check-scan-panel check-slvt-panel \
-  check-floorplan-top check-slvt-top check-scan-top check-port-budgets check-model
+  check-floorplan-top check-slvt-top check-scan-top check-port-budgets check-model \
+  check-hold-buffers
 
 # RTL of dpa_top with the macro models, package first
 CHECK_RTL = rtl/common/dpa_pkg.sv \
@@ -264,3 +266,56 @@ check-flat:
 	  mode=$${run%%:*}; corner=$${run##*:}; \
 	  $(call flat_run,flat,$(FLAT_TOP_DIR),$(FLAT_PANEL_DIR),$${mode},$${corner},$(FLAT_SDC),,) || status=1; \
 	done; exit $$status
+
+# Hold buffers of the final layouts of both levels. Release 1.0.1 has 2,462 in dpa_panel and
+# 6,169 in dpa_top, and 2,503 and 6,169 in its late-change builds (dpa_panel_eco, dpa_top_eco).
+# The next release may have at most half as many at every level, rounded down.
+HOLD_PANEL_REFERENCE = 2462
+HOLD_TOP_REFERENCE = 6169
+HOLD_PANEL_ECO_REFERENCE = 2503
+HOLD_TOP_ECO_REFERENCE = 6169
+HOLD_PANEL_LIMIT = 1231
+HOLD_TOP_LIMIT = 3084
+HOLD_PANEL_ECO_LIMIT = 1251
+HOLD_TOP_ECO_LIMIT = 3084
+HOLD_PANEL_DEF ?= $(abspath build/dpa_panel/final/dpa_panel.def)
+HOLD_TOP_DEF ?= $(abspath build/dpa_top/final/dpa_top.def)
+HOLD_BAD_SED = tests/cases/hold_inverters_as_hb.sed
+
+# $(call hold_run,NAME,DEF,FOLDER,LIMIT,REFERENCE,BAD_TEXT)
+hold_run = $(CHECK_RUN) "$(1)" $(3)/hold.log $(if $(6),--bad "$(6)") \
+  -- python3 scripts/hold_buffers.py $(2) --limit $(4) --reference $(5)
+
+check-hold-buffers:
+	@for file in $(HOLD_PANEL_DEF) $(HOLD_TOP_DEF); do \
+	  test -f $$file || { echo "FAIL  check-hold-buffers: missing $$file"; exit 1; }; done
+	@rm -rf $(CHECKS_BUILD)/hold_panel $(CHECKS_BUILD)/hold_top $(CHECKS_BUILD)/hold_bad
+	@mkdir -p $(CHECKS_BUILD)/hold_bad
+	@sed -f $(HOLD_BAD_SED) $(HOLD_PANEL_DEF) > $(CHECKS_BUILD)/hold_bad/dpa_panel.def
+	@! cmp -s $(HOLD_PANEL_DEF) $(CHECKS_BUILD)/hold_bad/dpa_panel.def \
+	  || { echo "FAIL  check-hold-buffers: $(HOLD_BAD_SED) changed nothing"; exit 1; }
+	@$(call hold_run,check-hold-buffers$(comma) bad input $(notdir $(HOLD_BAD_SED)),$(CHECKS_BUILD)/hold_bad/dpa_panel.def,$(CHECKS_BUILD)/hold_bad,$(HOLD_PANEL_LIMIT),$(HOLD_PANEL_REFERENCE),above the limit of $(HOLD_PANEL_LIMIT))
+	@rm -f $(CHECKS_BUILD)/hold_bad/dpa_panel.def
+	@status=0; \
+	$(call hold_run,check-hold-buffers partition ($(HOLD_PANEL_DEF)),$(HOLD_PANEL_DEF),$(CHECKS_BUILD)/hold_panel,$(HOLD_PANEL_LIMIT),$(HOLD_PANEL_REFERENCE),) || status=1; \
+	$(call hold_run,check-hold-buffers top ($(HOLD_TOP_DEF)),$(HOLD_TOP_DEF),$(CHECKS_BUILD)/hold_top,$(HOLD_TOP_LIMIT),$(HOLD_TOP_REFERENCE),) || status=1; \
+	exit $$status
+
+# Pin access and detailed routing of the kit's hold cells HB1xp67 to HB4xp67 in LVT, RVT and
+# SLVT, placed N and FS beside buffers and flops. It is run once, before the cells are allowed
+# in hold repair, and is not one of the own checks. The bad input puts an M2 obstruction over
+# one hold cell.
+HOLD_CELLS_EXE ?= openroad
+HOLD_CELLS_THREADS ?= 2
+HOLD_CELLS_BAD_TCL = tests/cases/hold_cells_pin_blocked.tcl
+
+# $(call hold_cells_run,NAME,FOLDER,BAD_TCL,BAD_TEXT)
+hold_cells_run = FLOW_HOME=$(FLOW_HOME) PIN_ACCESS_DIR=$(2) PIN_ACCESS_BAD_TCL=$(3) \
+  $(CHECK_RUN) "$(1)" $(2)/pin_access.log $(if $(4),--bad "$(4)") \
+  -- $(HOLD_CELLS_EXE) -threads $(HOLD_CELLS_THREADS) -no_init -exit $(abspath tests/pin_access/hold_cells.tcl)
+
+check-hold-cells:
+	@command -v $(HOLD_CELLS_EXE) > /dev/null || { echo "FAIL  check-hold-cells: missing $(HOLD_CELLS_EXE)"; exit 1; }
+	@rm -rf $(CHECKS_BUILD)/hold_cells $(CHECKS_BUILD)/hold_cells_bad
+	@$(call hold_cells_run,check-hold-cells$(comma) bad input $(notdir $(HOLD_CELLS_BAD_TCL)),$(CHECKS_BUILD)/hold_cells_bad,$(abspath $(HOLD_CELLS_BAD_TCL)),DRC markers after detailed routing)
+	@$(call hold_cells_run,check-hold-cells,$(CHECKS_BUILD)/hold_cells,,)
