@@ -3,7 +3,8 @@
 #
 #   tools/equiv_gating.sh [--base REV] [--bad PATCH] [--threads N] [--wall SECONDS] OUT [MODULE..]
 #
-# Each unit is proved at its ports from a one-cycle reset, with scan_en held low. eqcheck reads
+# Each unit is proved at its ports from a one-cycle reset, with scan_en held low, against its RTL
+# at REV (release 1.0.1 by default, the last RTL without these gates). eqcheck reads
 # word-level RTL on its golden side only, so the unit's RTL at REV and in this checkout are each
 # written by gatesyn ref and proved against one gatesyn netlist of the checkout (base = netlist =
 # head). --bad applies a patch to the checkout's RTL first, for the bad input. The checker refuses
@@ -12,7 +13,7 @@
 
 set -u
 
-base=HEAD
+base=7ca03f0
 bad=
 threads=4
 wall=1800
@@ -35,7 +36,10 @@ mkdir -p "$1" || exit 2
 out=$(realpath "$1")
 shift
 modules=("$@")
-[ ${#modules[@]} -gt 0 ] || modules=(ingress refbuf ref_xbar ref_capture ref_store coef_bus)
+# ingress, ref_xbar and ref_store give no answer here within the budget, because their gated
+# registers differ from the ungated ones by name or by content where nothing reads them. They are
+# proved in tests/equiv/gating.sh.
+[ ${#modules[@]} -gt 0 ] || modules=(refbuf ref_capture coef_bus)
 
 libs_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 libs=(
