@@ -93,51 +93,51 @@ reason = "the exponent and tag bits of the reference word are not used inside th
 start = "build/dpa_panel/final/dpa_panel.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "ECO on the closed partition: outline, pins and macros do not move, and only new cells are placed; the cells listed under except are removed because the patch leaves them without a load"
-# the 255 cells that flow/eco/eco_apply.tcl reports as removed (6_eco_apply.txt of the patch round)
-except = ["_49759_", "_49760_", "_49761_", "_49780_", "_49781_", "_49783_", "_49850_", "_49851_",
-  "_49853_", "_49854_", "_49855_", "_49856_", "_49857_", "_49858_", "_49859_", "_49860_",
-  "_49861_", "_49862_", "_49863_", "_49864_", "_49865_", "_49866_", "_49867_", "_49868_",
-  "_49869_", "_49870_", "_49871_", "_49872_", "_49873_", "_49874_", "_49875_", "_49876_",
-  "_49877_", "_49878_", "_49879_", "_49880_", "_49881_", "_49882_", "_49883_", "_49884_",
-  "_49885_", "_49886_", "_49887_", "_49888_", "_49889_", "_49890_", "_49891_", "_49892_",
-  "_49893_", "_49894_", "_49895_", "_49896_", "_49897_", "_49898_", "_49899_", "_49900_",
-  "_49901_", "_49902_", "_49903_", "_49904_", "_49905_", "_49906_", "_52516_", "_52517_",
-  "_52518_", "_52519_", "_52520_", "_52521_", "_52522_", "_52523_", "_52524_", "_52525_",
-  "_52526_", "_52527_", "_52528_", "_52529_", "_52530_", "_52531_", "_52532_", "_52533_",
-  "_52534_", "_52535_", "_52536_", "_52537_", "_52543_", "_52544_", "_52545_", "_52546_",
-  "_52547_", "_52548_", "_52549_", "_52550_", "_52551_", "_52552_", "_52553_", "_52554_",
-  "_52555_", "_52556_", "_52557_", "_52558_", "_52559_", "_52560_", "_52561_", "_52562_",
-  "_52563_", "_52564_", "_52565_", "_52566_", "_52567_", "_52568_", "_52569_", "_52570_",
-  "_52571_", "_52572_", "_52573_", "_52574_", "_52575_", "_52576_", "_52577_", "_52578_",
-  "_52579_", "_52580_", "_52581_", "_52582_", "_52583_", "_52584_", "_52585_", "_52586_",
-  "_52587_", "_52588_", "_52589_", "_52590_", "_52591_", "_52592_", "_52593_", "_52594_",
-  "_52595_", "_52596_", "_52597_", "_52598_", "_52599_", "_52600_", "_52601_", "_52602_",
-  "_52603_", "_52604_", "_52605_", "_52606_", "_52607_", "_52608_", "_52609_", "_52610_",
-  "_52611_", "_52612_", "_52613_", "_52614_", "_52615_", "_52616_", "_52617_", "_52618_",
-  "_52619_", "_52620_", "_52621_", "_52622_", "_52623_", "_52624_", "_52625_", "_52626_",
-  "_52627_", "_52628_", "_52629_", "_52630_", "_52631_", "_52632_", "_52633_", "_52634_",
-  "_52635_", "_52636_", "_52637_", "_52638_", "_52639_", "_52640_", "_52641_", "_52642_",
-  "_52643_", "_52644_", "_52645_", "_52646_", "_52647_", "_52648_", "_52649_", "_52650_",
-  "_52651_", "_52652_", "_52653_", "_52654_", "_52655_", "_52656_", "_52657_", "_52658_",
-  "_52659_", "_52660_", "_52661_", "_52662_", "_52663_", "_52664_", "_52665_", "_52666_",
-  "_52667_", "_52668_", "_52669_", "_52670_", "_52671_", "_52672_", "_52673_", "_52674_",
-  "_52675_", "_52676_", "rebuffer1104", "rebuffer1105", "rebuffer1178", "rebuffer1179",
-  "rebuffer1180", "u_accum.gen_sram[0].u_sram.u_macro_10", "u_accum.gen_sram[0].u_sram.u_macro_11",
+# the 261 cells that flow/eco/eco_apply.tcl reports as removed (the lines
+# "removed NAME MASTER" of 6_eco_apply.txt of the patch round)
+except = ["_43548_", "_43568_", "_43570_", "_43572_", "_43574_", "_43576_", "_43578_", "_43580_",
+  "_43582_", "_43584_", "_43586_", "_43550_", "_43588_", "_43590_", "_43592_", "_43594_", "_43596_",
+  "_43598_", "_43600_", "_43602_", "_43552_", "_43554_", "_43556_", "_43558_", "_43560_", "_43562_",
+  "_43564_", "_43566_", "_43626_", "_43646_", "_43648_", "_43650_", "_43652_", "_43654_", "_43656_",
+  "_43658_", "_43660_", "_43662_", "_43664_", "_43628_", "_43666_", "_43668_", "_43670_", "_43672_",
+  "_43674_", "_43676_", "_43678_", "_43680_", "_43630_", "_43632_", "_43634_", "_43636_", "_43638_",
+  "_43640_", "_43642_", "_43644_", "_43603_", "_43613_", "_43614_", "_43615_", "_43616_", "_43617_",
+  "_43618_", "_43619_", "_43620_", "_43621_", "_43622_", "_43604_", "_43623_", "_43624_", "_43605_",
+  "_43606_", "_43607_", "_43608_", "_43609_", "_43610_", "_43611_", "_43612_", "_43520_", "_43530_",
+  "_43531_", "_43532_", "_43533_", "_43534_", "_43535_", "_43536_", "_43537_", "_43538_", "_43539_",
+  "_43521_", "_43540_", "_43541_", "_43522_", "_43523_", "_43524_", "_43525_", "_43526_", "_43527_",
+  "_43528_", "_43529_", "u_accum.gen_sram[0].u_sram.u_macro_9",
+  "u_accum.gen_sram[0].u_sram.u_macro_10", "u_accum.gen_sram[0].u_sram.u_macro_11",
   "u_accum.gen_sram[0].u_sram.u_macro_12", "u_accum.gen_sram[0].u_sram.u_macro_13",
   "u_accum.gen_sram[0].u_sram.u_macro_14", "u_accum.gen_sram[0].u_sram.u_macro_15",
-  "u_accum.gen_sram[0].u_sram.u_macro_16", "u_accum.gen_sram[0].u_sram.u_macro_9",
-  "u_accum.gen_sram[1].u_sram.u_macro_17", "u_accum.gen_sram[1].u_sram.u_macro_18",
-  "u_accum.gen_sram[1].u_sram.u_macro_19", "u_accum.gen_sram[1].u_sram.u_macro_20",
-  "u_accum.gen_sram[1].u_sram.u_macro_21", "u_accum.gen_sram[1].u_sram.u_macro_22",
-  "u_accum.gen_sram[1].u_sram.u_macro_23", "u_accum.gen_sram[1].u_sram.u_macro_24",
-  "u_accum.gen_sram[2].u_sram.u_macro_25", "u_accum.gen_sram[2].u_sram.u_macro_26",
-  "u_accum.gen_sram[2].u_sram.u_macro_27", "u_accum.gen_sram[2].u_sram.u_macro_28",
-  "u_accum.gen_sram[2].u_sram.u_macro_29", "u_accum.gen_sram[2].u_sram.u_macro_30",
-  "u_accum.gen_sram[2].u_sram.u_macro_31", "u_accum.gen_sram[2].u_sram.u_macro_32",
-  "u_accum.gen_sram[3].u_sram.u_macro_33", "u_accum.gen_sram[3].u_sram.u_macro_34",
-  "u_accum.gen_sram[3].u_sram.u_macro_35", "u_accum.gen_sram[3].u_sram.u_macro_36",
-  "u_accum.gen_sram[3].u_sram.u_macro_37", "u_accum.gen_sram[3].u_sram.u_macro_38",
-  "u_accum.gen_sram[3].u_sram.u_macro_39", "u_accum.gen_sram[3].u_sram.u_macro_40"]
+  "u_accum.gen_sram[0].u_sram.u_macro_16", "u_accum.gen_sram[1].u_sram.u_macro_17",
+  "u_accum.gen_sram[1].u_sram.u_macro_18", "u_accum.gen_sram[1].u_sram.u_macro_19",
+  "u_accum.gen_sram[1].u_sram.u_macro_20", "u_accum.gen_sram[1].u_sram.u_macro_21",
+  "u_accum.gen_sram[1].u_sram.u_macro_22", "u_accum.gen_sram[1].u_sram.u_macro_23",
+  "u_accum.gen_sram[1].u_sram.u_macro_24", "u_accum.gen_sram[2].u_sram.u_macro_25",
+  "u_accum.gen_sram[2].u_sram.u_macro_26", "u_accum.gen_sram[2].u_sram.u_macro_27",
+  "u_accum.gen_sram[2].u_sram.u_macro_28", "u_accum.gen_sram[2].u_sram.u_macro_29",
+  "u_accum.gen_sram[2].u_sram.u_macro_30", "u_accum.gen_sram[2].u_sram.u_macro_31",
+  "u_accum.gen_sram[2].u_sram.u_macro_32", "u_accum.gen_sram[3].u_sram.u_macro_33",
+  "u_accum.gen_sram[3].u_sram.u_macro_34", "u_accum.gen_sram[3].u_sram.u_macro_35",
+  "u_accum.gen_sram[3].u_sram.u_macro_36", "u_accum.gen_sram[3].u_sram.u_macro_37",
+  "u_accum.gen_sram[3].u_sram.u_macro_38", "u_accum.gen_sram[3].u_sram.u_macro_39",
+  "u_accum.gen_sram[3].u_sram.u_macro_40", "_40731_", "_40797_", "_40819_", "_40839_",
+  "rebuffer918", "rebuffer919", "_43547_", "_43567_", "_43569_", "_43571_", "_43573_", "_43575_",
+  "_43577_", "_43579_", "_43581_", "_43583_", "_43585_", "_43549_", "_43587_", "_43589_", "_43591_",
+  "_43593_", "_43595_", "_43597_", "_43599_", "_43601_", "_43551_", "_43553_", "_43555_", "_43557_",
+  "_43559_", "_43561_", "_43563_", "_43565_", "_43625_", "_43645_", "_43647_", "_43649_", "_43651_",
+  "_43653_", "_43655_", "_43657_", "_43659_", "_43661_", "_43663_", "_43627_", "_43665_", "_43667_",
+  "_43669_", "_43671_", "_43673_", "_43675_", "_43677_", "_43679_", "_43629_", "_43631_", "_43633_",
+  "_43635_", "_43637_", "_43639_", "_43641_", "_43643_", "_40730_", "_40796_", "_40818_", "_40838_",
+  "rebuffer920", "rebuffer839", "rebuffer838", "_40704_", "_40710_", "_40716_", "_40723_",
+  "_40729_", "_40760_", "_40769_", "_40778_", "_40795_", "_40817_", "_40807_", "_40812_", "_40826_",
+  "_40829_", "_40832_", "_40837_", "_40703_", "_40742_", "_40747_", "_40753_", "_40756_", "_40759_",
+  "_40765_", "_40768_", "_40774_", "_40777_", "_40782_", "_40786_", "_40790_", "_40794_", "_40813_",
+  "_40814_", "_40815_", "_40816_", "_40800_", "_40801_", "_40803_", "_40804_", "_40806_", "_40808_",
+  "_40809_", "_40810_", "_40811_", "_40821_", "_40822_", "_40823_", "_40824_", "_40825_", "_40827_",
+  "_40828_", "_40830_", "_40831_", "_40833_", "_40834_", "_40835_", "_40836_", "rebuffer763",
+  "_40741_", "_40799_", "_40820_"]
 
 # Targets of the ECO, from its plan: about 240 new registers (the threshold,
 # the active copies, the group in progress and the exponent's way through the

@@ -218,7 +218,9 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
 
   # New registers: clock, scan enable and scan input from the nearest register of
   # the same clock whose output feeds the next scan input directly. The new
-  # register goes into the chain right after it.
+  # register goes into the chain right after it. A leaf of the clock tree takes
+  # at most four new registers: with more, the edge at a leaf near the
+  # accumulator's new registers rose to 66 ps at TT, over the 60 ps limit.
   set scan_flops {}
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $start_insts [$inst getName]]} {
@@ -226,6 +228,7 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
     }
   }
   set used [dict create]
+  set leaf_loads [dict create]
   foreach row $eco_registers {
     lassign $row name master_name pin net_name source
     set inst [find_inst $name]
@@ -239,6 +242,10 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
     foreach pair [lsort -integer -index 0 $by_distance] {
       lassign $pair distance peer
       if {[dict exists $used [$peer getName]] || [clock_root [[$peer findITerm CLK] getNet]] ne $source} {
+        continue
+      }
+      set leaf [[[$peer findITerm CLK] getNet] getName]
+      if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 4} {
         continue
       }
       set next ""
@@ -258,6 +265,7 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
       eco_fail "no register of clock $source can take $name into its scan chain"
     }
     dict set used [$best getName] 1
+    dict incr leaf_loads [[[$best findITerm CLK] getNet] getName]
     foreach pin_name {CLK SE} {
       set net [[$best findITerm $pin_name] getNet]
       [find_iterm $inst $pin_name] connect $net
