@@ -359,6 +359,11 @@ shift, which was not timed.
 Checks and what was not run
 ---------------------------
 
+``scripts/hold_classes.tcl`` was seen to fail on a layout with every hold buffer renamed
+(``tests/cases/hold_classes_renamed.sed``: "CHECK FAIL hold classes: no hold buffer (hold*) in
+dpa_panel") and on a missing parasitics file. Shift mode and the slow and typical corners were
+not timed for the hold classes.
+
 The script was seen to fail on three bad inputs, each one a sed applied to a scratch copy:
 ``tests/cases/breakdown_master_without_lef.sed`` (a hold buffer with the master
 ``BUFx2_ASAP7_75t_XR``, "has no SIZE in the LEFs"), ``tests/cases/breakdown_unknown_name.sed``

@@ -261,3 +261,48 @@ core.
      - frozen
      - 0
      - as recorded
+   * - recovery-1 A, the kit's hold cells in hold repair
+     - dpa_panel
+     - GDS
+     - +22.8
+     - 0
+     - +7.9
+     - 2
+     - 0
+     - 2,456 hold buffers (2,462 before)
+   * - recovery-1 B, scan chains by clock leaf
+     - dpa_panel, dpa_top
+     - GDS
+     - +21.7, +15.8
+     - 0
+     - +8.1, +10.0
+     - 2 (panel)
+     - 0
+     - 1,121 and 3,191 hold buffers
+   * - recovery-1 2, clock-gated RTL
+     - dpa_panel, dpa_top
+     - top ECO round stopped (468 router violations)
+     - top -108.1 before the round
+     - not read
+     - top -10.7 before the round
+     - top 4,284 at global route
+     - 468
+     - partition synthesized to 29,221 cells, 7,874 um2
+   * - recovery-1 3, input budgets, margin stop
+     - dpa_panel, dpa_top
+     - GDS; partition sign-off failed equiv (scan reorder fault)
+     - +28.2, +15.3
+     - 0
+     - +4.6, +10.0
+     - not read
+     - 0
+     - 538 and 2,878 hold buffers
+   * - recovery-1 4, signed-off build
+     - all four levels
+     - GDS; dpa_panel SIGNOFF PASS (setup +26.2, hold +3.4 ps sign-off)
+     - +16.7 (top)
+     - 0
+     - +10.1 (top)
+     - not read
+     - 0
+     - 532, 542, 1,162, 1,162 hold buffers; partition 6,361 um2 of cells, 51.4%
