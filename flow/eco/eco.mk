@@ -14,9 +14,13 @@ ECO_TOP_BUILD := $(abspath build/dpa_top_eco)
 FROZEN_PANEL_BUILD := $(abspath build/dpa_panel)
 FROZEN_TOP_FINAL := $(abspath build/dpa_top/final)
 
+# setup slack in ps that the patch and repair rounds aim for (eco_apply.tcl)
+ECO_PANEL_SETUP_MARGIN = 20
+
 ECO_PANEL_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PANEL_CONFIG) WORK_HOME=$(ECO_PANEL_BUILD) NUM_CORES=$(FLOW_THREADS) \
-  PANEL_NETLIST=$(ECO_PANEL_NETLIST) $(LAYOUT_FLOW_ARGS) $(PANEL_LAYOUT_ARGS) \
+  PANEL_NETLIST=$(ECO_PANEL_NETLIST) ECO_SETUP_MARGIN=$(ECO_PANEL_SETUP_MARGIN) \
+  $(LAYOUT_FLOW_ARGS) $(PANEL_LAYOUT_ARGS) \
   -o $(ECO_PANEL_BUILD)/results/asap7/dpa_panel/base/1_2_yosys.v \
   -o $(ECO_PANEL_BUILD)/results/asap7/dpa_panel/base/1_2_yosys.sdc
 

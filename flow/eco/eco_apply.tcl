@@ -394,8 +394,11 @@ foreach net [$block getNets] {
   }
 }
 # New nets have no parasitics until the next round reads the extracted layout.
+# The top times the patched partition again through its timing view, where a
+# partition at +13.0 ps of setup missed the minimum period of its clock pin by
+# 4.8 ps at SS, so setup is repaired to ECO_SETUP_MARGIN here.
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 
 # Hold may also be repaired on the data net of a frozen endpoint under the
 # margin, since a new load or a rerouted neighbour can take a few ps off a
