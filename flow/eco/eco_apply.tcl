@@ -397,8 +397,12 @@ foreach net [$block getNets] {
 # The top times the patched partition again through its timing view, where a
 # partition at +13.0 ps of setup missed the minimum period of its clock pin by
 # 4.8 ps at SS, so setup is repaired to ECO_SETUP_MARGIN here.
+# Slew is repaired to 90% of the 320 ps limit, before and after the setup
+# repair: the setup repair left 27 pins of new cells at up to 331 ps.
+set_max_transition [expr {0.9 * 320}] [current_design]
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_design -verbose
 
 # Hold may also be repaired on the data net of a frozen endpoint under the
 # margin, since a new load or a rerouted neighbour can take a few ps off a
