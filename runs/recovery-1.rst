@@ -94,9 +94,9 @@ Trial 4: the build that was signed off
      - 6,360.7 (7,042.8)
    * - dpa_panel_eco
      - 541 (2,503)
-     - +13.6, +4.0
-     - 8.71 (14.66)
-     - 6,494.7 (7,179.4)
+     - +14.7, +3.6
+     - 8.72 (14.66)
+     - 6,508.8 (7,179.4)
    * - dpa_top
      - 1,162 (6,169)
      - +32.6, +5.3
@@ -112,7 +112,7 @@ The partition's chains cross between leaves 918 times and the top's 727 times. T
 needed 918 hold buffers and its two ECO rounds 239 more. The partition's sign-off ended SIGNOFF
 PASS at its first run, goals included.
 
-Three faults came out on the way to the release run:
+Four faults came out on the way to the release run:
 
 * The late change attached its new registers to the clock leaf of the nearest register, and one
   leaf took 31 of them (36 loads before, 67 after). Its edge rose to 66 ps at TT:
@@ -123,6 +123,9 @@ Three faults came out on the way to the release run:
   ``min_period/func/SS: -0.004836 ns, u_panel0/clk`` through the partition's view. The patch and
   repair rounds now aim for 20 ps of setup. They reached +13.6 ps inside, and the pin's minimum
   period then met with +8.5 ps.
+* That setup repair left 27 pins of new cells over the slew limit
+  (``eco_cell_603/A1 0.3308 ns (at most 0.32)``). Slew is now repaired to 90% of the limit
+  before and after it, and the patched partition passed with setup +14.7 ps and hold +3.6 ps.
 * The frozen table of the late change listed the 255 cells that the patch removed from release
   1.0.1's partition. On the new partition it removes 261 others, and the table now lists those.
 
