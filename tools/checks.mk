@@ -23,10 +23,13 @@ CHECK_TIME = $(CHECK_TIMER) -exit
 # Product registers of the correlator and the ramp on the final netlists of both builds. Each
 # product's fan-in, cut at the registers that feed it, is proved against tests/equiv/products.sv
 # register by register, and the whole netlist against the RTL with the partition's own job. The
-# bad copy of the frozen netlist has the gate that drives one product bit complemented.
+# bad copy of the frozen netlist has the gate that drives one product bit complemented. The bit
+# is one whose driver has a complement with the same pins in the kit (an XOR2 in the netlist of
+# release 1.1; the full adder that drove product_ii[10] after release 1.0.1's gating has none).
+# Where synthesis moves it, the bad input fails to build and the target fails.
 PRODUCTS_BUILD = $(abspath build)/equiv_products
 PRODUCTS_THREADS ?= 4
-PRODUCTS_BREAK = u_correlator.product_ii[10]
+PRODUCTS_BREAK = u_correlator.product_ii[12]
 PRODUCTS_CUTS = data_i=u_cordic.result_x[15:8] data_q=u_cordic.result_y[15:8] \
   ref_i=u_cordic.side[15][52:44] ref_q=u_cordic.side[15][43:35] \
   slope=u_ramp.select_slope[15:0] index=u_ramp.select_index[11:0]
