@@ -923,3 +923,42 @@ Against release 1.0.1, at every level: power outside the macros at least 10% low
 7,179.4 and 7,432.7 um2, and at most half as many hold buffers (1,231 in the partition, 1,251
 in the patched partition, 3,084 at both tops), counted by ``make check-hold-buffers``. The partition's utilization is reported
 against the specified 54%.
+
+Outcome
+-------
+
+Release 1.1 meets every goal at every level (runs/make-signoff-5.rst, the second run of commit
+bc39d5a; the trials that led there are in runs/recovery-1.rst). Figures in brackets are release
+1.0.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Power outside the macros (mW)
+     - Cell area (um2)
+     - Hold buffers
+     - Utilization
+   * - dpa_panel
+     - 8.27 (14.32), -42%
+     - 6,360.7 (7,042.8)
+     - 532 (2,462)
+     - 51.4% (55.2%)
+   * - dpa_panel_eco
+     - 8.72 (14.66), -40%
+     - 6,508.8 (7,179.4)
+     - 542 (2,503)
+     - 52.3% (56.0%)
+   * - dpa_top, dpa_top_eco
+     - 13.94 (18.41), -24%
+     - 7,027.7 (7,432.7)
+     - 1,162 (6,169)
+     -
+
+The clock gates gave more than the plan expected: the partition's power outside the macros fell
+by 6.05 mW against 2.5 to 3.5 expected, since the gated registers also lost their enable
+multiplexers, and the top's by 4.47 mW. The hold buffers fell mostly through the scan order and
+the margin stop, as the breakdown had shown; the kit's hold cells alone changed the count by six.
+The partition's utilization is now 2.6 points below the specified 54%, since the outline stays as
+released while its cells shrank by 10%.
