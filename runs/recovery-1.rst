@@ -93,7 +93,7 @@ Trial 4: the build that was signed off
      - 8.27 (14.32)
      - 6,360.7 (7,042.8)
    * - dpa_panel_eco
-     - 541 (2,503)
+     - 542 (2,503)
      - +14.7, +3.6
      - 8.72 (14.66)
      - 6,508.8 (7,179.4)

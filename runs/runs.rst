@@ -306,3 +306,30 @@ core.
      - not read
      - 0
      - 532, 542, 1,162, 1,162 hold buffers; partition 6,361 um2 of cells, 51.4%
+   * - make-signoff-4, release 1.1 candidate in a clean clone of 4918c39
+     - all four levels
+     - SIGNOFF PASS with --release on each; the product proof's bad input did not build
+     - sign-off +26.2, +14.7, +32.6, +32.6
+     - 0
+     - sign-off +3.4, +3.6, +5.3, +5.3
+     - frozen
+     - 0
+     - 51.4% and 52.3% in the partitions
+   * - make-signoff-5, first run in a clean clone of bc39d5a
+     - all four levels
+     - dpa_top_eco failed: the mutants check's RTL read stalled for 45 minutes
+     - as make-signoff-4
+     - 0
+     - as make-signoff-4
+     - frozen
+     - 0
+     - as make-signoff-4
+   * - make-signoff-5, release 1.1 run in a clean clone of bc39d5a
+     - all four levels
+     - SIGNOFF PASS with --release on each; own checks, flat timing and product proofs passed
+     - sign-off +26.2, +14.7, +32.6, +32.6
+     - 0
+     - sign-off +3.4, +3.6, +5.3, +5.3
+     - frozen
+     - 0
+     - 51.4% and 52.3% in the partitions

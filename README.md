@@ -10,17 +10,18 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.0.1 at commit e68a4df; release 1.1 is not yet stated.** Release 1.1 recovers power and area at the
+**Status: release 1.1 at commit bc39d5a.** Release 1.1 recovers power and area at the
 targets of release 1.0.1. Storage registers that hold their value are clocked through gates, scan
 chains are ordered by clock leaf after the tree, the partition inputs have minimum budgets from
 the top's sending registers, and hold repair uses the kit's hold cells and stops at its margin
 (floorplan document, Power and area recovery; runs/breakdown-1.0.1.rst, runs/recovery-1.rst).
 Power outside the macros fell by 42% in the partition and 24% at the top, cell area by 10% and
-5%, and hold buffers by 78% and 81%. `make signoff` from a clean checkout of 4918c39, laid
-out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the release bars on all
-four levels and passed every own check and flat timing, but exited 2 because the product proof's
-bad input could not be built on the new netlist, so the proofs of the products did not run
-(runs/make-signoff-4.rst).
+5%, and hold buffers by 78% and 81%. `make signoff` from a clean checkout of bc39d5a, laid out
+as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the release bars on all
+four levels and passed every own check, flat timing and the product proofs; `make handoff` then
+ran in that clone, and the landing test in a clean clone of the release head
+(runs/make-signoff-5.rst). A first run of the same commit stalled in one step of the sign-off
+command and is recorded there too.
 Release 1.0.1 stays at commit e68a4df (runs/make-signoff-3.rst) and release 1.0 at b67c322; each
 is rebuilt by `make signoff` in a clean checkout of its commit, with `build/` a link to an empty
 folder outside the checkout. Open items would stand in tb/pending, which is empty.
@@ -46,7 +47,7 @@ is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-Release 1.1 figures are from the run of commit 4918c39 (runs/make-signoff-4.rst);
+Release 1.1 figures are from the second run of commit bc39d5a (runs/make-signoff-5.rst);
 release 1.0.1 figures are from its run of commit e68a4df (runs/make-signoff-3.rst). Where a cell
 gives two values, the first is the frozen design and the second the late change (ECO). Power is
 the sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
@@ -63,16 +64,16 @@ the sign-off's at TT on the bench's workload, an estimate on typical-only SRAM v
 | power outside the macros (goal: 10% lower) | | partition 14.32 / 14.66 mW, top 18.41 / 18.41 mW | partition 8.27 / 8.72 mW (-42% / -40%), top 13.94 / 13.94 mW (-24%) |
 | power | | partition 38.7 / 39.1 mW, top 220.7 / 222.1 mW with the partitions | partition 32.7 / 33.1 mW, top 192.0 / 193.9 mW |
 | cell area (goal: lower) | | partition 7,042.8 / 7,179.4 um2, top 7,432.7 / 7,432.7 um2 | partition 6,360.7 / 6,508.8 um2 (-9.7% / -9.3%), top 7,027.7 / 7,027.7 um2 (-5.4%) |
-| hold buffers (goal: at most half) | `make check-hold-buffers` | partition 2,462 / 2,503, top 6,169 / 6,169 | partition 532 / 541, top 1,162 / 1,162 |
+| hold buffers (goal: at most half) | `make check-hold-buffers` | partition 2,462 / 2,503, top 6,169 / 6,169 | partition 532 / 542, top 1,162 / 1,162 |
 | partition size | about 33,500 cells (corrected plan) | 33,545 / 34,431 cells after synthesis | 29,217 / 29,779 cells after synthesis |
 | late change | `[frozen]` goals | 1,027 cells added, 255 removed, 0 moved; top 0 changed | 1,169 cells added, 261 removed, 0 moved; top 0 changed |
 | top size | about 33,800 cells, 32,000 locked | 33,802 cells after synthesis | 33,800 cells after synthesis |
 | partition area | 18,610 um2 (103.14 x 180.36 um), utilization 54% | 18,602 um2, 55.2% / 56.0% | 18,602 um2, 51.4% / 52.3%, below the specified 54% |
 | top outline | 139,320 um2, about 1.6:1 | 139,311 um2, 1.59:1, channels 10.04 um | unchanged |
-| M7 kept free | one third of the tracks | 33.46% | check passed (run of 4918c39) |
+| M7 kept free | one third of the tracks | 33.46% | 33.46% |
 | IR drop | 0.5% in the partition, 2.5% at the top | partition 0.21% / 0.24%, top 2.33% / 2.35% | partition 0.28% / 0.36%, top 2.20% / 2.20% |
-| SLVT share | at most 25% of cells per level | partition 3.57% / 3.88%, top 1.52% | checks passed (run of 4918c39) |
-| reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | check passed (run of 4918c39) |
+| SLVT share | at most 25% of cells per level | partition 3.57% / 3.88%, top 1.52% | partition 3.53% (placed netlist) / 3.93%, top 1.10% |
+| reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 cycles, 11 with all four and a capture write |
 | mutants | bars of the sign-off command | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both |
 | coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.2% | partition 100%, 99.5%; top 97.4%, 96.1% |
 | drc | no violation | none in the sampled windows | drc passed on all four levels |
@@ -80,7 +81,7 @@ the sign-off's at TT on the bench's workload, an estimate on typical-only SRAM v
 Open and noticed (tb/pending is empty):
 
 * Two mutants survive, each with its reason in the sign-off runs. In the frozen partition
-  `ingress.sv:360` (`prb_valid` stuck at 1) is not observable at the ports: its only reader also
+  `ingress.sv:428` (`prb_valid` stuck at 1, at line 360 before the clock gates) is not observable at the ports: its only reader also
   needs a held reference response, which implies a non-empty queue. In the patched partition
   `accum.sv:85` (the reset of the per-stream threshold copies) is not observable either, since
   after a core reset every stream's first PRB carries `slot_open` and loads its copy before it
@@ -108,6 +109,12 @@ Open and noticed (tb/pending is empty):
   only while it holds a beat. Only the crossbar's and the coefficient bus's proofs were seen to
   fail on a bad input. Two of the top's mutants fell in gate enables and were proved equivalent
   by the sign-off command.
+* In `make signoff` the frozen partition's own scan and SLVT checks read its placed netlist, as
+  in CI; its final netlist, with the chains reordered after the tree, is flushed only inside the
+  top's scan check, which reads it (the patched partition's checks read its final netlist).
+* The first release run of bc39d5a failed because an RTL read inside the sign-off command's
+  mutants check of `dpa_top_eco` stalled for 45 minutes; the same read took under a minute
+  alone and in every other run, and the cause is not known (runs/make-signoff-5.rst).
 * The hold cells' pin access check (`make check-hold-cells`) ran once and is not part of
   `make signoff`; it reads access points through the router's totals only.
 * The breakdown gives logic no unit, because synthesis flattens it, and its power figures rest
