@@ -91,4 +91,11 @@ shape within 0.032 um of a reserved stripe), then passed on the set:
   DEF: 154 M7 blockages, 154 over the full height; 2464 of 7363 tracks reserved (33.46%)
   PASS hand-off M7 reservation
 
-The landing test runs in a clean clone of the commit that adds this record.
+The landing test (``bash .ci/run``, with CI=true, no standard input and an environment of PATH
+alone, so with no HOME) ran in a clean clone of commit efba22e, which states the release, beside
+a copy of the locked limits, with the machine otherwise idle. It passed its 12 steps in
+11 min 24 s, the top's mutants taking 683 s of it::
+
+  PASS  function_panel_eco (643 s)
+  PASS  mutants_top (683 s)
+  12 passed, 0 failed

@@ -138,9 +138,8 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit 7ca03f0
-with no HOME it passed its 12 steps in 9 min 38 s, while `make handoff` shared the machine
-(runs/make-signoff-3.rst).
+CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit efba22e
+with no HOME it passed its 12 steps in 11 min 24 s (runs/make-signoff-5.rst).
 
 `make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
 SDC) into `build/`, which should be a link to a folder outside the checkout, and the two layout
