@@ -35,7 +35,9 @@ uncertainty_ns = [0.008, 0.030]
 figure = "bench_prb_cycles"
 max = 12.0
 
-# outline at 54% utilization, fixed at RTL freeze: 103.14 x 180.36 um
+# outline at 54% utilization of the recovered partition (release 1.1: 9,249 um2 of cells,
+# taps and SRAMs as routed, a core of about 17,130 um2 and 1.08 um margins); room for
+# whole rows and sites in either direction
 [[goal]]
 figure = "die_area_um2"
-max = 18610
+max = 17850

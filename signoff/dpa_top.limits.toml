@@ -84,8 +84,8 @@ load_ff = 10.0
 figure = "bench_prb_cycles"
 max = 12.0
 
-# outline from the partitions at 54% utilization and the hub band, fixed at RTL freeze:
-# 471.204 x 295.65 um, 1.59:1
+# outline from the four partitions at their new outline, the channels and the hub band:
+# 471.204 x 288.4 um with a shorter partition, or about 455 x 295.65 um with a narrower one
 [[goal]]
 figure = "die_area_um2"
-max = 139320
+max = 136000
