@@ -28,8 +28,8 @@ export SDC_FILE = $(PANEL_ROOT)/constraints/dpa_panel.sdc
 export SYNTH_NETLIST_FILES = $(PANEL_NETLIST)
 
 # floorplan: outline derived in the floorplan document, Partition outline
-export DIE_AREA = 0 0 103.14 180.36
-export CORE_AREA = 1.08 1.08 102.06 179.28
+export DIE_AREA = 0 0 103.14 171.72
+export CORE_AREA = 1.08 1.08 102.06 170.64
 export FOOTPRINT_TCL = $(PANEL_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PANEL_SCRIPTS)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
