@@ -98,6 +98,18 @@ max = 12.884
 figure = "cell_area_um2"
 max = 7042.7
 
+# Release 1.2 keeps the recovery of release 1.1 in the new outline: power outside
+# the macros and cell area at most 2% above release 1.1's sign-off run of this
+# level (8.268 mW and 6,360.7 um2).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.433
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6488.0
+
 # utilization against the specification's 54% (release 1.0.1: 55.23%), recorded only
 [[goal]]
 figure = "utilisation_pct"

@@ -164,6 +164,18 @@ max = 13.189
 figure = "cell_area_um2"
 max = 7179.3
 
+# Release 1.2 keeps the recovery of release 1.1 in the new outline: power outside
+# the macros and cell area at most 2% above release 1.1's sign-off run of this
+# level (8.720 mW and 6,508.8 um2).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.894
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6638.9
+
 # utilization against the specification's 54% (release 1.0.1: 55.989%), recorded only
 [[goal]]
 figure = "utilisation_pct"

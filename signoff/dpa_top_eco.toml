@@ -332,3 +332,15 @@ max = 16.571
 [[goal]]
 figure = "cell_area_um2"
 max = 7432.6
+
+# Release 1.2 keeps the recovery of release 1.1 in the new outline: power outside
+# the macros and cell area at most 2% above release 1.1's sign-off run of this
+# level (13.937 mW and 7,027.8 um2).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.215
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7168.3
