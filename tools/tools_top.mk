@@ -7,5 +7,6 @@ TOOLS_TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTHESIS_TOP = $(SYNTHESIS_EXE) $(TOOLS_TOP_DIR)/synth_panel.tcl
 
 # The layout tool's tree builder spends skew on timing unless its own option
-# bounds it; the bound is the top's CLOCK_SKEW_LIMIT.
-TOP_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)'
+# bounds it; the bound is the top's CLOCK_SKEW_LIMIT. Its own arguments replace
+# the flow's, so the top's CTS_BUF_LIST is passed here as well.
+TOP_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)$$(if $$(CTS_BUF_LIST), -buf_list {$$(CTS_BUF_LIST)})'
