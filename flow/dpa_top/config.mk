@@ -90,6 +90,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # registers may lie from the mean arrival
 export CLOCK_SKEW_LIMIT = 20
 export HOLD_SLACK_MARGIN = 8
+# The tree keeps to the LVT buffers. In the shorter die the builder also took
+# SLVT clock inverters, which by its own estimate add 21% to the latency.
+export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 
 # routing: M2 to M7 for signals, with the M7 reservation as obstructions
 # Repair after global routing is skipped. It buffered 25,104 nets for edge

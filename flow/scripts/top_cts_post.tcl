@@ -15,8 +15,8 @@ proc register_leaf_nets {net inverted} {
     }
     set master [[$iterm getInst] getMaster]
     set name [$master getName]
-    if {[string match BUF* $name] || [string match INV* $name]} {
-      set flip [expr {[string match INV* $name] ? !$inverted : $inverted}]
+    if {[string match BUF* $name] || [string match *INV* $name]} {
+      set flip [expr {[string match *INV* $name] ? !$inverted : $inverted}]
       set output [[$iterm getInst] findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend leaves {*}[register_leaf_nets [$output getNet] $flip]
