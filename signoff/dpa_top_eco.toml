@@ -63,239 +63,239 @@ reason = "every register access is a 32-bit word, so address bits 1:0 are ignore
 [power]
 # VDD: 45 bumps, 120 points
 sources.VDD = [
-  ["M9", 29.680, 52.528],
-  ["M9", 23.536, 52.528],
-  ["M9", 17.392, 52.528],
-  ["M9", 78.832, 52.528],
-  ["M9", 72.688, 52.528],
-  ["M9", 66.544, 52.528],
-  ["M9", 127.984, 52.528],
-  ["M9", 121.840, 52.528],
-  ["M9", 115.696, 52.528],
-  ["M9", 177.136, 52.528],
-  ["M9", 170.992, 52.528],
-  ["M9", 226.288, 52.528],
-  ["M9", 220.144, 52.528],
-  ["M9", 275.440, 52.528],
-  ["M9", 269.296, 52.528],
-  ["M9", 330.736, 52.528],
-  ["M9", 324.592, 52.528],
-  ["M9", 318.448, 52.528],
-  ["M9", 379.888, 52.528],
-  ["M9", 373.744, 52.528],
-  ["M9", 367.600, 52.528],
-  ["M9", 429.040, 52.528],
-  ["M9", 422.896, 52.528],
-  ["M9", 416.752, 52.528],
-  ["M9", 29.680, 102.528],
-  ["M9", 23.536, 102.528],
-  ["M9", 17.392, 102.528],
-  ["M9", 78.832, 102.528],
-  ["M9", 72.688, 102.528],
-  ["M9", 66.544, 102.528],
-  ["M9", 127.984, 102.528],
-  ["M9", 121.840, 102.528],
-  ["M9", 115.696, 102.528],
-  ["M9", 177.136, 102.528],
-  ["M9", 170.992, 102.528],
-  ["M9", 226.288, 102.528],
-  ["M9", 220.144, 102.528],
-  ["M9", 275.440, 102.528],
-  ["M9", 269.296, 102.528],
-  ["M9", 330.736, 102.528],
-  ["M9", 324.592, 102.528],
-  ["M9", 318.448, 102.528],
-  ["M9", 379.888, 102.528],
-  ["M9", 373.744, 102.528],
-  ["M9", 367.600, 102.528],
-  ["M9", 429.040, 102.528],
-  ["M9", 422.896, 102.528],
-  ["M9", 416.752, 102.528],
-  ["M9", 29.680, 152.528],
-  ["M9", 23.536, 152.528],
-  ["M9", 17.392, 152.528],
-  ["M9", 78.832, 152.528],
-  ["M9", 72.688, 152.528],
-  ["M9", 66.544, 152.528],
-  ["M9", 127.984, 152.528],
-  ["M9", 121.840, 152.528],
-  ["M9", 115.696, 152.528],
-  ["M9", 177.136, 152.528],
-  ["M9", 170.992, 152.528],
-  ["M9", 226.288, 152.528],
-  ["M9", 220.144, 152.528],
-  ["M9", 275.440, 152.528],
-  ["M9", 269.296, 152.528],
-  ["M9", 330.736, 152.528],
-  ["M9", 324.592, 152.528],
-  ["M9", 318.448, 152.528],
-  ["M9", 379.888, 152.528],
-  ["M9", 373.744, 152.528],
-  ["M9", 367.600, 152.528],
-  ["M9", 429.040, 152.528],
-  ["M9", 422.896, 152.528],
-  ["M9", 416.752, 152.528],
-  ["M9", 29.680, 202.528],
-  ["M9", 23.536, 202.528],
-  ["M9", 17.392, 202.528],
-  ["M9", 78.832, 202.528],
-  ["M9", 72.688, 202.528],
-  ["M9", 66.544, 202.528],
-  ["M9", 127.984, 202.528],
-  ["M9", 121.840, 202.528],
-  ["M9", 115.696, 202.528],
-  ["M9", 177.136, 202.528],
-  ["M9", 170.992, 202.528],
-  ["M9", 226.288, 202.528],
-  ["M9", 220.144, 202.528],
-  ["M9", 275.440, 202.528],
-  ["M9", 269.296, 202.528],
-  ["M9", 330.736, 202.528],
-  ["M9", 324.592, 202.528],
-  ["M9", 318.448, 202.528],
-  ["M9", 379.888, 202.528],
-  ["M9", 373.744, 202.528],
-  ["M9", 367.600, 202.528],
-  ["M9", 429.040, 202.528],
-  ["M9", 422.896, 202.528],
-  ["M9", 416.752, 202.528],
-  ["M9", 29.680, 252.528],
-  ["M9", 23.536, 252.528],
-  ["M9", 17.392, 252.528],
-  ["M9", 78.832, 252.528],
-  ["M9", 72.688, 252.528],
-  ["M9", 66.544, 252.528],
-  ["M9", 127.984, 252.528],
-  ["M9", 121.840, 252.528],
-  ["M9", 115.696, 252.528],
-  ["M9", 177.136, 252.528],
-  ["M9", 170.992, 252.528],
-  ["M9", 226.288, 252.528],
-  ["M9", 220.144, 252.528],
-  ["M9", 275.440, 252.528],
-  ["M9", 269.296, 252.528],
-  ["M9", 330.736, 252.528],
-  ["M9", 324.592, 252.528],
-  ["M9", 318.448, 252.528],
-  ["M9", 379.888, 252.528],
-  ["M9", 373.744, 252.528],
-  ["M9", 367.600, 252.528],
-  ["M9", 429.040, 252.528],
-  ["M9", 422.896, 252.528],
-  ["M9", 416.752, 252.528],
+  ["M9", 29.680, 43.888],
+  ["M9", 23.536, 43.888],
+  ["M9", 17.392, 43.888],
+  ["M9", 78.832, 43.888],
+  ["M9", 72.688, 43.888],
+  ["M9", 66.544, 43.888],
+  ["M9", 127.984, 43.888],
+  ["M9", 121.840, 43.888],
+  ["M9", 115.696, 43.888],
+  ["M9", 177.136, 43.888],
+  ["M9", 170.992, 43.888],
+  ["M9", 226.288, 43.888],
+  ["M9", 220.144, 43.888],
+  ["M9", 275.440, 43.888],
+  ["M9", 269.296, 43.888],
+  ["M9", 330.736, 43.888],
+  ["M9", 324.592, 43.888],
+  ["M9", 318.448, 43.888],
+  ["M9", 379.888, 43.888],
+  ["M9", 373.744, 43.888],
+  ["M9", 367.600, 43.888],
+  ["M9", 429.040, 43.888],
+  ["M9", 422.896, 43.888],
+  ["M9", 416.752, 43.888],
+  ["M9", 29.680, 93.888],
+  ["M9", 23.536, 93.888],
+  ["M9", 17.392, 93.888],
+  ["M9", 78.832, 93.888],
+  ["M9", 72.688, 93.888],
+  ["M9", 66.544, 93.888],
+  ["M9", 127.984, 93.888],
+  ["M9", 121.840, 93.888],
+  ["M9", 115.696, 93.888],
+  ["M9", 177.136, 93.888],
+  ["M9", 170.992, 93.888],
+  ["M9", 226.288, 93.888],
+  ["M9", 220.144, 93.888],
+  ["M9", 275.440, 93.888],
+  ["M9", 269.296, 93.888],
+  ["M9", 330.736, 93.888],
+  ["M9", 324.592, 93.888],
+  ["M9", 318.448, 93.888],
+  ["M9", 379.888, 93.888],
+  ["M9", 373.744, 93.888],
+  ["M9", 367.600, 93.888],
+  ["M9", 429.040, 93.888],
+  ["M9", 422.896, 93.888],
+  ["M9", 416.752, 93.888],
+  ["M9", 29.680, 143.888],
+  ["M9", 23.536, 143.888],
+  ["M9", 17.392, 143.888],
+  ["M9", 78.832, 143.888],
+  ["M9", 72.688, 143.888],
+  ["M9", 66.544, 143.888],
+  ["M9", 127.984, 143.888],
+  ["M9", 121.840, 143.888],
+  ["M9", 115.696, 143.888],
+  ["M9", 177.136, 143.888],
+  ["M9", 170.992, 143.888],
+  ["M9", 226.288, 143.888],
+  ["M9", 220.144, 143.888],
+  ["M9", 275.440, 143.888],
+  ["M9", 269.296, 143.888],
+  ["M9", 330.736, 143.888],
+  ["M9", 324.592, 143.888],
+  ["M9", 318.448, 143.888],
+  ["M9", 379.888, 143.888],
+  ["M9", 373.744, 143.888],
+  ["M9", 367.600, 143.888],
+  ["M9", 429.040, 143.888],
+  ["M9", 422.896, 143.888],
+  ["M9", 416.752, 143.888],
+  ["M9", 29.680, 193.888],
+  ["M9", 23.536, 193.888],
+  ["M9", 17.392, 193.888],
+  ["M9", 78.832, 193.888],
+  ["M9", 72.688, 193.888],
+  ["M9", 66.544, 193.888],
+  ["M9", 127.984, 193.888],
+  ["M9", 121.840, 193.888],
+  ["M9", 115.696, 193.888],
+  ["M9", 177.136, 193.888],
+  ["M9", 170.992, 193.888],
+  ["M9", 226.288, 193.888],
+  ["M9", 220.144, 193.888],
+  ["M9", 275.440, 193.888],
+  ["M9", 269.296, 193.888],
+  ["M9", 330.736, 193.888],
+  ["M9", 324.592, 193.888],
+  ["M9", 318.448, 193.888],
+  ["M9", 379.888, 193.888],
+  ["M9", 373.744, 193.888],
+  ["M9", 367.600, 193.888],
+  ["M9", 429.040, 193.888],
+  ["M9", 422.896, 193.888],
+  ["M9", 416.752, 193.888],
+  ["M9", 29.680, 243.888],
+  ["M9", 23.536, 243.888],
+  ["M9", 17.392, 243.888],
+  ["M9", 78.832, 243.888],
+  ["M9", 72.688, 243.888],
+  ["M9", 66.544, 243.888],
+  ["M9", 127.984, 243.888],
+  ["M9", 121.840, 243.888],
+  ["M9", 115.696, 243.888],
+  ["M9", 177.136, 243.888],
+  ["M9", 170.992, 243.888],
+  ["M9", 226.288, 243.888],
+  ["M9", 220.144, 243.888],
+  ["M9", 275.440, 243.888],
+  ["M9", 269.296, 243.888],
+  ["M9", 330.736, 243.888],
+  ["M9", 324.592, 243.888],
+  ["M9", 318.448, 243.888],
+  ["M9", 379.888, 243.888],
+  ["M9", 373.744, 243.888],
+  ["M9", 367.600, 243.888],
+  ["M9", 429.040, 243.888],
+  ["M9", 422.896, 243.888],
+  ["M9", 416.752, 243.888],
 ]
 # VSS: 45 bumps, 110 points
 sources.VSS = [
-  ["M9", 51.184, 52.528],
-  ["M9", 45.040, 52.528],
-  ["M9", 100.336, 52.528],
-  ["M9", 94.192, 52.528],
-  ["M9", 155.632, 52.528],
-  ["M9", 149.488, 52.528],
-  ["M9", 143.344, 52.528],
-  ["M9", 204.784, 52.528],
-  ["M9", 198.640, 52.528],
-  ["M9", 192.496, 52.528],
-  ["M9", 253.936, 52.528],
-  ["M9", 247.792, 52.528],
-  ["M9", 241.648, 52.528],
-  ["M9", 303.088, 52.528],
-  ["M9", 296.944, 52.528],
-  ["M9", 290.800, 52.528],
-  ["M9", 352.240, 52.528],
-  ["M9", 346.096, 52.528],
-  ["M9", 401.392, 52.528],
-  ["M9", 395.248, 52.528],
-  ["M9", 450.544, 52.528],
-  ["M9", 444.400, 52.528],
-  ["M9", 51.184, 102.528],
-  ["M9", 45.040, 102.528],
-  ["M9", 100.336, 102.528],
-  ["M9", 94.192, 102.528],
-  ["M9", 155.632, 102.528],
-  ["M9", 149.488, 102.528],
-  ["M9", 143.344, 102.528],
-  ["M9", 204.784, 102.528],
-  ["M9", 198.640, 102.528],
-  ["M9", 192.496, 102.528],
-  ["M9", 253.936, 102.528],
-  ["M9", 247.792, 102.528],
-  ["M9", 241.648, 102.528],
-  ["M9", 303.088, 102.528],
-  ["M9", 296.944, 102.528],
-  ["M9", 290.800, 102.528],
-  ["M9", 352.240, 102.528],
-  ["M9", 346.096, 102.528],
-  ["M9", 401.392, 102.528],
-  ["M9", 395.248, 102.528],
-  ["M9", 450.544, 102.528],
-  ["M9", 444.400, 102.528],
-  ["M9", 51.184, 152.528],
-  ["M9", 45.040, 152.528],
-  ["M9", 100.336, 152.528],
-  ["M9", 94.192, 152.528],
-  ["M9", 155.632, 152.528],
-  ["M9", 149.488, 152.528],
-  ["M9", 143.344, 152.528],
-  ["M9", 204.784, 152.528],
-  ["M9", 198.640, 152.528],
-  ["M9", 192.496, 152.528],
-  ["M9", 253.936, 152.528],
-  ["M9", 247.792, 152.528],
-  ["M9", 241.648, 152.528],
-  ["M9", 303.088, 152.528],
-  ["M9", 296.944, 152.528],
-  ["M9", 290.800, 152.528],
-  ["M9", 352.240, 152.528],
-  ["M9", 346.096, 152.528],
-  ["M9", 401.392, 152.528],
-  ["M9", 395.248, 152.528],
-  ["M9", 450.544, 152.528],
-  ["M9", 444.400, 152.528],
-  ["M9", 51.184, 202.528],
-  ["M9", 45.040, 202.528],
-  ["M9", 100.336, 202.528],
-  ["M9", 94.192, 202.528],
-  ["M9", 155.632, 202.528],
-  ["M9", 149.488, 202.528],
-  ["M9", 143.344, 202.528],
-  ["M9", 204.784, 202.528],
-  ["M9", 198.640, 202.528],
-  ["M9", 192.496, 202.528],
-  ["M9", 253.936, 202.528],
-  ["M9", 247.792, 202.528],
-  ["M9", 241.648, 202.528],
-  ["M9", 303.088, 202.528],
-  ["M9", 296.944, 202.528],
-  ["M9", 290.800, 202.528],
-  ["M9", 352.240, 202.528],
-  ["M9", 346.096, 202.528],
-  ["M9", 401.392, 202.528],
-  ["M9", 395.248, 202.528],
-  ["M9", 450.544, 202.528],
-  ["M9", 444.400, 202.528],
-  ["M9", 51.184, 252.528],
-  ["M9", 45.040, 252.528],
-  ["M9", 100.336, 252.528],
-  ["M9", 94.192, 252.528],
-  ["M9", 155.632, 252.528],
-  ["M9", 149.488, 252.528],
-  ["M9", 143.344, 252.528],
-  ["M9", 204.784, 252.528],
-  ["M9", 198.640, 252.528],
-  ["M9", 192.496, 252.528],
-  ["M9", 253.936, 252.528],
-  ["M9", 247.792, 252.528],
-  ["M9", 241.648, 252.528],
-  ["M9", 303.088, 252.528],
-  ["M9", 296.944, 252.528],
-  ["M9", 290.800, 252.528],
-  ["M9", 352.240, 252.528],
-  ["M9", 346.096, 252.528],
-  ["M9", 401.392, 252.528],
-  ["M9", 395.248, 252.528],
-  ["M9", 450.544, 252.528],
-  ["M9", 444.400, 252.528],
+  ["M9", 51.184, 43.888],
+  ["M9", 45.040, 43.888],
+  ["M9", 100.336, 43.888],
+  ["M9", 94.192, 43.888],
+  ["M9", 155.632, 43.888],
+  ["M9", 149.488, 43.888],
+  ["M9", 143.344, 43.888],
+  ["M9", 204.784, 43.888],
+  ["M9", 198.640, 43.888],
+  ["M9", 192.496, 43.888],
+  ["M9", 253.936, 43.888],
+  ["M9", 247.792, 43.888],
+  ["M9", 241.648, 43.888],
+  ["M9", 303.088, 43.888],
+  ["M9", 296.944, 43.888],
+  ["M9", 290.800, 43.888],
+  ["M9", 352.240, 43.888],
+  ["M9", 346.096, 43.888],
+  ["M9", 401.392, 43.888],
+  ["M9", 395.248, 43.888],
+  ["M9", 450.544, 43.888],
+  ["M9", 444.400, 43.888],
+  ["M9", 51.184, 93.888],
+  ["M9", 45.040, 93.888],
+  ["M9", 100.336, 93.888],
+  ["M9", 94.192, 93.888],
+  ["M9", 155.632, 93.888],
+  ["M9", 149.488, 93.888],
+  ["M9", 143.344, 93.888],
+  ["M9", 204.784, 93.888],
+  ["M9", 198.640, 93.888],
+  ["M9", 192.496, 93.888],
+  ["M9", 253.936, 93.888],
+  ["M9", 247.792, 93.888],
+  ["M9", 241.648, 93.888],
+  ["M9", 303.088, 93.888],
+  ["M9", 296.944, 93.888],
+  ["M9", 290.800, 93.888],
+  ["M9", 352.240, 93.888],
+  ["M9", 346.096, 93.888],
+  ["M9", 401.392, 93.888],
+  ["M9", 395.248, 93.888],
+  ["M9", 450.544, 93.888],
+  ["M9", 444.400, 93.888],
+  ["M9", 51.184, 143.888],
+  ["M9", 45.040, 143.888],
+  ["M9", 100.336, 143.888],
+  ["M9", 94.192, 143.888],
+  ["M9", 155.632, 143.888],
+  ["M9", 149.488, 143.888],
+  ["M9", 143.344, 143.888],
+  ["M9", 204.784, 143.888],
+  ["M9", 198.640, 143.888],
+  ["M9", 192.496, 143.888],
+  ["M9", 253.936, 143.888],
+  ["M9", 247.792, 143.888],
+  ["M9", 241.648, 143.888],
+  ["M9", 303.088, 143.888],
+  ["M9", 296.944, 143.888],
+  ["M9", 290.800, 143.888],
+  ["M9", 352.240, 143.888],
+  ["M9", 346.096, 143.888],
+  ["M9", 401.392, 143.888],
+  ["M9", 395.248, 143.888],
+  ["M9", 450.544, 143.888],
+  ["M9", 444.400, 143.888],
+  ["M9", 51.184, 193.888],
+  ["M9", 45.040, 193.888],
+  ["M9", 100.336, 193.888],
+  ["M9", 94.192, 193.888],
+  ["M9", 155.632, 193.888],
+  ["M9", 149.488, 193.888],
+  ["M9", 143.344, 193.888],
+  ["M9", 204.784, 193.888],
+  ["M9", 198.640, 193.888],
+  ["M9", 192.496, 193.888],
+  ["M9", 253.936, 193.888],
+  ["M9", 247.792, 193.888],
+  ["M9", 241.648, 193.888],
+  ["M9", 303.088, 193.888],
+  ["M9", 296.944, 193.888],
+  ["M9", 290.800, 193.888],
+  ["M9", 352.240, 193.888],
+  ["M9", 346.096, 193.888],
+  ["M9", 401.392, 193.888],
+  ["M9", 395.248, 193.888],
+  ["M9", 450.544, 193.888],
+  ["M9", 444.400, 193.888],
+  ["M9", 51.184, 243.888],
+  ["M9", 45.040, 243.888],
+  ["M9", 100.336, 243.888],
+  ["M9", 94.192, 243.888],
+  ["M9", 155.632, 243.888],
+  ["M9", 149.488, 243.888],
+  ["M9", 143.344, 243.888],
+  ["M9", 204.784, 243.888],
+  ["M9", 198.640, 243.888],
+  ["M9", 192.496, 243.888],
+  ["M9", 253.936, 243.888],
+  ["M9", 247.792, 243.888],
+  ["M9", 241.648, 243.888],
+  ["M9", 303.088, 243.888],
+  ["M9", 296.944, 243.888],
+  ["M9", 290.800, 243.888],
+  ["M9", 352.240, 243.888],
+  ["M9", 346.096, 243.888],
+  ["M9", 401.392, 243.888],
+  ["M9", 395.248, 243.888],
+  ["M9", 450.544, 243.888],
+  ["M9", 444.400, 243.888],
 ]
 
 # The top is put together again with four instances of the patched partition.
