@@ -367,6 +367,142 @@ is the edge at which the register with an enable loaded before.
      - None needed.
      - equivalence of ``ingress``, ``backpressure``
 
+Outline of release 1.2
+======================
+
+The new partition outline (Floorplan and clocking, section Partition outline of release 1.2) was
+reviewed from the specification and that section alone, by working the cases below through its
+numbers. Cases O1 to O6 held as written. The others changed the section as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Rows and outline. 1,870 sites by 628 rows give a core of 100.98 x 169.56 um and, with
+       the 1.08 um margins, a partition of 103.14 x 171.72 um (17,711 um2). Its origin at
+       y = 4.05 um and its top at 175.77 um fall on whole rows of the top.
+     - holds
+     - None needed.
+     - floorplan checks of CI and of the top, sign-off die area of both levels
+   * - O2
+     - Die height. 4.05 + 171.72 + 26 = 201.77 um, 201.792 on the M4 grid, plus the 84 um SRAMs
+       ends at row 1,059 (285.93 um), so the die is 287.01 um high and the hub band keeps its
+       111.24 um. The same steps give release 1.1's 295.65 um.
+     - holds
+     - None needed.
+     - top floorplan check (die against the derived outline)
+   * - O3
+     - Ratio. 471.204 / 287.01 = 1.642, within 1.6 +- 0.05, with 5 rows of height to spare
+       before 1.65. The narrower partition gives 1.530 and is ruled out by the ratio alone.
+     - holds
+     - None needed.
+     - top floorplan check
+   * - O4
+     - SRAM cluster. The 20 um north margin stays, and 62.6 um of full rows (232 rows) stay
+       below the cluster, against 71.3 um in release 1.1.
+     - holds
+     - None needed.
+     - CI floorplan check (halo and channel), sign-off DRC of the partition
+   * - O5
+     - Width, channels and grid. 2 x 14.256 + 3 x 113.184 + 103.14 = 471.204 um, origins at 33,
+       295, 557 and 819 steps of 0.432 um, channels of 10.044 um under 12 um.
+     - holds
+     - None needed. The 12 um limit is the channels' between partitions; the ends hold the
+       west egress station and keep their width from the first outline (Channels).
+     - top floorplan check
+   * - O6
+     - Routes to the band stations. The south edge stays at y = 4.05 um, so the egress pins and
+       station do not move. The north pins, the station strip and the band all move down
+       8.64 um, so every station keeps its distance to its pins.
+     - holds
+     - None needed.
+     - port budget check, flat timing of both builds
+   * - O7
+     - Utilization. 9,256 / 17,122 um2 = 54.06%, just above 54%, and the core misses the
+       ``9,256 / 0.54`` of the derivation by 18.5 um2. 629 rows would meet it at 53.97%.
+     - low
+     - The section now states the rule: an even number of rows, the count nearest to 54%.
+     - floorplan checks of CI and of the top (54 +- 2%)
+   * - O8
+     - Limits. The 54% utilization, the 12 um channels, the 1.6 to 1 outline and the die areas
+       are not in the specification, and release 1.1's 139,311 um2 lies over the new
+       136,000 um2.
+     - medium
+     - The section names the limits as the customer's and the sign-off's, and gives release
+       1.1's die against the limit of its time.
+     - sign-off die area of both levels
+   * - O9
+     - North pins. An average of 0.183 um (3.8 M5 tracks) is only possible as a mix of three
+       and four track spacings, and the strap pairs take tracks between them. A uniform four
+       track pitch would not fit the edge.
+     - medium
+     - The section states the mix. The pins are placed as in release 1.1, where every pin was
+       reached by the router.
+     - sign-off DRC and LVS of the partition, router markers in the flow
+   * - O10
+     - South pins. At the stated 0.87 um the 62 pins span 53.1 um, more than the 51.3 um west
+       of the cluster.
+     - low
+     - The pitch is 0.83 um (from 2 um to the cluster's west edge at 53.46 um); the section
+       was corrected.
+     - CI floorplan check (egress pins west of the cluster)
+   * - O11
+     - M6 straps. 32 straps at 5.4 um fit in 169.56 um only if the first lies within 2.16 um of
+       the core edge; with an offset of 2.7 um there are 31.
+     - low
+     - The section gives the offset, 0.513 um.
+     - sign-off IR drop of the partition
+   * - O12
+     - Partition IR drop. The section said the current per strap stays and then that the drop
+       grows with the area. M5 carries the same current over shorter straps, M6 about 3% more
+       a strap, so the estimate is 0.29 to 0.30% against 0.5%, per rail unknown.
+     - medium
+     - The argument was restated, and the drop is taken from the sign-off's analysis per rail.
+     - sign-off IR drop of the partition (VDD and VSS)
+   * - O13
+     - Top IR drop. The section did not address the top, whose M8 straps over the partitions
+       and whose band move down.
+     - medium
+     - The section now covers the top's grid and bumps. The bump sources were written again from
+       the placed top for the sign-off configuration.
+     - sign-off IR drop of the top (VDD and VSS)
+   * - O14
+     - M7 reservation. 154 stripes meet one third of the 7,362 tracks only at 16 tracks each,
+       and the section gave neither the width nor how the power vias avoid the stripes.
+     - medium
+     - The section cites the 16-in-48 pattern and the via stacks that land between the stripes.
+     - top floorplan check, hand-off M7 check
+   * - O15
+     - Crossbar routes. The section said they get 8.64 um shorter, but the reference SRAMs move
+       down with the stations, so their length does not change.
+     - low
+     - The claim was dropped.
+     - None needed.
+   * - O16
+     - The narrower option. Its partitions would move by 0, 4.75, 9.50 and 14.26 um, and with
+       the squeezed pins the last north pin by about 19 um, not the 14.6 um given.
+     - low
+     - Corrected in the section. The option was not taken.
+     - None needed.
+   * - O17
+     - The choice. A shorter path from ingress to egress weighs little, since each of the
+       registered stages covers only a few um. The column's vertical tracks carry the 216-bit
+       reference mantissas beside the samples, and a shorter partition keeps its 1,068 M5
+       tracks against 969 for a narrower one.
+     - low
+     - The section gives the track count as the reason, beside the ratio.
+     - None needed.
+
+Not decided from the section and the specification alone: whether the egress station fits its
+10.044 x 84 um, the capacity of the station strip, the port budget values and timing at the new
+outline. These rest on the layout runs and the sign-off of release 1.2.
+
 Checked and found sound
 =======================
 

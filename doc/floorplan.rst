@@ -11,14 +11,14 @@ reach all four partitions in one register hop.
 ::
 
    north:   clk rst_n  pnl0            pnl1            pnl2            pnl3
-   +-------------------------------------------------------------------------+ 295.7
+   +-------------------------------------------------------------------------+ 287.0
    | AXI, regs,      | S0 | ch W | S1 | S2 | ch E | S3 |     tracker,        |
    | reset, west tap | MY |      | R0 | MY |      | R0 |     east tap        |
    |                 +-----------------------------------+                    |
-   |        band stations, strip of 26 um beside the reference SRAMs        | 184.4
+   |        band stations, strip of 26 um beside the reference SRAMs        | 175.8
    +--+-----------+--+-----------+--+-----------+--+-----------+------------+
    |st| u_panel0  |st| u_panel1  |st| u_panel2  |st| u_panel3  |            |
-   |  | 103 x 180 |  |           |  |           |  |           |            |
+   |  | 103 x 172 |  |           |  |           |  |           |            |
    +--+-----------+--+-----------+--+-----------+--+-----------+------------+ 4.05
    south:  bf0         bf1            bf2            bf3                      0
    west: AXI4-Lite, test                                        x: 0 .. 471.2
@@ -43,6 +43,9 @@ facing a shared channel, which leaves the west part of the partition to the data
 
 Die
 ===
+
+Release 1.2 made the partition shorter, 103.14 x 171.72 um, and the die 471.204 x 287.01 um
+(Partition outline of release 1.2). The derivation below is that of the first outline.
 
 The die follows from the partition outline (Partition outline below), 103.14 x 180.36 um. The
 width is four partitions, three channels and two wider ends. Partition origins sit on a 0.432 um
@@ -258,10 +261,10 @@ use M4 (horizontal, 0.048 um pitch).
      - 9,816
      - 2.5%
    * - west
-     - 295.7
+     - 287.0
      - AXI4-Lite (122) within the band, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (18)
      - 140
-     - 6,159
+     - 5,979
      - 2.3%
    * - east
      - 254
@@ -962,3 +965,128 @@ multiplexers, and the top's by 4.47 mW. The hold buffers fell mostly through the
 the margin stop, as the breakdown had shown; the kit's hold cells alone changed the count by six.
 The partition's utilization is now 2.6 points below the specified 54%, since the outline stays as
 released while its cells shrank by 10%.
+
+Partition outline of release 1.2
+================================
+
+Release 1.1 took 10% of the cell area out of the partition but kept its outline, so the routed
+partition filled only 51.4% of its core. Release 1.2 sizes the outline again at the specified 54%,
+from what release 1.1's routed partition holds: 9,256 um2 of cells, taps and SRAMs (the SRAMs
+2,809 um2 of it) in a core of 17,995 um2, as the top's floorplan check counted it in the release
+run. At 54% that needs a core of ``9,256 / 0.54``, about 17,140 um2. The pins, their sides and
+orders, the SRAM cluster and the margins all stay, so only one side of the partition moves. We
+keep an even number of rows, as before, and take the count nearest to 54%: 628 rows give 54.06%
+and 630 rows 53.89%. The limits are the customer's (54% utilization, channels of at most 12 um,
+an outline of about 1.6 to 1) and the sign-off's die areas, now at most 17,850 um2 for the
+partition and 136,000 um2 for the top. Release 1.1's top of 139,311 um2 met the limit of its
+time, 139,320 um2.
+
+Shorter or narrower
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - Release 1.1
+     - Shorter (chosen)
+     - Narrower
+   * - core (sites x rows)
+     - 1,870 x 660
+     - 1,870 x 628
+     - 1,782 x 660
+   * - core (um)
+     - 100.98 x 178.20
+     - 100.98 x 169.56
+     - 96.23 x 178.20
+   * - partition (um, um2)
+     - 103.14 x 180.36, 18,602
+     - 103.14 x 171.72, 17,711
+     - 98.39 x 180.36, 17,745
+   * - utilization of 9,256 um2
+     - 51.4%
+     - 54.1%
+     - 54.0%
+   * - datapath column west of the SRAMs
+     - 51.3 x 178.2 um
+     - 51.3 x 169.6 um
+     - 46.5 x 178.2 um
+   * - room below the SRAM cluster
+     - 71.3 um
+     - 62.6 um
+     - 71.3 um
+   * - north pins (537 and 5 gaps)
+     - 0.183 um, 3.8 M5 tracks
+     - unchanged
+     - 0.174 um, 3.6 M5 tracks
+   * - south pins (62)
+     - 0.83 um, 17.3 M5 tracks
+     - unchanged
+     - 0.75 um, 15.7 M5 tracks
+   * - M6 straps at 5.4 um
+     - 33
+     - 32
+     - 33
+   * - M5 strap pairs at 2.7 um
+     - 38
+     - 38
+     - 36
+   * - die of the top (um)
+     - 471.204 x 295.65
+     - 471.204 x 287.01
+     - 452.196 x 295.65
+   * - die area, ratio
+     - 139,311 um2, 1.59:1
+     - 135,240 um2, 1.64:1
+     - 133,692 um2, 1.53:1
+
+We make the partition shorter. The data runs north to south through the datapath column, from
+the ingress below the north pins to the egress above the south pins, and that column holds most
+of the cells. The 216-bit reference mantissas ride beside the samples down the whole column, so
+its vertical tracks are what it needs most. A shorter partition keeps the column's width and its
+1,068 M5 tracks and takes 8.64 um off its length. A narrower one would take 4.75 um off the
+column's width alone (969 M5 tracks), because the 2 x 2 cluster of SRAMs keeps its 49.7 um on the
+east side, and the column would lose 9.3% of its area against 4.8% for the shorter one. The
+narrower partition would also take the die to 1.53 to 1 (Die below). The cluster keeps its 20 um north
+margin for the accumulator, slot and coefficient pin registers, and below it there are still
+62.6 um of full rows.
+
+The pins stay exactly where they are. The north edge keeps one pin every 0.183 um on average
+(3.8 M5 tracks of 0.048 um, placed on tracks three or four apart) and the south edge its 62 egress
+pins from 2 um to the west edge of the cluster, 0.83 um apart. A narrower partition would squeeze
+both edges, the north one to 3.6 tracks a pin. The tap cells keep their
+25 um pitch in each of the 628 rows. The power grid is redrawn by the same script from the same
+rules: 38 M5 pairs at 2.7 um as before and 32 M6 strap pairs at 5.4 um, from 0.513 um above the
+core edge, instead of 33. The partition's origin stays at y = 4.05 um in the top, so each remaining
+M6 strap lies where it lay, and the top's M8 straps over the partition row, which follow the M6
+pitch, keep their places and stop one strap lower. Each M5 strap carries the same current over a
+4.8% shorter length, and each M6 strap about 3% more, so we expect the partition's drop to grow by
+a few percent, from release 1.1's 0.28% against its share of 0.5%. The top's grid is drawn from
+the die as before; its M9 straps and the bump rows end 8.64 um lower (the bump rows follow the
+partitions' SRAM clusters), and its drop is expected near release 1.1's 2.20% against 2.5%. Both
+drops are measured per rail by the sign-off on the new layout.
+
+The route from each partition to its band stations does not change. The band stands on the
+partitions, so the strip of band stations above each partition's north pins moves down with it,
+and the egress station fills the lower 84 um of the channel west of the partition, within the
+171.72 um height. Every station keeps its distance to the partition's pins, and with them the
+paths that set the partition input minimum budgets (Partition port budgets), so the budgets stay.
+The reference SRAMs move down with the band, so the crossbar's routes keep their length. A
+narrower partition would have moved the partitions by up to 14.3 um in x, and their north pins by
+up to 19 um with the squeeze, and every station with them.
+
+Die
+---
+
+The die follows from the partition as before (Die). The width is unchanged: ends of 14.256 um,
+a partition pitch of 113.184 um on the 0.432 um grid and channels of 10.044 um, within the 12 um
+limit, ``2 * 14.256 + 3 * 113.184 + 103.14 = 471.204`` um. The height is the south strip of
+4.05 um, the partition, the 26 um strip, the 84 um reference SRAMs and the 1.08 um core margin,
+on whole rows: the SRAMs sit at ``4.05 + 171.72 + 26 = 201.77``, rounded up to 201.792 um on the
+M4 grid, and the core ends at the next row above ``201.792 + 84``, 285.93 um. The die is
+471.204 x 287.01 um, 135,240 um2 against the limit of 136,000 um2, at 1.64 to 1. A narrower
+partition would have given 1.53 to 1, outside the 1.6 +- 0.05 that the floorplan checks hold.
+The hub band keeps its 111.24 um, and the M7 reservation keeps its 154 stripes of 16 tracks in
+every 48 (M7 reservation) over the full, now lower, height. The via stacks from M8 to the
+partitions' M6 land on M7 only between the stripes, as before.

@@ -53,9 +53,9 @@ That pin is named in the file, so the file holds only for this netlist.
 Outline and layers
 ==================
 
-The macro is 471.204 x 295.65 um. Its signal pins are on M5 on the north and south edges and on
+The macro is 471.204 x 287.01 um. Its signal pins are on M5 on the north and south edges and on
 M4 on the west edge, and the east edge has none. Inside, routing uses M2 to M7, and M8 and M9
-carry power. The partition is 103.14 x 180.36 um, routes on M2 to M6 and has its pins on M5. The
+carry power. The partition is 103.14 x 171.72 um, routes on M2 to M6 and has its pins on M5. The
 pin sides and counts are given in Floorplan and clocking, section Pins, and the pin positions
 come with the LEF abstracts.
 
@@ -77,7 +77,7 @@ reservation). The tracks of a stripe carry no wire, via or pin of the macro.
    * - Reserved tracks
      - every n with n mod 48 below 16, 2,464 tracks (33.46%)
    * - Stripes
-     - 154, at x = 3.072 k to 3.072 k + 0.992 um, k = 0 to 153, y = 0 to 295.65 um
+     - 154, at x = 3.072 k to 3.072 k + 0.992 um, k = 0 to 153, y = 0 to 287.01 um
    * - M7 obstruction of the abstract
      - x = 3.072 k + 1.024 to 3.072 k + 3.040 um, k = 0 to 152, and x = 471.040 to 471.204 um
 
