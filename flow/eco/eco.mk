@@ -72,6 +72,13 @@ $(ECO_PANEL_BUILD)/final.done: $(ECO_PANEL_NETLIST) $(FROZEN_PANEL_BUILD)/final.
 # views of the patched partition, one corner a session (the overflow in the
 # routed summaries of both ECO levels is the frozen global route's, which the
 # ECO does not redo)
+# The patched partition's [frozen] except list in its sign-off configuration,
+# from the cells that the patch round removed
+.PHONY: eco-frozen-table
+eco-frozen-table: final-panel-eco
+	python3 flow/eco/frozen_except.py --report $(ECO_PANEL_BUILD)/reports/asap7/dpa_panel/patch/6_eco_apply.txt \
+	  --config signoff/dpa_panel_eco.toml
+
 views-panel-eco: final-panel-eco
 	$(MAKE) --no-print-directory $(ECO_PANEL_BUILD)/views.done FLOW_THREADS=$(FLOW_THREADS)
 
