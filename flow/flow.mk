@@ -75,16 +75,34 @@ $(PANEL_BUILD)/place.done: $(PANEL_NETLIST) $(PANEL_CONFIG) $(PANEL_FLOW_SCRIPTS
 	$(PANEL_LAYOUT) run RUN_SCRIPT=$(abspath flow/scripts/report_placed.tcl) RUN_LOG_NAME_STEM=3_report_placed
 	touch $@
 
-# floorplan and scan targets on the placed partition, after the check is seen
-# to fail on a copy with one pin moved to the wrong edge
-PANEL_CHECK = python3 scripts/check_floorplan.py --config $(PANEL_CONFIG) --platform $(FLOW_HOME)/platforms/asap7
+# Floorplan and scan targets on the placed partition, after the check is seen
+# to fail on three bad copies: one pin moved to the wrong edge, release 1.1's
+# outline (utilization below the band) and an outline too small for the cells
+# (above it). An outline case edits the DEF and the configuration alike.
+PANEL_CHECK = python3 scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7
+
+# $(call panel_outline_case,NAME,TEXT)
+# The copy must fail with TEXT and with no other failure, so that a case whose
+# edits no longer fit the DEF shows up here.
+panel_outline_case = rm -rf $(PANEL_BUILD)/$(1) && mkdir -p $(PANEL_BUILD)/$(1) && \
+  sed -f tests/cases/$(1).sed $(PANEL_RESULTS)/3_place.def > $(PANEL_BUILD)/$(1)/3_place.def && \
+  sed -f tests/cases/$(1).sed $(PANEL_CONFIG) > $(PANEL_BUILD)/$(1)/config.mk || exit 1; \
+  if cmp -s $(PANEL_RESULTS)/3_place.def $(PANEL_BUILD)/$(1)/3_place.def || cmp -s $(PANEL_CONFIG) $(PANEL_BUILD)/$(1)/config.mk; then \
+    echo "$(1) left the DEF or the configuration unchanged"; exit 1; fi; \
+  if $(PANEL_CHECK) --config $(PANEL_BUILD)/$(1)/config.mk --def $(PANEL_BUILD)/$(1)/3_place.def \
+    > $(PANEL_BUILD)/$(1)/check.log; then echo "check_floorplan passed $(1)"; exit 1; fi; \
+  grep "^FAIL: utilization .* is $(2) " $(PANEL_BUILD)/$(1)/check.log || exit 1; \
+  if grep "^FAIL:" $(PANEL_BUILD)/$(1)/check.log | grep -v "^FAIL: utilization"; then \
+    echo "check_floorplan failed $(1) for more than its utilization"; exit 1; fi
 
 check-panel: $(PANEL_BUILD)/place.done
 	sed -f tests/cases/floorplan_moved_pin.sed $(PANEL_RESULTS)/3_place.def > $(PANEL_BUILD)/moved_pin.def
-	if $(PANEL_CHECK) --def $(PANEL_BUILD)/moved_pin.def > $(PANEL_BUILD)/moved_pin.log; then \
+	if $(PANEL_CHECK) --config $(PANEL_CONFIG) --def $(PANEL_BUILD)/moved_pin.def > $(PANEL_BUILD)/moved_pin.log; then \
 	  echo "check_floorplan passed a DEF with a moved pin"; exit 1; fi
 	grep "FAIL: port in_data\[0\]" $(PANEL_BUILD)/moved_pin.log
-	$(PANEL_CHECK) --def $(PANEL_RESULTS)/3_place.def
+	$(call panel_outline_case,floorplan_outline_1_1,below)
+	$(call panel_outline_case,floorplan_outline_overfull,above)
+	$(PANEL_CHECK) --config $(PANEL_CONFIG) --def $(PANEL_RESULTS)/3_place.def
 
 # Clock tree, global and detailed routing, fill, the final report and the GDS.
 # Each stage starts from the database that the stage before saved.

@@ -184,12 +184,10 @@ def check_utilization(design, sizes, core, failures):
     core_um2 = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * area / core_um2
     print("utilization: %.1f%% (%.0f um2 of cells and macros in a core of %.0f um2)" % (utilization, area, core_um2))
-    # The outline was sized for the specified utilization at RTL freeze and stays as released,
-    # so cells recovered since then leave the partition below it. Only the upper bound holds.
+    failures.check(utilization >= UTILIZATION_PCT - UTILIZATION_TOLERANCE,
+                   "utilization %.1f%% is below %.0f - %.0f%%" % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE))
     failures.check(utilization <= UTILIZATION_PCT + UTILIZATION_TOLERANCE,
                    "utilization %.1f%% is above %.0f + %.0f%%" % (utilization, UTILIZATION_PCT, UTILIZATION_TOLERANCE))
-    if utilization < UTILIZATION_PCT - UTILIZATION_TOLERANCE:
-        print("note: utilization %.1f%% is below the specified %.0f%% in the released outline" % (utilization, UTILIZATION_PCT))
 
 
 def macro_boxes(design, sizes):

@@ -30,6 +30,12 @@ STRIPE_TRACKS = 16
 STRIPE_PERIOD = 48
 PANEL_UTILIZATION_PCT = 54.0
 PANEL_UTILIZATION_TOLERANCE = 2.0
+# grids and core margin of the top's floorplan script, for the planned die
+PANEL_GRID_UM = 0.432
+ROW_UM = 0.270
+SRAM_GRID_UM = 0.048
+MARGIN_UM = 1.080
+DIE_SETTINGS = ["PANEL_CHANNEL", "PANEL_END", "PANEL_SOUTH", "STRIP_HEIGHT"]
 
 # planned edge of every port; groups of an ordered edge run from west to east
 PORT_GROUPS = [
@@ -250,22 +256,56 @@ def check_panel_utilization(path, config, platform, failures):
     print("partition utilization: %.1f%% (%.0f um2 of cells, taps and SRAMs in a core of %.0f um2, %d components)"
           % (utilization, area, core_um2, len(masters)))
     print("FIGURE panel_utilization_pct %.2f" % utilization)
-    # The partition keeps its released outline, so recovered cells leave it below the specified
-    # utilization. Only the upper bound holds.
+    failures.check(utilization >= PANEL_UTILIZATION_PCT - PANEL_UTILIZATION_TOLERANCE,
+                   "partition utilization %.1f%% is below %.0f - %.0f%%"
+                   % (utilization, PANEL_UTILIZATION_PCT, PANEL_UTILIZATION_TOLERANCE))
     failures.check(utilization <= PANEL_UTILIZATION_PCT + PANEL_UTILIZATION_TOLERANCE,
                    "partition utilization %.1f%% is above %.0f + %.0f%%"
                    % (utilization, PANEL_UTILIZATION_PCT, PANEL_UTILIZATION_TOLERANCE))
-    if utilization < PANEL_UTILIZATION_PCT - PANEL_UTILIZATION_TOLERANCE:
-        print("note: partition utilization %.1f%% is below the specified %.0f%% in the released outline"
-              % (utilization, PANEL_UTILIZATION_PCT))
 
 
-def check_outline(design, failures):
+def snap_up(value, grid):
+    return math.ceil(value / grid - 1e-6) * grid
+
+
+def planned_die(settings, width, height, sram_height):
+    """Width and height of the die as the top's floorplan derives them from the partition."""
+    channel, end, south, strip = (float(settings[name]) for name in DIE_SETTINGS)
+    pitch = snap_up(width + channel, PANEL_GRID_UM)
+    die_width = 2 * snap_up(end, PANEL_GRID_UM) + 3 * pitch + width
+    bottom = MARGIN_UM + snap_up(south - MARGIN_UM, ROW_UM)
+    sram_y = snap_up(bottom + height + strip, SRAM_GRID_UM)
+    die_height = snap_up(sram_y + sram_height - MARGIN_UM, ROW_UM) + 2 * MARGIN_UM
+    return die_width, die_height
+
+
+def check_outline(design, settings, panel_settings, sizes, failures):
     x0, y0, x1, y1 = (value / design["scale"] for value in design["die"])
     ratio = (x1 - x0) / (y1 - y0)
-    print("outline: %.3f x %.3f um, ratio %.3f to 1" % (x1 - x0, y1 - y0, ratio))
+    print("outline: %.3f x %.3f um, %.0f um2, ratio %.3f to 1" % (x1 - x0, y1 - y0, (x1 - x0) * (y1 - y0), ratio))
     failures.check(abs(ratio - OUTLINE_RATIO) <= OUTLINE_TOLERANCE,
                    "outline ratio %.3f is outside %.2f +- %.2f" % (ratio, OUTLINE_RATIO, OUTLINE_TOLERANCE))
+
+    # partition outline, configured and abstract
+    outline = panel_settings.get("DIE_AREA")
+    if not failures.check(outline is not None, "DIE_AREA is not set in the partition's configuration"):
+        return
+    a, b, c, d = (float(value) for value in outline.split())
+    width, height = c - a, d - b
+    failures.check(abs(sizes[PANEL_MASTER][0] - width) < 0.0005 and abs(sizes[PANEL_MASTER][1] - height) < 0.0005,
+                   "the partition's abstract is %.3f x %.3f um, its configured outline %.3f x %.3f um"
+                   % (sizes[PANEL_MASTER] + (width, height)))
+
+    # die from the partition outline and the top's settings
+    missing = [name for name in DIE_SETTINGS if name not in settings]
+    if not failures.check(not missing, "%s not set in the top's configuration" % ", ".join(missing)):
+        return
+    die_width, die_height = planned_die(settings, width, height, sizes[REFERENCE_SRAM][1])
+    print("planned die: %.3f x %.3f um, %.0f um2, from the %.3f x %.3f um partition outline"
+          % (die_width, die_height, die_width * die_height, width, height))
+    failures.check(x0 == 0 and y0 == 0 and abs(x1 - die_width) < 0.0005 and abs(y1 - die_height) < 0.0005,
+                   "die (%.3f %.3f) to (%.3f %.3f) differs from the planned 0 0 %.3f %.3f"
+                   % (x0, y0, x1, y1, die_width, die_height))
 
 
 def check_partitions(design, sizes, failures):
@@ -391,6 +431,10 @@ def check_reservation(design, failures):
     half = design["reserved_width"] / 2
     die = design["die"]
     stripes = [b for b in design["blockages"] if b[0] == RESERVED_LAYER]
+    last = origin + (count - 1) * step
+    failures.check(origin - die[0] < step and die[2] - last < step,
+                   "the %s tracks run from %.3f to %.3f um, not across the die"
+                   % (RESERVED_LAYER, origin / design["scale"], last / design["scale"]))
 
     def covered(centre):
         spans = sorted((b[2], b[4]) for b in stripes if b[1] <= centre - half and b[3] >= centre + half)
@@ -471,7 +515,7 @@ def main():
 
     failures = Failures()
     check_panel_utilization(args.panel_def, args.panel_config, args.platform, failures)
-    check_outline(design, failures)
+    check_outline(design, settings, read_config(args.panel_config), sizes, failures)
     partitions = check_partitions(design, sizes, failures)
     check_sram_orientations(design, sizes, partitions, failures)
     check_pins(design, failures)

@@ -148,30 +148,46 @@ check-slvt-top:
 	  -- python3 scripts/slvt_share.py $(SLVT_TOP_DESIGN) --top dpa_top
 
 # Floorplan of the routed top against its targets, with the partition's utilization from the
-# partition's own DEF. One bad copy has u_panel2 moved out of the partition row, the other an
-# M7 wire on a reserved track.
+# partition's own DEF. One bad copy has u_panel2 moved out of the partition row, another an
+# M7 wire on a reserved track. Two more give the partition's DEF and configuration another
+# outline, release 1.1's (utilization below the band) and one too small for its cells (above it).
 FLOORPLAN_TOP_DEF ?= $(abspath build/dpa_top/final/dpa_top.def)
 FLOORPLAN_PANEL_DEF ?= $(abspath build/dpa_panel/final/dpa_panel.def)
 FLOORPLAN_PANEL_LEF ?= $(abspath build/dpa_top/panel/dpa_panel.lef)
+FLOORPLAN_PANEL_CONFIG = flow/dpa_panel/config.mk
 FLOORPLAN_MOVED_SED = tests/cases/top_floorplan_moved_panel.sed
 FLOORPLAN_M7_SED = tests/cases/top_floorplan_m7_crossed.sed
+FLOORPLAN_OLD_OUTLINE_SED = tests/cases/floorplan_outline_1_1.sed
+FLOORPLAN_OVERFULL_SED = tests/cases/floorplan_outline_overfull.sed
+FLOORPLAN_FOLDERS = $(addprefix $(CHECKS_BUILD)/,floorplan_top floorplan_top_moved floorplan_top_m7 \
+  floorplan_top_old_outline floorplan_top_overfull)
 
-# $(call floorplan_top,NAME,DEF,FOLDER,BAD_TEXT)
+# $(call floorplan_top,NAME,DEF,FOLDER,BAD_TEXT[,PANEL_DEF,PANEL_CONFIG])
 floorplan_top = $(CHECK_RUN) "$(1)" $(3)/floorplan.log $(if $(4),--bad "$(4)") \
   -- python3 scripts/check_top_floorplan.py --def $(2) --routed --config flow/dpa_top/config.mk \
   --platform $(FLOW_HOME)/platforms/asap7 --panel-lef $(FLOORPLAN_PANEL_LEF) \
-  --panel-def $(FLOORPLAN_PANEL_DEF) --panel-config flow/dpa_panel/config.mk
+  --panel-def $(or $(5),$(FLOORPLAN_PANEL_DEF)) --panel-config $(or $(6),$(FLOORPLAN_PANEL_CONFIG))
 
 check-floorplan-top:
 	@test -f $(FLOORPLAN_TOP_DEF) || { echo "FAIL  check-floorplan-top: missing $(FLOORPLAN_TOP_DEF)"; exit 1; }
-	@rm -rf $(CHECKS_BUILD)/floorplan_top $(CHECKS_BUILD)/floorplan_top_moved $(CHECKS_BUILD)/floorplan_top_m7
-	@mkdir -p $(CHECKS_BUILD)/floorplan_top $(CHECKS_BUILD)/floorplan_top_moved $(CHECKS_BUILD)/floorplan_top_m7
+	@test -f $(FLOORPLAN_PANEL_DEF) || { echo "FAIL  check-floorplan-top: missing $(FLOORPLAN_PANEL_DEF)"; exit 1; }
+	@rm -rf $(FLOORPLAN_FOLDERS)
+	@mkdir -p $(FLOORPLAN_FOLDERS)
 	@sed -f $(FLOORPLAN_MOVED_SED) $(FLOORPLAN_TOP_DEF) > $(CHECKS_BUILD)/floorplan_top_moved/top.def
 	@sed -f $(FLOORPLAN_M7_SED) $(FLOORPLAN_TOP_DEF) > $(CHECKS_BUILD)/floorplan_top_m7/top.def
 	@for bad in moved m7; do ! cmp -s $(FLOORPLAN_TOP_DEF) $(CHECKS_BUILD)/floorplan_top_$$bad/top.def \
 	  || { echo "FAIL  check-floorplan-top: the bad input $$bad changed nothing"; exit 1; }; done
+	@for pair in old_outline:$(FLOORPLAN_OLD_OUTLINE_SED) overfull:$(FLOORPLAN_OVERFULL_SED); do \
+	  folder=$(CHECKS_BUILD)/floorplan_top_$${pair%%:*}; \
+	  sed -f $${pair#*:} $(FLOORPLAN_PANEL_DEF) > $$folder/panel.def || exit 1; \
+	  sed -f $${pair#*:} $(FLOORPLAN_PANEL_CONFIG) > $$folder/config.mk || exit 1; \
+	  if cmp -s $(FLOORPLAN_PANEL_DEF) $$folder/panel.def || cmp -s $(FLOORPLAN_PANEL_CONFIG) $$folder/config.mk; then \
+	    echo "FAIL  check-floorplan-top: the bad input $${pair%%:*} left the partition's DEF or configuration unchanged"; exit 1; fi; \
+	done
 	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_MOVED_SED)),$(CHECKS_BUILD)/floorplan_top_moved/top.def,$(CHECKS_BUILD)/floorplan_top_moved,u_panel2 is not in the row along the south edge)
 	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_M7_SED)),$(CHECKS_BUILD)/floorplan_top_m7/top.def,$(CHECKS_BUILD)/floorplan_top_m7,reserved M7 tracks carry shapes of the top)
+	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_OLD_OUTLINE_SED)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top_old_outline,is below 54 - 2%,$(CHECKS_BUILD)/floorplan_top_old_outline/panel.def,$(CHECKS_BUILD)/floorplan_top_old_outline/config.mk)
+	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_OVERFULL_SED)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top_overfull,is above 54 + 2%,$(CHECKS_BUILD)/floorplan_top_overfull/panel.def,$(CHECKS_BUILD)/floorplan_top_overfull/config.mk)
 	@$(call floorplan_top,check-floorplan-top ($(FLOORPLAN_TOP_DEF)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top,)
 
 # Scan shift through the eight chains of the routed top and its four routed partitions, as one
