@@ -46,7 +46,7 @@ unit_file() {
 common_files() {
   case "$1" in
     ingress) echo rtl/common/dpa_pkg.sv ;;
-    ref_store) echo tests/equiv/gating/sram_stub.sv ;;
+    ref_store) echo tests/equiv/gating/sram_model.sv ;;
   esac
 }
 

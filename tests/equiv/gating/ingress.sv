@@ -83,7 +83,7 @@ module gating_ingress
   );
 
   // Every register of the ungated ingress has its copy in the gated one, and the two hold the
-  // same value at every step.
+  // same value at every step, but for the stage (below).
   logic [23:0] beat_equal;
   logic [7:0]  slot_equal;
   logic [5:0]  word_equal;
@@ -138,6 +138,17 @@ module gating_ingress
   assign paired_equal = &beat_equal && &slot_equal && &word_equal && &queue_equal && control_equal
                         && stage_equal;
 
+  // A FIFO pointer past entry 23 reads x in both versions, and a power-up pointer can do so at
+  // the first edge. The stage loaded there may differ until its next load. Reset clears
+  // stage_valid at that edge, so the parser never reads it.
+  logic stage_unknown = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (u_base.beat_pop) begin
+      stage_unknown <= !edge_seen && u_base.beat_read_ptr > 5'd23;
+    end
+  end
+
   always_comb begin
     if (started) begin
       assert (base_ready == head_ready);
@@ -152,12 +163,10 @@ module gating_ingress
       assert (&beat_equal && &slot_equal && &word_equal && &queue_equal && control_equal);
     end
 
-    // A FIFO pointer past entry 23 reads x in the ungated RTL, which a power-up can give at the
-    // first reset edge. The stage is therefore compared only while it holds a beat, and the
-    // pointers stay in range from the reset on.
-    if (started && u_base.stage_valid) begin
-      assert (stage_equal);
+    if (started) begin
+      assert (stage_unknown ? !u_base.stage_valid : stage_equal);
     end
+    // FIFO pointers in range from the reset on
     if (edge_seen) begin
       assert (u_base.beat_read_ptr <= 5'd23);
       assert (u_base.beat_write_ptr <= 5'd23);

@@ -84,36 +84,28 @@ module gating_ref_store (
     .edge_seen    (edge_seen)
   );
 
-  // registers of both designs, and the pins of each bank's SRAM
+  // registers of both designs, the pins of each bank's SRAM and its watched word
   logic [3:0] bank_equal;
   logic [3:0] pins_equal;
+  logic [3:0] sram_equal;
+  logic [3:0] watch_read;
   logic       control_equal;
 
-  assign bank_equal[0] = u_base.g_bank[0].want == u_head.g_bank[0].want
-                         && u_base.g_bank[0].first == u_head.g_bank[0].first;
-  assign bank_equal[1] = u_base.g_bank[1].want == u_head.g_bank[1].want
-                         && u_base.g_bank[1].first == u_head.g_bank[1].first;
-  assign bank_equal[2] = u_base.g_bank[2].want == u_head.g_bank[2].want
-                         && u_base.g_bank[2].first == u_head.g_bank[2].first;
-  assign bank_equal[3] = u_base.g_bank[3].want == u_head.g_bank[3].want
-                         && u_base.g_bank[3].first == u_head.g_bank[3].first;
+  for (genvar b = 0; b < 4; b++) begin : g_compare
+    assign bank_equal[b] = u_base.g_bank[b].want == u_head.g_bank[b].want
+                           && u_base.g_bank[b].first == u_head.g_bank[b].first;
 
-  assign pins_equal[0] = u_base.g_bank[0].write == u_head.g_bank[0].write
-                         && u_base.g_bank[0].turn == u_head.g_bank[0].turn
-                         && u_base.g_bank[0].addr == u_head.g_bank[0].addr
-                         && u_base.g_bank[0].wdata == u_head.g_bank[0].wdata;
-  assign pins_equal[1] = u_base.g_bank[1].write == u_head.g_bank[1].write
-                         && u_base.g_bank[1].turn == u_head.g_bank[1].turn
-                         && u_base.g_bank[1].addr == u_head.g_bank[1].addr
-                         && u_base.g_bank[1].wdata == u_head.g_bank[1].wdata;
-  assign pins_equal[2] = u_base.g_bank[2].write == u_head.g_bank[2].write
-                         && u_base.g_bank[2].turn == u_head.g_bank[2].turn
-                         && u_base.g_bank[2].addr == u_head.g_bank[2].addr
-                         && u_base.g_bank[2].wdata == u_head.g_bank[2].wdata;
-  assign pins_equal[3] = u_base.g_bank[3].write == u_head.g_bank[3].write
-                         && u_base.g_bank[3].turn == u_head.g_bank[3].turn
-                         && u_base.g_bank[3].addr == u_head.g_bank[3].addr
-                         && u_base.g_bank[3].wdata == u_head.g_bank[3].wdata;
+    assign pins_equal[b] = u_base.g_bank[b].u_sram.ce == u_head.g_bank[b].u_sram.ce
+                           && u_base.g_bank[b].u_sram.we == u_head.g_bank[b].u_sram.we
+                           && u_base.g_bank[b].u_sram.addr == u_head.g_bank[b].u_sram.addr
+                           && u_base.g_bank[b].u_sram.wdata == u_head.g_bank[b].u_sram.wdata;
+
+    assign sram_equal[b] = u_base.g_bank[b].u_sram.watch_addr == u_head.g_bank[b].u_sram.watch_addr
+                           && u_base.g_bank[b].u_sram.watch_word == u_head.g_bank[b].u_sram.watch_word
+                           && u_base.g_bank[b].u_sram.watch_read == u_head.g_bank[b].u_sram.watch_read;
+
+    assign watch_read[b] = u_base.g_bank[b].u_sram.watch_read;
+  end
 
   assign control_equal = u_base.scrub_addr == u_head.scrub_addr
                          && u_base.request_found == u_head.request_found
@@ -122,7 +114,7 @@ module gating_ref_store (
                          && u_base.request_second == u_head.request_second
                          && u_base.request_third == u_head.request_third;
 
-  assign paired_equal = &bank_equal && control_equal
+  assign paired_equal = &bank_equal && &sram_equal && control_equal
                         && base_read_select == head_read_select
                         && base_read_found == head_read_found
                         && base_read_tag == head_read_tag
@@ -135,8 +127,11 @@ module gating_ref_store (
       assert (base_read_tag == head_read_tag);
       assert (base_scrub_done == head_scrub_done);
       assert (&pins_equal);
-      assert (&bank_equal && control_equal);
+      assert (&bank_equal && &sram_equal && control_equal);
       for (int b = 0; b < 4; b++) begin
+        if (edge_seen && watch_read[b]) begin
+          assert (base_read_data[256*b +: 256] == head_read_data[256*b +: 256]);
+        end
         if (edge_seen && !u_head.reset_tail && head_read_select[4*b +: 4] == 4'b0) begin
           assert (!head_read_found[b]);
           assert (head_read_tag[21*b +: 21] == 21'b0);
