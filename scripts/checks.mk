@@ -92,8 +92,9 @@ $(CELL_MODELS)/models.f: $(CELL_MODEL_SOURCES)
 	  echo $(CELL_MODELS)/$$(basename $$file .v)_$$vt.v; done; done > $@.tmp
 	@mv $@.tmp $@
 
-# Scan shift through the eight chains of the placed partition, later of the routed one
-# (SCAN_PANEL_NETLIST=.../6_final.v). The bad copy has one scan input tied low.
+# Scan shift through the eight chains of the placed partition. make signoff passes the final
+# netlist instead, whose chains were reordered by clock leaf after the tree. The bad copy has
+# one scan input tied low.
 SCAN_PANEL_NETLIST ?= $(PANEL_RESULTS)/3_place.v
 SCAN_BENCH = tests/scan/scan_tb.sv
 SCAN_BAD_SED = tests/cases/scan_chain_cut.sed
@@ -122,11 +123,14 @@ check-scan-panel: check-tools $(CELL_MODELS)/models.f
 	  --netlist $(CHECKS_BUILD)/scan_panel/netlist.v --top dpa_panel --clock clk \
 	  -- $(call CHECK_SIMULATE_NETLIST,$(CHECKS_BUILD)/scan_panel/files.f,scan_tb,$(CHECKS_BUILD)/scan_panel)
 
-# SLVT share of the partition's placed netlist (a DEF works as well)
+# SLVT share of the partition's placed netlist, or of its final one in make signoff (a DEF
+# works as well)
 SLVT_PANEL_DESIGN ?= $(PANEL_RESULTS)/3_place.v
 SLVT_BAD_SED = tests/cases/slvt_heavy.sed
 
 check-slvt-panel:
+	@test -f $(SLVT_PANEL_DESIGN) || { echo "FAIL  check-slvt-panel: missing $(SLVT_PANEL_DESIGN)"; exit 1; }
+	@rm -rf $(CHECKS_BUILD)/slvt_bad $(CHECKS_BUILD)/slvt_panel
 	@mkdir -p $(CHECKS_BUILD)/slvt_bad
 	@sed -f $(SLVT_BAD_SED) $(SLVT_PANEL_DESIGN) > $(CHECKS_BUILD)/slvt_bad/netlist.v
 	@$(CHECK_RUN) "check-slvt-panel, bad input $(notdir $(SLVT_BAD_SED))" $(CHECKS_BUILD)/slvt_bad/slvt.log \
@@ -318,15 +322,19 @@ check-hold-buffers:
 	exit $$status
 
 # Pin access and detailed routing of the kit's hold cells HB1xp67 to HB4xp67 in LVT, RVT and
-# SLVT, placed N and FS beside buffers and flops. It is run once, before the cells are allowed
-# in hold repair, and is not one of the own checks. The bad input puts an M2 obstruction over
-# one hold cell.
+# SLVT, placed N and FS beside buffers and flops, in a small block of their own. It reads only
+# the kit, so make signoff runs it once beside the frozen build's own checks and the late
+# change's checks leave it out. The bad input puts an M2 obstruction over one hold cell.
 HOLD_CELLS_EXE ?= openroad
 HOLD_CELLS_THREADS ?= 2
 HOLD_CELLS_BAD_TCL = tests/cases/hold_cells_pin_blocked.tcl
 
+# The router runs all its iterations against the bad input's blocked pins, which took over ten
+# minutes at two threads, close to the usual limit of 900 s. Both runs get 30 minutes.
+HOLD_CELLS_SECONDS ?= 1800
+
 # $(call hold_cells_run,NAME,FOLDER,BAD_TCL,BAD_TEXT)
-hold_cells_run = FLOW_HOME=$(FLOW_HOME) PIN_ACCESS_DIR=$(2) PIN_ACCESS_BAD_TCL=$(3) \
+hold_cells_run = FLOW_HOME=$(FLOW_HOME) PIN_ACCESS_DIR=$(2) PIN_ACCESS_BAD_TCL=$(3) CHECK_SECONDS=$(HOLD_CELLS_SECONDS) \
   $(CHECK_RUN) "$(1)" $(2)/pin_access.log $(if $(4),--bad "$(4)") \
   -- $(HOLD_CELLS_EXE) -threads $(HOLD_CELLS_THREADS) -no_init -exit $(abspath tests/pin_access/hold_cells.tcl)
 
