@@ -17,8 +17,9 @@ SYNTHESIS_SUMMARY = grep -E "FLOW-04[0-2]"
 LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE) HOLD_REPAIR_ARGS=-hold_missed_only
 
 # The layout tool's tree builder spends skew on timing unless its own option
-# bounds it; the bound is the design's CLOCK_SKEW_LIMIT.
-PANEL_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)'
+# bounds it; the bound is the design's CLOCK_SKEW_LIMIT. Its own arguments
+# replace the flow's, so the design's CTS_CLUSTER_SIZE is passed here as well.
+PANEL_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)$$(if $$(CTS_CLUSTER_SIZE), -sink_clustering_size $$(CTS_CLUSTER_SIZE))'
 
 # equivalence of the synthesized netlist against the RTL
 EQUIVALENCE_JOB_TEMPLATE = $(TOOLS_DIR)/eqcheck_panel.yaml.in

@@ -8,5 +8,5 @@ SYNTHESIS_TOP = $(SYNTHESIS_EXE) $(TOOLS_TOP_DIR)/synth_panel.tcl
 
 # The layout tool's tree builder spends skew on timing unless its own option
 # bounds it; the bound is the top's CLOCK_SKEW_LIMIT. Its own arguments replace
-# the flow's, so the top's CTS_BUF_LIST is passed here as well.
-TOP_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)$$(if $$(CTS_BUF_LIST), -buf_list {$$(CTS_BUF_LIST)})'
+# the flow's, so the top's CTS_BUF_LIST and CTS_CLUSTER_SIZE are passed here as well.
+TOP_LAYOUT_ARGS = CTS_ARGS='-max_skew $$(CLOCK_SKEW_LIMIT)$$(if $$(CTS_BUF_LIST), -buf_list {$$(CTS_BUF_LIST)})$$(if $$(CTS_CLUSTER_SIZE), -sink_clustering_size $$(CTS_CLUSTER_SIZE))'
