@@ -102,7 +102,7 @@ max = 7042.7
 # the macros and cell area at most 2% above release 1.1's sign-off run of this
 # level (8.268 mW and 6,360.7 um2).
 [[goal]]
-figure = "logic_power_mw"
+figure = "logic_power_kept_mw"
 value = "power_mw - macro_power_mw"
 max = 8.433
 

@@ -171,7 +171,7 @@ max = 7179.3
 # the macros and cell area at most 2% above release 1.1's sign-off run of this
 # level (8.720 mW and 6,508.8 um2).
 [[goal]]
-figure = "logic_power_mw"
+figure = "logic_power_kept_mw"
 value = "power_mw - macro_power_mw"
 max = 8.894
 

@@ -337,7 +337,7 @@ max = 7432.6
 # the macros and cell area at most 2% above release 1.1's sign-off run of this
 # level (13.937 mW and 7,027.8 um2).
 [[goal]]
-figure = "logic_power_mw"
+figure = "logic_power_kept_mw"
 value = "power_mw - macro_power_mw"
 max = 14.215
 
