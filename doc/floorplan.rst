@@ -1067,6 +1067,34 @@ the die as before; its M9 straps and the bump rows end 8.64 um lower (the bump r
 partitions' SRAM clusters), and its drop is expected near release 1.1's 2.20% against 2.5%. Both
 drops are measured per rail by the sign-off on the new layout.
 
+The SRAMs keep their columns and move down with the core's top edge. Their channel has been
+15.12 um wide since release 1.0 (the table in Partition outline gives the first places).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 20 20
+
+   * - SRAM
+     - Lower left, release 1.2 (um)
+     - Orientation
+     - Release 1.1 (um)
+   * - 0
+     - 53.46, 108.00
+     - MY
+     - 53.46, 116.64
+   * - 1
+     - 85.34, 108.00
+     - R0
+     - 85.34, 116.64
+   * - 2
+     - 53.46, 64.80
+     - MY
+     - 53.46, 73.44
+   * - 3
+     - 85.34, 64.80
+     - R0
+     - 85.34, 73.44
+
 The route from each partition to its band stations does not change. The band stands on the
 partitions, so the strip of band stations above each partition's north pins moves down with it,
 and the egress station fills the lower 84 um of the channel west of the partition, within the
@@ -1075,6 +1103,21 @@ paths that set the partition input minimum budgets (Partition port budgets), so 
 The reference SRAMs move down with the band, so the crossbar's routes keep their length. A
 narrower partition would have moved the partitions by up to 14.3 um in x, and their north pins by
 up to 19 um with the squeeze, and every station with them.
+
+Clock trees
+-----------
+
+The clock structure stays, but the tree builder did not build the same trees in the shorter die.
+At both levels it made 50 to 70% more leaves, each driving fewer registers (702 leaves of 16
+sinks on average in the partition, against 423 of 26 in release 1.1), which cost 0.33 mW of clock
+power in the partition and about 0.44 mW at the top, over the 2% that release 1.2 allows. At the
+top it also mixed SLVT clock inverters into the tree, which by its own estimate added 21% to the
+latency. We now fill the leaf clusters up to the 64 sinks that the builder allows
+(``CTS_CLUSTER_SIZE``) at both levels, and give the top's tree the LVT buffers alone
+(``CTS_BUF_LIST``), as release 1.1's tree had. The partition's tree then has 501 leaves, 17.7 ps
+of skew within its 20 ps limit, 50.9 ps of slew at the registers and a latency of 352 to 370 ps,
+30 ps more than before. The top's tree balances to the partitions' insertion delay from their
+new timing views, as before (runs/outline-1.rst).
 
 Die
 ---
