@@ -71,10 +71,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # may lie from the mean arrival
 export CLOCK_SKEW_LIMIT = 20
 export HOLD_SLACK_MARGIN = 6
-# Leaves are filled up to the 64 sinks that the builder allows. Left to itself
-# in the shorter outline it built 702 leaves of 16 sinks on average (423 of 26
-# in release 1.1), which added 0.33 mW of clock power.
-export CTS_CLUSTER_SIZE = 64
+# Leaf clusters of up to 32 sinks. Left to itself in the shorter outline the
+# builder made 702 leaves of 16 sinks on average (423 of 26 in release 1.1),
+# 0.33 mW more clock power. At 32 it makes 520 leaves with 45 ps of slew at the
+# registers, as in release 1.1. At 64 the late change's new registers took the
+# slew at their leaves to 63 ps at TT, over the 60 ps limit.
+export CTS_CLUSTER_SIZE = 32
 
 # ECO round on the routed database
 # Flat timing across both levels reads hold 4 to 6 ps worse than the partition

@@ -95,8 +95,9 @@ export HOLD_SLACK_MARGIN = 8
 export CTS_BUF_LIST = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L \
   BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
-# Leaves are filled up to the 64 sinks that the builder allows, as in the
-# partition. On its own it built 729 leaves (469 in release 1.1), 0.44 mW more.
+# Leaves are filled up to the 64 sinks that the builder allows. On its own it
+# built 729 leaves (469 in release 1.1), 0.44 mW more clock power, and at 32 it
+# built 826. The late change adds no register at the top.
 export CTS_CLUSTER_SIZE = 64
 
 # routing: M2 to M7 for signals, with the M7 reservation as obstructions
