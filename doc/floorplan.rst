@@ -1112,12 +1112,15 @@ At both levels it made 50 to 70% more leaves, each driving fewer registers (702 
 sinks on average in the partition, against 423 of 26 in release 1.1), which cost 0.33 mW of clock
 power in the partition and about 0.44 mW at the top, over the 2% that release 1.2 allows. At the
 top it also mixed SLVT clock inverters into the tree, which by its own estimate added 21% to the
-latency. We now fill the leaf clusters up to the 64 sinks that the builder allows
-(``CTS_CLUSTER_SIZE``) at both levels, and give the top's tree the LVT buffers alone
-(``CTS_BUF_LIST``), as release 1.1's tree had. The partition's tree then has 501 leaves, 17.7 ps
-of skew within its 20 ps limit, 50.9 ps of slew at the registers and a latency of 352 to 370 ps,
-30 ps more than before. The top's tree balances to the partitions' insertion delay from their
-new timing views, as before (runs/outline-1.rst).
+latency. We now bound the leaf clusters (``CTS_CLUSTER_SIZE``) and give the top's tree the LVT
+buffers alone (``CTS_BUF_LIST``), as release 1.1's tree had. In the partition a cluster of up to
+32 sinks gives 520 leaves, 45 ps of slew at the registers and a latency of 321 to 334 ps, much as
+in release 1.1. Clusters of up to 64 gave fewer leaves and less power, but 51 ps of slew, and the
+late change's new registers on those leaves then took the slew to 63 ps at TT, over the limit of
+60 ps. At the top, which gains no register in the late change, clusters of up to 64 give 522
+leaves. The builder's response to the bound is not monotonic (26, 40 and 48 sinks gave 690 to
+750 leaves in the partition, 32 gave 826 at the top), so each value was taken from the trials
+in runs/outline-1.rst and is not a rule.
 
 Die
 ---
