@@ -221,6 +221,10 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
   # register goes into the chain right after it. A leaf of the clock tree takes
   # at most four new registers: with more, the edge at a leaf near the
   # accumulator's new registers rose to 66 ps at TT, over the 60 ps limit.
+  # A register whose output starts a path with less than 50 ps of setup slack
+  # is passed over, because the new scan load and its repair buffer cost about
+  # 35 ps there: u_accum.d_im[0] went from +25.4 to -9.5 ps when it was taken.
+  set peer_slack_min 50.0
   set scan_flops {}
   foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]] && [dict exists $start_insts [$inst getName]]} {
@@ -246,6 +250,14 @@ if {[info exists ::env(ECO_PATCH)] && $::env(ECO_PATCH) ne ""} {
       }
       set leaf [[[$peer findITerm CLK] getNet] getName]
       if {[dict exists $leaf_loads $leaf] && [dict get $leaf_loads $leaf] >= 4} {
+        continue
+      }
+      set output [get_pins -quiet "[$peer getName]/QN"]
+      if {[llength $output] != 1} {
+        eco_fail "no timing pin for [$peer getName]/QN"
+      }
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack] && $slack < $peer_slack_min} {
         continue
       }
       set next ""
