@@ -124,7 +124,7 @@ except = ["_43548_", "_43568_", "_43570_", "_43572_", "_43574_", "_43576_", "_43
   "u_accum.gen_sram[3].u_sram.u_macro_34", "u_accum.gen_sram[3].u_sram.u_macro_35",
   "u_accum.gen_sram[3].u_sram.u_macro_36", "u_accum.gen_sram[3].u_sram.u_macro_37",
   "u_accum.gen_sram[3].u_sram.u_macro_38", "u_accum.gen_sram[3].u_sram.u_macro_39",
-  "u_accum.gen_sram[3].u_sram.u_macro_40", "_40731_", "remap2518", "remap2713", "_40839_",
+  "u_accum.gen_sram[3].u_sram.u_macro_40", "_40731_", "_40797_", "_40819_", "_40839_",
   "rebuffer909", "rebuffer910", "_43547_", "_43567_", "_43569_", "_43571_", "_43573_", "_43575_",
   "_43577_", "_43579_", "_43581_", "_43583_", "_43585_", "_43549_", "_43587_", "_43589_",
   "_43591_", "_43593_", "_43595_", "_43597_", "_43599_", "_43601_", "_43551_", "_43553_",
@@ -132,15 +132,15 @@ except = ["_43548_", "_43568_", "_43570_", "_43572_", "_43574_", "_43576_", "_43
   "_43647_", "_43649_", "_43651_", "_43653_", "_43655_", "_43657_", "_43659_", "_43661_",
   "_43663_", "_43627_", "_43665_", "_43667_", "_43669_", "_43671_", "_43673_", "_43675_",
   "_43677_", "_43679_", "_43629_", "_43631_", "_43633_", "_43635_", "_43637_", "_43639_",
-  "_43641_", "_43643_", "_40730_", "remap2517", "remap2712", "remap2489", "rebuffer911",
-  "rebuffer828", "rebuffer827", "_40704_", "_40710_", "_40716_", "_40723_", "_40729_", "_40795_",
-  "_40760_", "_40778_", "_40769_", "_40807_", "_40812_", "_40817_", "_40837_", "_40826_",
-  "_40832_", "_40827_", "_40828_", "_40703_", "rebuffer2271", "_40782_", "_40786_", "_40790_",
-  "_40794_", "_40742_", "_40747_", "_40753_", "_40756_", "_40759_", "_40774_", "_40777_",
-  "_40765_", "_40768_", "_40800_", "_40801_", "_40803_", "_40804_", "_40806_", "_40808_",
-  "_40809_", "_40810_", "_40811_", "_40813_", "_40814_", "_40815_", "_40816_", "_40833_",
-  "_40834_", "_40835_", "_40836_", "_40821_", "_40822_", "_40823_", "_40824_", "_40825_",
-  "_40830_", "_40831_", "rebuffer754", "_40741_", "_40799_", "_40820_"]
+  "_43641_", "_43643_", "_40730_", "_40796_", "_40818_", "_40838_", "rebuffer911", "rebuffer828",
+  "rebuffer827", "_40704_", "_40710_", "_40716_", "_40723_", "_40729_", "_40760_", "_40769_",
+  "_40778_", "_40795_", "_40817_", "_40807_", "_40812_", "_40826_", "_40829_", "_40832_",
+  "_40837_", "_40703_", "_40742_", "_40747_", "_40753_", "_40756_", "_40759_", "_40765_",
+  "_40768_", "_40774_", "_40777_", "_40782_", "_40786_", "_40790_", "_40794_", "_40813_",
+  "_40814_", "_40815_", "_40816_", "_40800_", "_40801_", "_40803_", "_40804_", "_40806_",
+  "_40808_", "_40809_", "_40810_", "_40811_", "_40821_", "_40822_", "_40823_", "_40824_",
+  "_40825_", "_40827_", "_40828_", "_40830_", "_40831_", "_40833_", "_40834_", "_40835_",
+  "_40836_", "rebuffer754", "_40741_", "_40799_", "_40820_"]
 
 # Targets of the ECO, from its plan: about 240 new registers (the threshold,
 # the active copies, the group in progress and the exponent's way through the
