@@ -177,6 +177,22 @@ set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 report_top_clocks $::env(REPORTS_DIR)/4_clock_balanced.txt
 
+# Port buffers stay. In the shorter die the setup repair took out the buffers
+# of seven AXI address inputs and hung their logic on the ports.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "port buffers held: $port_buffers"
+
 repair_design_helper
 repair_timing_helper -setup
 source [file join [file dirname [info script]] hold_repair.tcl]
