@@ -333,3 +333,39 @@ core.
      - frozen
      - 0
      - 51.4% and 52.3% in the partitions
+   * - outline-1 1, shorter partition
+     - dpa_panel, dpa_top
+     - partition GDS; top stopped after its tree (SRAM clock hookup)
+     - +16.5 (partition)
+     - 0
+     - +4.5 (partition)
+     - 2 (panel)
+     - 0
+     - partition placed at 53.0%, 54.3% routed
+   * - outline-1 2, top tree on LVT buffers
+     - all four levels
+     - GDS; partition sign-off failed its power goal (8.598 mW against 8.433)
+     - +16.5, +14.8 (top)
+     - 0
+     - +4.5, +10.1 (top)
+     - 2 (panel)
+     - 0
+     - 889 and 981 clock buffers; 645 and 1,834 hold buffers
+   * - outline-1 3, clusters of up to 64 sinks
+     - all four levels
+     - GDS; patched partition's sign-off failed clock slew (63.4 ps at TT)
+     - +29.4, +13.5, +16.5
+     - 0
+     - +4.1, +4.2, +10.1
+     - 1 (panel)
+     - 0
+     - 623 and 665 clock buffers
+   * - outline-1 4, partition clusters of up to 32 sinks, ECO peers by slack
+     - all four levels
+     - GDS; dpa_panel and dpa_panel_eco SIGNOFF PASS (setup +24.8 and +13.3, hold +4.1 and +4.2 ps sign-off)
+     - +18.2, +7.9, +31.2
+     - 0
+     - +4.1, +4.2, +10.1
+     - 1 (panel)
+     - 0
+     - 661 and 620 clock buffers; 546 and 1,573 hold buffers; partition 54.1% and 55.0%
