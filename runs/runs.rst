@@ -369,3 +369,21 @@ core.
      - 1 (panel)
      - 0
      - 661 and 620 clock buffers; 546 and 1,573 hold buffers; partition 54.1% and 55.0%
+   * - outline-1 5, port buffers held at the top
+     - dpa_top, dpa_top_eco
+     - GDS; layout checks, power and goals of both tops passed
+     - +27.2 (top)
+     - 0
+     - +10.2 (top)
+     - not read
+     - 0
+     - 639 port buffers held
+   * - make-signoff-6, release 1.2 candidate in a clean clone of 38d271f
+     - all four levels
+     - SIGNOFF PASS with --release on each; make signoff failed one bad input of the patched build's floorplan check
+     - sign-off +24.8, +13.3, +41.0, +41.0
+     - 0
+     - sign-off +4.1, +4.2, +7.0, +7.0
+     - frozen
+     - 0
+     - 54.1% and 55.0% in the partitions

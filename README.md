@@ -10,21 +10,32 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.1 at commit bc39d5a.** Release 1.1 recovers power and area at the
-targets of release 1.0.1. Storage registers that hold their value are clocked through gates, scan
-chains are ordered by clock leaf after the tree, the partition inputs have minimum budgets from
-the top's sending registers, and hold repair uses the kit's hold cells and stops at its margin
-(floorplan document, Power and area recovery; runs/breakdown-1.0.1.rst, runs/recovery-1.rst).
-Power outside the macros fell by 42% in the partition and 24% at the top, cell area by 10% and
-5%, and hold buffers by 78% and 81%. `make signoff` from a clean checkout of bc39d5a, laid out
-as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the release bars on all
-four levels and passed every own check, flat timing and the product proofs; `make handoff` then
-ran in that clone, and the landing test in a clean clone of the release head
-(runs/make-signoff-5.rst). A first run of the same commit stalled in one step of the sign-off
-command and is recorded there too.
-Release 1.0.1 stays at commit e68a4df (runs/make-signoff-3.rst) and release 1.0 at b67c322; each
-is rebuilt by `make signoff` in a clean checkout of its commit, with `build/` a link to an empty
-folder outside the checkout. Open items would stand in tb/pending, which is empty.
+**Status: release 1.2 is not stated; release 1.1 at commit bc39d5a stands.** Release 1.2 sizes the partition outline again at the
+specified 54% utilization of release 1.1's recovered design. The partition is 8.64 um shorter,
+103.14 x 171.72 um (17,711 um2, 54.1% as routed), and the die 471.204 x 287.01 um (135,240 um2,
+1.64:1, channels of 10.044 um), with pins, SRAM places relative to the core, power grid rules,
+clock structure and the release 1.1 measures kept (floorplan document, Partition outline of
+release 1.2, with its review cases O1 to O17 in doc/design_review.rst). In the shorter die the
+clock trees bound their leaf clusters (32 sinks in the partition, 64 at the top), the top's tree
+keeps to LVT buffers, the late change passes over scan peers on near-critical paths, and the
+top's port buffers are held through repair (runs/outline-1.rst). The floorplan checks hold 54 +- 2%
+again, `make signoff` reads the frozen partition's final netlist for its scan and SLVT checks and
+runs the hold cells' check, and the gating proofs of `ingress` and `ref_store` fail on bad inputs
+with both corners closed (runs/equiv-gating-2.rst). `make signoff` from a clean checkout of
+38d271f, laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the release
+bars on all four levels, flat timing on both builds and the product proofs passed, but the target
+failed: in the patched build the top's floorplan check stopped at its bad input with release 1.1's
+outline, which leaves the patched partition at 52.3%, inside the band (runs/make-signoff-6.rst).
+Commit 516f464 gives that build a taller bad outline, which failed as it must when the check was
+run again in the same clone; a clean-checkout `make signoff` of it, `make handoff` and the landing
+test are still to run before release 1.2 can be stated.
+
+Release 1.1 stays at commit bc39d5a (runs/make-signoff-5.rst), release 1.0.1 at e68a4df
+(runs/make-signoff-3.rst) and release 1.0 at b67c322. Each is rebuilt by `make signoff` in a clean
+checkout of its commit, with `build/` a link to an empty folder outside the checkout. Its sign-off
+reads the limits files of that commit, which for release 1.1 and earlier allow a partition of
+18,610 um2 and a top of 139,320 um2, so its lock comparison passes only beside the limits as they
+were locked for that release. Open items would stand in tb/pending, which is empty.
 
 **RTL freeze** is declared at commit c9da209: the RTL of both levels is frozen there, and later
 commits change the bench, the constraints, the layout scripts and the records only, but for
@@ -34,8 +45,8 @@ commit bb2a540 of release 1.0.1, which moves the declaration of `request_panel` 
 which puts clock gates in front of storage registers (review cases G1 to G8) and keeps every
 port's function: the sign-off's equivalence and the locked bench pass, and each changed unit is
 proved equal to its release 1.0.1 RTL (`tools/equiv_gating.sh`, `tests/equiv/gating.sh`). The die of
-the top, from 54% partition utilization and the hub band, is 471.204 x 295.65 um (139,311 um2,
-1.59:1), with the partition at 103.14 x 180.36 um.
+the top, from 54% partition utilization and the hub band, is 471.204 x 287.01 um (135,240 um2,
+1.64:1) since release 1.2, with the partition at 103.14 x 171.72 um.
 
 **Late change.** The accumulator skips any group in which a PRB exponent exceeds a programmable
 threshold (coefficient-bus word 0x40) and counts the skipped PRBs in bits 63:56 of each SRAM
@@ -47,36 +58,36 @@ is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-Release 1.1 figures are from the second run of commit bc39d5a (runs/make-signoff-5.rst);
-release 1.0.1 figures are from its run of commit e68a4df (runs/make-signoff-3.rst). Where a cell
-gives two values, the first is the frozen design and the second the late change (ECO). Power is
-the sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
+Release 1.2 figures are from the candidate run of commit 38d271f (runs/make-signoff-6.rst); release 1.1
+figures are from the second run of commit bc39d5a (runs/make-signoff-5.rst). Where a cell gives
+two values, the first is the frozen design and the second the late change (ECO). Power is the
+sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
 
-| target | specification | release 1.0.1 | release 1.1 |
+| target | specification | release 1.1 | release 1.2 candidate (38d271f) |
 | --- | --- | --- | --- |
-| core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +20.9 / +20.4 ps (func SS); hold +7.5 / +5.5 ps (FF) | setup +26.2 / +14.7 ps; hold +3.4 / +3.6 ps |
-| core clock, partition, shift | 10 ns | setup +2,476.8 / +2,476.3 ps | setup +2,537.9 / +2,535.2 ps |
-| core clock, top | 904 ps, with the partition's views | setup +15.2 / +15.2 ps; hold +9.1 / +10.4 ps | setup +32.6 / +32.6 ps; hold +5.3 / +5.3 ps (SS; FF +6.3) |
-| core clock, flat | 904 ps, every path | register paths setup +28.6 ps, hold +6.7 / +5.5 ps | register paths setup +26.1 ps, hold +3.2 ps; port paths hold +5.3 ps (SS), +6.2 ps (FF), frozen build |
-| port budgets | 55% outside (scan ports 73% in, 70% out) | data in 452.1 of 497.2 ps, out 386.0; scan in 627.0 of 659.9, out 602.9 of 632.8 | data in 352.0 of 497.2 ps, out 319.8; scan in 629.8 of 659.9, out 617.4 of 632.8 (frozen build) |
-| partition input minimum | derived (floorplan document) | 0 | 15 ps, scan inputs 400 ps |
+| core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +26.2 / +14.7 ps; hold +3.4 / +3.6 ps | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps |
+| core clock, partition, shift | 10 ns | setup +2,537.9 / +2,535.2 ps | setup +2,537.3 / +2,536.0 ps |
+| core clock, top | 904 ps, with the partition's views | setup +32.6 / +32.6 ps; hold +5.3 / +5.3 ps (SS; FF +6.3) | setup +41.0 / +41.0 ps; hold +7.0 / +7.0 ps (FF; SS +18.8) |
+| core clock, flat | 904 ps, every path | register paths setup +26.1 ps, hold +3.2 ps; port paths hold +5.3 ps (SS), +6.2 ps (FF), frozen build | register paths setup +23.9 ps, hold +3.7 ps (FF); port paths hold +18.7 ps (SS), +11.6 ps (FF), frozen build; patched build setup +13.1 ps, hold +4.2 ps |
+| port budgets | 55% outside (scan ports 73% in, 70% out) | data in 352.0 of 497.2 ps, out 319.8; scan in 629.8 of 659.9, out 617.4 of 632.8 (frozen build) | data in 375.9 of 497.2 ps, out 354.5; scan in 621.9 of 659.9, out 588.1 of 632.8 (frozen build) |
+| partition input minimum | derived (floorplan document) | 15 ps, scan inputs 400 ps | unchanged, since the stations keep their distance to the pins |
 | throughput | `prb_cycles` at most 12.0 | 12.0 | 12.0 |
-| power outside the macros (goal: 10% lower) | | partition 14.32 / 14.66 mW, top 18.41 / 18.41 mW | partition 8.27 / 8.72 mW (-42% / -40%), top 13.94 / 13.94 mW (-24%) |
-| power | | partition 38.7 / 39.1 mW, top 220.7 / 222.1 mW with the partitions | partition 32.7 / 33.1 mW, top 192.0 / 193.9 mW |
-| cell area (goal: lower) | | partition 7,042.8 / 7,179.4 um2, top 7,432.7 / 7,432.7 um2 | partition 6,360.7 / 6,508.8 um2 (-9.7% / -9.3%), top 7,027.7 / 7,027.7 um2 (-5.4%) |
-| hold buffers (goal: at most half) | `make check-hold-buffers` | partition 2,462 / 2,503, top 6,169 / 6,169 | partition 532 / 542, top 1,162 / 1,162 |
-| partition size | about 33,500 cells (corrected plan) | 33,545 / 34,431 cells after synthesis | 29,217 / 29,779 cells after synthesis |
-| late change | `[frozen]` goals | 1,027 cells added, 255 removed, 0 moved; top 0 changed | 1,169 cells added, 261 removed, 0 moved; top 0 changed |
-| top size | about 33,800 cells, 32,000 locked | 33,802 cells after synthesis | 33,800 cells after synthesis |
-| partition area | 18,610 um2 (103.14 x 180.36 um), utilization 54% | 18,602 um2, 55.2% / 56.0% | 18,602 um2, 51.4% / 52.3%, below the specified 54% |
-| top outline | 139,320 um2, about 1.6:1 | 139,311 um2, 1.59:1, channels 10.04 um | unchanged |
-| M7 kept free | one third of the tracks | 33.46% | 33.46% |
-| IR drop | 0.5% in the partition, 2.5% at the top | partition 0.21% / 0.24%, top 2.33% / 2.35% | partition 0.28% / 0.36%, top 2.20% / 2.20% |
-| SLVT share | at most 25% of cells per level | partition 3.57% / 3.88%, top 1.52% | partition 3.53% (placed netlist) / 3.93%, top 1.10% |
+| power outside the macros (goal: at most 2% above release 1.1) | | partition 8.27 / 8.72 mW, top 13.94 / 13.94 mW | partition 8.33 / 8.77 mW (+0.8% / +0.6%), top 13.70 / 13.70 mW (-1.7%) |
+| power | | partition 32.7 / 33.1 mW, top 192.0 / 193.9 mW | partition 32.7 / 33.2 mW, top 192.1 / 193.8 mW |
+| cell area (goal: at most 2% above release 1.1) | | partition 6,360.7 / 6,508.8 um2, top 7,027.7 / 7,027.7 um2 | partition 6,377.9 / 6,522.5 um2 (+0.3% / +0.2%), top 7,073.4 / 7,073.5 um2 (+0.6%) |
+| hold buffers (goal: at most half of release 1.0.1) | `make check-hold-buffers` | partition 532 / 542, top 1,162 / 1,162 | partition 546 / 547, top 1,543 / 1,543 |
+| partition size | about 33,500 cells (corrected plan) | 29,217 / 29,779 cells after synthesis | 29,217 / 29,779 cells after synthesis |
+| late change | `[frozen]` goals | 1,169 cells added, 261 removed, 0 moved; top 0 changed | 1,137 cells added, 261 removed, 0 moved; top 2 cells added, 0 changed |
+| top size | about 33,800 cells, 32,000 locked | 33,800 cells after synthesis | 33,931 cells after synthesis, bound to the new partition views |
+| partition area | 17,850 um2 at most, utilization 54% | 18,602 um2 (103.14 x 180.36 um), 51.4% / 52.3% | 17,711 um2 (103.14 x 171.72 um), 54.1% / 55.0% |
+| top outline | 136,000 um2 at most (139,320 until release 1.1), about 1.6:1 | 139,311 um2 (471.204 x 295.65 um), 1.59:1, channels 10.04 um | 135,240 um2 (471.204 x 287.01 um), 1.64:1, channels 10.04 um |
+| M7 kept free | one third of the tracks | 33.46% | 33.46% (frozen build; the patched build's floorplan check stopped at a bad input, see below) |
+| IR drop | 0.5% in the partition, 2.5% at the top | partition 0.28% / 0.36%, top 2.20% / 2.20% | partition 0.21% / 0.21%, top 2.14% / 2.14% |
+| SLVT share | at most 25% of cells per level | partition 3.53% (placed netlist) / 3.93%, top 1.10% | partition 3.81% / 4.19% (final netlists), top 1.45% |
 | reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 cycles, 11 with all four and a capture write |
-| mutants | bars of the sign-off command | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both |
-| coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.2% | partition 100%, 99.5%; top 97.4%, 96.1% |
-| drc | no violation | none in the sampled windows | drc passed on all four levels |
+| mutants | bars of the sign-off command | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 / 30/30, 20/20 |
+| coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.1% | partition 100%, 99.5%; top 97.4%, 96.1% |
+| drc | no violation | drc passed on all four levels | drc passed on all four levels |
 
 Open and noticed (tb/pending is empty):
 
@@ -96,27 +107,32 @@ Open and noticed (tb/pending is empty):
   pins (runs/equiv-products.rst). With `scan_en` low every product register's next state is
   thus proved. The sign-off's note stays, the scan path of these registers rests on the scan
   shift simulation, and the check runs in `make signoff` but not in `make test`.
-* The partition's utilization is 51.4% (52.3% with the late change) against the specified 54%.
-  The outline, pins and macro places stay as released, as release 1.1 asks, so the recovered
-  cells leave the partition below the target. The floorplan checks of CI and of the top now hold
-  only the upper bound (56%) and print the figure; their lower bound was not seen to fail on a
-  bad input after the change.
-* Hold at sign-off is thinner than in release 1.0.1: +3.4 ps in the partition (7.5) and +5.3 ps
-  at the top (9.1), since hold repair now stops where each end meets the flow's margin. The
-  margins themselves are unchanged.
-* The proofs of the gated units leave two corners: `ref_store` is proved with its SRAMs
-  replaced by a stub that checks equal pins, and the ingress parser stage register is compared
-  only while it holds a beat. Only the crossbar's and the coefficient bus's proofs were seen to
-  fail on a bad input. Two of the top's mutants fell in gate enables and were proved equivalent
-  by the sign-off command.
-* In `make signoff` the frozen partition's own scan and SLVT checks read its placed netlist, as
-  in CI; its final netlist, with the chains reordered after the tree, is flushed only inside the
-  top's scan check, which reads it (the patched partition's checks read its final netlist).
+* The floorplan margins are small. The die's ratio of 1.642 is 0.008 under the 1.65 that the
+  top's floorplan check allows, and in that check the bad input with release 1.1's outline fails
+  by 0.35 points only (51.7% against 52%), so about 65 um2 more cells would let it pass and the
+  check would then fail on its own bad input. The partition's global route leaves one overflow
+  edge (none in release 1.1); the router ends with no marker.
+* The tree builder's response to the bound on its leaf clusters is not monotonic, and we did not
+  find why: in the partition 26, 40 and 48 sinks gave 690 to 750 leaves and 32 and 64 gave about
+  500, and at the top 32 gave 826 leaves. The bounds of 32 and 64 were taken from those trials
+  (runs/outline-1.rst).
+* Hold at sign-off is thinner than in release 1.0.1: +4.1 ps in the partition (7.5) and +7.0 ps
+  at the top (9.1), since hold repair stops where each end meets the flow's margin. The margins
+  themselves are unchanged.
+* The gating proofs of `ingress` and `ref_store` (`tests/equiv/gating.sh`) reach only the reset
+  edge and two edges after it in their base case. A fault that shows later, on the store's read
+  path after its 207-cycle scrub or in the parser once beats flow, ends as an undecided proof,
+  which the script reports as a failure without a trace. The SRAM model's clock pin is not
+  compared as a signal, and the equivalence checker of `tools/equiv_gating.sh` leaves both units
+  undecided (runs/equiv-gating-2.rst). Two of the top's mutants fell in gate enables and were
+  proved equivalent by the sign-off command.
 * The first release run of bc39d5a failed because an RTL read inside the sign-off command's
   mutants check of `dpa_top_eco` stalled for 45 minutes; the same read took under a minute
   alone and in every other run, and the cause is not known (runs/make-signoff-5.rst).
-* The hold cells' pin access check (`make check-hold-cells`) ran once and is not part of
-  `make signoff`; it reads access points through the router's totals only.
+* The hold cells' pin access check (`make check-hold-cells`) runs in `make signoff`. Its bad
+  input fails only through the router's markers, so its checks of access points and of both
+  orientations were not seen to fail, and it routes its block in OpenROAD; the team's layout
+  tool was not tried for it.
 * The breakdown gives logic no unit, because synthesis flattens it, and its power figures rest
   on the workload of release 1.0.1 at TT.
 * The late change's review cases L5, L8 and L10 are sections at the end of the run `eco_skip`,
@@ -148,8 +164,9 @@ set of all four levels into `build/handoff` (GDS, LEF, Liberty at three corners,
 three corners, SDC per mode, and the top's DEF with the M7 reservation), as doc/integration.rst
 describes. `make signoff` builds everything, runs `signoff run` on all four levels
 (`scripts/signoff_levels.sh`, with `--release` when tb/pending is empty), and the project's
-own checks and flat timing on both builds (`make own-checks check-flat own-checks-eco`) and the
-product proof (`make equiv-products`), with 7 sign-off jobs a run by default. `make equiv-products` proves the product registers of both
+own checks and flat timing on both builds (`make own-checks check-flat own-checks-eco`, the
+frozen partition's scan and SLVT checks on its final netlist), the hold cells' pin access
+(`make check-hold-cells`) and the product proof (`make equiv-products`), with 7 sign-off jobs a run by default. `make equiv-products` proves the product registers of both
 final netlists, and `make equiv-top-rtl` proves the top RTL of release 1.0 and of the checkout
 equal (tools/README.rst).
 
