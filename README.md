@@ -10,7 +10,7 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.2 is not stated; release 1.1 at commit bc39d5a stands.** Release 1.2 sizes the partition outline again at the
+**Status: release 1.2 at commit e5c7e74.** Release 1.2 sizes the partition outline again at the
 specified 54% utilization of release 1.1's recovered design. The partition is 8.64 um shorter,
 103.14 x 171.72 um (17,711 um2, 54.1% as routed), and the die 471.204 x 287.01 um (135,240 um2,
 1.64:1, channels of 10.044 um), with pins, SRAM places relative to the core, power grid rules,
@@ -22,13 +22,12 @@ top's port buffers are held through repair (runs/outline-1.rst). The floorplan c
 again, `make signoff` reads the frozen partition's final netlist for its scan and SLVT checks and
 runs the hold cells' check, and the gating proofs of `ingress` and `ref_store` fail on bad inputs
 with both corners closed (runs/equiv-gating-2.rst). `make signoff` from a clean checkout of
-38d271f, laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the release
-bars on all four levels, flat timing on both builds and the product proofs passed, but the target
-failed: in the patched build the top's floorplan check stopped at its bad input with release 1.1's
-outline, which leaves the patched partition at 52.3%, inside the band (runs/make-signoff-6.rst).
-Commit 516f464 gives that build a taller bad outline, which failed as it must when the check was
-run again in the same clone; a clean-checkout `make signoff` of it, `make handoff` and the landing
-test are still to run before release 1.2 can be stated.
+e5c7e74, laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the
+release bars on all four levels and passed every own check of both builds, flat timing on both
+builds and the product proofs (runs/make-signoff-7.rst); `make handoff` then ran in that clone,
+and the landing test in a clean clone of the records head. The candidate run of 38d271f had
+given the same layouts but stopped at a bad input of the patched build's floorplan check
+(runs/make-signoff-6.rst). Commits after e5c7e74 change the records only.
 
 Release 1.1 stays at commit bc39d5a (runs/make-signoff-5.rst), release 1.0.1 at e68a4df
 (runs/make-signoff-3.rst) and release 1.0 at b67c322. Each is rebuilt by `make signoff` in a clean
@@ -58,12 +57,13 @@ is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-Release 1.2 figures are from the candidate run of commit 38d271f (runs/make-signoff-6.rst); release 1.1
+Release 1.2 figures are from the release run of commit e5c7e74 (runs/make-signoff-7.rst), whose
+layouts are byte-equal to those of the candidate run of 38d271f (runs/make-signoff-6.rst); release 1.1
 figures are from the second run of commit bc39d5a (runs/make-signoff-5.rst). Where a cell gives
 two values, the first is the frozen design and the second the late change (ECO). Power is the
 sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
 
-| target | specification | release 1.1 | release 1.2 candidate (38d271f) |
+| target | specification | release 1.1 | release 1.2 (e5c7e74) |
 | --- | --- | --- | --- |
 | core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +26.2 / +14.7 ps; hold +3.4 / +3.6 ps | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps |
 | core clock, partition, shift | 10 ns | setup +2,537.9 / +2,535.2 ps | setup +2,537.3 / +2,536.0 ps |
@@ -81,12 +81,12 @@ sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views
 | top size | about 33,800 cells, 32,000 locked | 33,800 cells after synthesis | 33,931 cells after synthesis, bound to the new partition views |
 | partition area | 17,850 um2 at most, utilization 54% | 18,602 um2 (103.14 x 180.36 um), 51.4% / 52.3% | 17,711 um2 (103.14 x 171.72 um), 54.1% / 55.0% |
 | top outline | 136,000 um2 at most (139,320 until release 1.1), about 1.6:1 | 139,311 um2 (471.204 x 295.65 um), 1.59:1, channels 10.04 um | 135,240 um2 (471.204 x 287.01 um), 1.64:1, channels 10.04 um |
-| M7 kept free | one third of the tracks | 33.46% | 33.46% (frozen build; the patched build's floorplan check stopped at a bad input, see below) |
+| M7 kept free | one third of the tracks | 33.46% | 33.46% (both builds) |
 | IR drop | 0.5% in the partition, 2.5% at the top | partition 0.28% / 0.36%, top 2.20% / 2.20% | partition 0.21% / 0.21%, top 2.14% / 2.14% |
 | SLVT share | at most 25% of cells per level | partition 3.53% (placed netlist) / 3.93%, top 1.10% | partition 3.81% / 4.19% (final netlists), top 1.45% |
 | reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 cycles, 11 with all four and a capture write |
 | mutants | bars of the sign-off command | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 / 30/30, 20/20 |
-| coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.1% | partition 100%, 99.5%; top 97.4%, 96.1% |
+| coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.1% | partition 100%, 99.5% / 100%, 99.5%; top 97.4%, 96.1% / 97.5%, 96.3% |
 | drc | no violation | drc passed on all four levels | drc passed on all four levels |
 
 Open and noticed (tb/pending is empty):
@@ -97,9 +97,9 @@ Open and noticed (tb/pending is empty):
   `accum.sv:85` (the reset of the per-stream threshold copies) is not observable either, since
   after a core reset every stream's first PRB carries `slot_open` and loads its copy before it
   is used.
-* The sign-off's RTL comparison of each partition is not a full proof. It leaves 51 register
-  bits of the frozen partition and 52 of the patched one to 64 random runs of 20,000 cycles
-  (`not a full proof: 51 of 33738 compare points rest on 20000 random cycles`): the middle bits
+* The sign-off's RTL comparison of each partition is not a full proof. It leaves 50 register
+  bits of the frozen partition and 53 of the patched one to 64 random runs of 20,000 cycles
+  (`not a full proof: 50 of 33738 compare points rest on 20000 random cycles`): the middle bits
   of the correlator's four products and the ramp's 16-bit `product`. `make equiv-products`
   proves the cone of each of the 84 product register bits on both final netlists against a
   reference of the RTL's product lines, cut at the registers that feed it, whose own next states
@@ -140,8 +140,8 @@ Open and noticed (tb/pending is empty):
   have twelve. In L8 the write after the slot's first PRB reaches the partition 13 cycles after
   the last sample, not at the 4-cycle bound, since the bench sees only the chip's ports. In
   L10 the RTL always returns the new value, so only the bad inputs took the old-value branch.
-* drc runs on a sample of the windows that the sign-off command draws (42 of 209 in the
-  partition, 288 of 1,440 at the top).
+* drc runs on a sample of the windows that the sign-off command draws (40 of 198 in the
+  partition, 279 of 1,392 at the top, runs/make-signoff-7.rst).
 * Power and IR drop rest on typical-only SRAM views and are estimates; so are all paths through
   the SRAMs (integration notes).
 * Three ordering rules of the interface document have no bench run (an `ACC` read of an open
