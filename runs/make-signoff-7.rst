@@ -62,3 +62,15 @@ shape within 0.032 um of a reserved stripe), then passed on the set:
   hand-off DEF: 154 M7 blockages
   DEF: 154 M7 blockages, 154 over the full height; 2464 of 7363 tracks reserved (33.46%)
   PASS hand-off M7 reservation
+
+Landing test
+------------
+
+The landing test (``bash .ci/run``, with CI=true, no standard input and an environment of PATH
+alone, so with no HOME) ran in a clean clone of commit d8c65ea, which states the release, beside
+a copy of the locked limits, with the machine otherwise idle, from 17:34 to 17:45. It passed its
+12 steps in 11 min 27 s, the top's mutants taking 687 s of it::
+
+  PASS  function_panel_eco (664 s)
+  PASS  mutants_top (687 s)
+  12 passed, 0 failed

@@ -389,7 +389,7 @@ core.
      - 54.1% and 55.0% in the partitions
    * - make-signoff-7, release 1.2 run in a clean clone of e5c7e74
      - all four levels
-     - SIGNOFF PASS with --release on each; own checks of both builds, flat timing and product proofs passed (72 PASS lines); make handoff passed
+     - SIGNOFF PASS with --release on each; own checks of both builds, flat timing and product proofs passed (72 PASS lines); make handoff passed; landing test passed in a clean clone of d8c65ea (12 steps, 11 min 27 s)
      - sign-off +24.8, +13.3, +41.0, +41.0
      - 0
      - sign-off +4.1, +4.2, +7.0, +7.0

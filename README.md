@@ -25,7 +25,7 @@ with both corners closed (runs/equiv-gating-2.rst). `make signoff` from a clean 
 e5c7e74, laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the
 release bars on all four levels and passed every own check of both builds, flat timing on both
 builds and the product proofs (runs/make-signoff-7.rst); `make handoff` then ran in that clone,
-and the landing test in a clean clone of the records head. The candidate run of 38d271f had
+and the landing test passed in a clean clone of d8c65ea, which states the release. The candidate run of 38d271f had
 given the same layouts but stopped at a bad input of the patched build's floorplan check
 (runs/make-signoff-6.rst). Commits after e5c7e74 change the records only.
 
@@ -154,8 +154,8 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit efba22e
-with no HOME it passed its 12 steps in 11 min 24 s (runs/make-signoff-5.rst).
+CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit d8c65ea
+with no HOME it passed its 12 steps in 11 min 27 s (runs/make-signoff-7.rst).
 
 `make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
 SDC) into `build/`, which should be a link to a folder outside the checkout, and the two layout
