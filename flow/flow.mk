@@ -76,8 +76,8 @@ $(PANEL_BUILD)/place.done: $(PANEL_NETLIST) $(PANEL_CONFIG) $(PANEL_FLOW_SCRIPTS
 	touch $@
 
 # Floorplan and scan targets on the placed partition, after the check is seen
-# to fail on three bad copies: one pin moved to the wrong edge, release 1.1's
-# outline (utilization below the band) and an outline too small for the cells
+# to fail on three bad copies: one pin moved to the wrong edge, an outline
+# sized at 50% (utilization below the band) and one too small for the cells
 # (above it). An outline case edits the DEF and the configuration alike.
 PANEL_CHECK = python3 scripts/check_floorplan.py --platform $(FLOW_HOME)/platforms/asap7
 
@@ -100,7 +100,7 @@ check-panel: $(PANEL_BUILD)/place.done
 	if $(PANEL_CHECK) --config $(PANEL_CONFIG) --def $(PANEL_BUILD)/moved_pin.def > $(PANEL_BUILD)/moved_pin.log; then \
 	  echo "check_floorplan passed a DEF with a moved pin"; exit 1; fi
 	grep "FAIL: port in_data\[0\]" $(PANEL_BUILD)/moved_pin.log
-	$(call panel_outline_case,floorplan_outline_1_1,below)
+	$(call panel_outline_case,floorplan_outline_low,below)
 	$(call panel_outline_case,floorplan_outline_overfull,above)
 	$(PANEL_CHECK) --config $(PANEL_CONFIG) --def $(PANEL_RESULTS)/3_place.def
 

@@ -154,17 +154,18 @@ check-slvt-top:
 # Floorplan of the routed top against its targets, with the partition's utilization from the
 # partition's own DEF. One bad copy has u_panel2 moved out of the partition row, another an
 # M7 wire on a reserved track. Two more give the partition's DEF and configuration another
-# outline, release 1.1's (utilization below the band) and one too small for its cells (above it).
+# outline, one sized at 50% (below the band for any cell area within the goals) and one too small
+# for its cells (above it).
 FLOORPLAN_TOP_DEF ?= $(abspath build/dpa_top/final/dpa_top.def)
 FLOORPLAN_PANEL_DEF ?= $(abspath build/dpa_panel/final/dpa_panel.def)
 FLOORPLAN_PANEL_LEF ?= $(abspath build/dpa_top/panel/dpa_panel.lef)
 FLOORPLAN_PANEL_CONFIG = flow/dpa_panel/config.mk
 FLOORPLAN_MOVED_SED = tests/cases/top_floorplan_moved_panel.sed
 FLOORPLAN_M7_SED = tests/cases/top_floorplan_m7_crossed.sed
-FLOORPLAN_OLD_OUTLINE_SED = tests/cases/floorplan_outline_1_1.sed
+FLOORPLAN_LOW_OUTLINE_SED = tests/cases/floorplan_outline_low.sed
 FLOORPLAN_OVERFULL_SED = tests/cases/floorplan_outline_overfull.sed
 FLOORPLAN_FOLDERS = $(addprefix $(CHECKS_BUILD)/,floorplan_top floorplan_top_moved floorplan_top_m7 \
-  floorplan_top_old_outline floorplan_top_overfull)
+  floorplan_top_low_outline floorplan_top_overfull)
 
 # $(call floorplan_top,NAME,DEF,FOLDER,BAD_TEXT[,PANEL_DEF,PANEL_CONFIG])
 floorplan_top = $(CHECK_RUN) "$(1)" $(3)/floorplan.log $(if $(4),--bad "$(4)") \
@@ -181,7 +182,7 @@ check-floorplan-top:
 	@sed -f $(FLOORPLAN_M7_SED) $(FLOORPLAN_TOP_DEF) > $(CHECKS_BUILD)/floorplan_top_m7/top.def
 	@for bad in moved m7; do ! cmp -s $(FLOORPLAN_TOP_DEF) $(CHECKS_BUILD)/floorplan_top_$$bad/top.def \
 	  || { echo "FAIL  check-floorplan-top: the bad input $$bad changed nothing"; exit 1; }; done
-	@for pair in old_outline:$(FLOORPLAN_OLD_OUTLINE_SED) overfull:$(FLOORPLAN_OVERFULL_SED); do \
+	@for pair in low_outline:$(FLOORPLAN_LOW_OUTLINE_SED) overfull:$(FLOORPLAN_OVERFULL_SED); do \
 	  folder=$(CHECKS_BUILD)/floorplan_top_$${pair%%:*}; \
 	  sed -f $${pair#*:} $(FLOORPLAN_PANEL_DEF) > $$folder/panel.def || exit 1; \
 	  sed -f $${pair#*:} $(FLOORPLAN_PANEL_CONFIG) > $$folder/config.mk || exit 1; \
@@ -190,7 +191,7 @@ check-floorplan-top:
 	done
 	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_MOVED_SED)),$(CHECKS_BUILD)/floorplan_top_moved/top.def,$(CHECKS_BUILD)/floorplan_top_moved,u_panel2 is not in the row along the south edge)
 	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_M7_SED)),$(CHECKS_BUILD)/floorplan_top_m7/top.def,$(CHECKS_BUILD)/floorplan_top_m7,reserved M7 tracks carry shapes of the top)
-	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_OLD_OUTLINE_SED)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top_old_outline,is below 54 - 2%,$(CHECKS_BUILD)/floorplan_top_old_outline/panel.def,$(CHECKS_BUILD)/floorplan_top_old_outline/config.mk)
+	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_LOW_OUTLINE_SED)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top_low_outline,is below 54 - 2%,$(CHECKS_BUILD)/floorplan_top_low_outline/panel.def,$(CHECKS_BUILD)/floorplan_top_low_outline/config.mk)
 	@$(call floorplan_top,check-floorplan-top$(comma) bad input $(notdir $(FLOORPLAN_OVERFULL_SED)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top_overfull,is above 54 + 2%,$(CHECKS_BUILD)/floorplan_top_overfull/panel.def,$(CHECKS_BUILD)/floorplan_top_overfull/config.mk)
 	@$(call floorplan_top,check-floorplan-top ($(FLOORPLAN_TOP_DEF)),$(FLOORPLAN_TOP_DEF),$(CHECKS_BUILD)/floorplan_top,)
 

@@ -150,7 +150,6 @@ ECO_CHECK_VARS = CHECKS_BUILD=$(abspath build)/checks_eco CHECK_MODEL_SOURCE=$(E
   SLVT_TOP_DESIGN=$(ECO_TOP_BUILD)/final/dpa_top.v \
   FLOORPLAN_TOP_DEF=$(ECO_TOP_BUILD)/final/dpa_top.def FLOORPLAN_PANEL_DEF=$(ECO_PANEL_FINAL)/dpa_panel.def \
   FLOORPLAN_PANEL_LEF=$(ECO_TOP_BUILD)/panel/dpa_panel.lef \
-  FLOORPLAN_OLD_OUTLINE_SED=tests/cases/floorplan_outline_tall.sed \
   SCAN_TOP_NETLIST=$(ECO_TOP_BUILD)/final/dpa_top.v SCAN_TOP_PANEL_NETLIST=$(ECO_PANEL_FINAL)/dpa_panel.v \
   BUDGET_TOP_DIR=$(ECO_TOP_BUILD)/final BUDGET_PANEL_DIR=$(ECO_PANEL_BUILD) \
   FLAT_TOP_DIR=$(abspath build/signoff/dpa_top_eco) FLAT_PANEL_DIR=$(abspath build/signoff/dpa_panel_eco) \
