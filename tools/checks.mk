@@ -16,6 +16,11 @@ CHECK_SIMULATE_NETLIST = $(call CHECK_SIMULATE,$(1),$(2)) -nospecify -I $(3)
 check-tools:
 	@command -v $(CHECK_SIMULATOR) > /dev/null || { echo "FAIL  missing simulator $(CHECK_SIMULATOR)"; exit 1; }
 
+# Pin access test of the hold cells in laypnr, which takes OpenROAD's command line
+HOLD_CELLS_EXE ?= laypnr
+HOLD_CELLS_THREADS ?= 2
+HOLD_CELLS_LAYOUT = $(HOLD_CELLS_EXE) -threads $(HOLD_CELLS_THREADS) -no_init -exit
+
 # Flat timing of the top and its partitions in the layout tool's timer
 CHECK_TIMER ?= $(LAYOUT_EXE)
 CHECK_TIME = $(CHECK_TIMER) -exit
