@@ -325,22 +325,26 @@ check-hold-buffers:
 # Pin access and detailed routing of the kit's hold cells HB1xp67 to HB4xp67 in LVT, RVT and
 # SLVT, placed N and FS beside buffers and flops, in a small block of their own. It reads only
 # the kit, so make signoff runs it once beside the frozen build's own checks and the late
-# change's checks leave it out. The bad input puts an M2 obstruction over one hold cell.
-HOLD_CELLS_EXE ?= openroad
-HOLD_CELLS_THREADS ?= 2
-HOLD_CELLS_BAD_TCL = tests/cases/hold_cells_pin_blocked.tcl
+# change's checks leave it out. Each verdict has its own bad input: an M2 obstruction over one
+# hold cell (DRC markers), a row without M2 signal tracks (no access point) and an LVT variant
+# swapped to RVT in its FS rows (one orientation).
+HOLD_CELLS_BAD_BLOCKED = tests/cases/hold_cells_pin_blocked.tcl
+HOLD_CELLS_BAD_ACCESS = tests/cases/hold_cells_row_without_tracks.tcl
+HOLD_CELLS_BAD_ORIENTATION = tests/cases/hold_cells_one_orientation.tcl
 
-# The router runs all its iterations against the bad input's blocked pins, which took over ten
-# minutes at two threads, close to the usual limit of 900 s. Both runs get 30 minutes.
-HOLD_CELLS_SECONDS ?= 1800
+# A run takes seconds in the layout tool. OpenROAD's router spent 628 s at two threads on the
+# blocked pins, so a run with HOLD_CELLS_EXE=openroad needs HOLD_CELLS_SECONDS=1800.
+HOLD_CELLS_SECONDS ?= 300
 
 # $(call hold_cells_run,NAME,FOLDER,BAD_TCL,BAD_TEXT)
 hold_cells_run = FLOW_HOME=$(FLOW_HOME) PIN_ACCESS_DIR=$(2) PIN_ACCESS_BAD_TCL=$(3) CHECK_SECONDS=$(HOLD_CELLS_SECONDS) \
   $(CHECK_RUN) "$(1)" $(2)/pin_access.log $(if $(4),--bad "$(4)") \
-  -- $(HOLD_CELLS_EXE) -threads $(HOLD_CELLS_THREADS) -no_init -exit $(abspath tests/pin_access/hold_cells.tcl)
+  -- $(HOLD_CELLS_LAYOUT) $(abspath tests/pin_access/hold_cells.tcl)
 
 check-hold-cells:
 	@command -v $(HOLD_CELLS_EXE) > /dev/null || { echo "FAIL  check-hold-cells: missing $(HOLD_CELLS_EXE)"; exit 1; }
-	@rm -rf $(CHECKS_BUILD)/hold_cells $(CHECKS_BUILD)/hold_cells_bad
-	@$(call hold_cells_run,check-hold-cells$(comma) bad input $(notdir $(HOLD_CELLS_BAD_TCL)),$(CHECKS_BUILD)/hold_cells_bad,$(abspath $(HOLD_CELLS_BAD_TCL)),DRC markers after detailed routing)
+	@rm -rf $(CHECKS_BUILD)/hold_cells $(CHECKS_BUILD)/hold_cells_bad $(CHECKS_BUILD)/hold_cells_bad_*
+	@$(call hold_cells_run,check-hold-cells$(comma) bad input $(notdir $(HOLD_CELLS_BAD_BLOCKED)),$(CHECKS_BUILD)/hold_cells_bad_blocked,$(abspath $(HOLD_CELLS_BAD_BLOCKED)),DRC markers after detailed routing)
+	@$(call hold_cells_run,check-hold-cells$(comma) bad input $(notdir $(HOLD_CELLS_BAD_ACCESS)),$(CHECKS_BUILD)/hold_cells_bad_access,$(abspath $(HOLD_CELLS_BAD_ACCESS)),pins without an access point)
+	@$(call hold_cells_run,check-hold-cells$(comma) bad input $(notdir $(HOLD_CELLS_BAD_ORIENTATION)),$(CHECKS_BUILD)/hold_cells_bad_orientation,$(abspath $(HOLD_CELLS_BAD_ORIENTATION)),hold cell variants not placed in both orientations)
 	@$(call hold_cells_run,check-hold-cells,$(CHECKS_BUILD)/hold_cells,,)

@@ -110,11 +110,23 @@ set_global_routing_layer_adjustment M2-M6 0.25
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -verbose
 
-# pin access on the routing grid
-pin_access -verbose 1
+# Pin access on the routing grid. pin_access stops with an error where a pin has no access point
+# and then keeps none at all, so the pins are taken from its report, which may name only some of
+# them but counts them all.
+set access_stopped [catch {tee -variable access_report {pin_access -verbose 1}} message]
+set reported [dict create]
+set unreachable unknown
+if {$access_stopped} {
+  puts "pin access stopped: $message"
+  foreach {match name} [regexp -all -inline {No access point for ([^ /]+/[^ .]+)} $access_report] {
+    dict set reported $name 1
+  }
+  regexp {#stdCellPinNoAp\s*=\s*(\d+)} $access_report match unreachable
+}
 
 # Preferred access point of every signal pin, the one the router's pin patterns settle on.
-# The hold cells' pins are listed, with their counts gathered per master.
+# The hold cells' pins are listed, with their counts gathered per master. Where pin access
+# stopped, a pin that its report names counts 0 and any other is unknown (-).
 set missing 0
 set pins 0
 set summary [dict create]
@@ -129,15 +141,19 @@ foreach inst [$block getInsts] {
     }
     set points [$iterm getPrefAccessPoints]
     set pin [[$iterm getMTerm] getName]
+    set count [llength $points]
+    if {$access_stopped} {
+      set count [expr {[dict exists $reported [$inst getName]/$pin] ? 0 : "-"}]
+    }
     incr pins
-    if {[llength $points] == 0} {
+    if {$count eq "0"} {
       incr missing
       puts "no access point: [$inst getName]/$pin ($master, $orient)"
     }
     if {[string match HB* $master]} {
       set layers [lsort -unique [lmap point $points {[$point getLayer] getName}]]
-      puts $table "[$inst getName]\t$master\t$orient\t$pin\t[llength $points]\t[join $layers ,]"
-      dict lappend summary $master "$orient $pin [llength $points]"
+      puts $table "[$inst getName]\t$master\t$orient\t$pin\t$count\t[join $layers ,]"
+      dict lappend summary $master "$orient $pin $count"
     }
   }
 }
@@ -155,7 +171,7 @@ foreach variant $variants {
   foreach entry $entries {
     lassign $entry orient pin points
     dict incr counts $orient
-    if {$points == 0} {
+    if {$points eq "0"} {
       dict incr counts missing
     }
   }
@@ -165,9 +181,33 @@ foreach variant $variants {
   puts [format "%-22s %6d %6d %6d %8d" $master [llength $entries] [dict get $counts N] [dict get $counts FS] [dict get $counts missing]]
 }
 
-detailed_route -output_drc $out/drc.rpt -verbose 1
-set markers [detailed_route_num_drvs]
-puts "detailed route: $markers DRC markers"
+# Both verdicts on placement and access are given before detailed routing, which may stop on a
+# pin without access.
+set failures 0
+if {$pins == 0 || $absent > 0} {
+  puts "CHECK FAIL hold cells: $absent of [llength $variants] hold cell variants not placed in both orientations"
+  incr failures
+}
+if {$access_stopped} {
+  puts "CHECK FAIL hold cells: $unreachable pins without an access point, pin access stopped ($missing of $pins signal pins named)"
+  incr failures
+} elseif {$missing > 0} {
+  puts "CHECK FAIL hold cells: $missing of $pins signal pins without an access point"
+  incr failures
+}
+
+set markers unknown
+if {[catch {detailed_route -output_drc $out/drc.rpt -verbose 1} route_error]} {
+  puts "CHECK FAIL hold cells: detailed routing stopped: $route_error"
+  incr failures
+} else {
+  set markers [detailed_route_num_drvs]
+  puts "detailed route: $markers DRC markers"
+  if {$markers != 0} {
+    puts "CHECK FAIL hold cells: $markers DRC markers after detailed routing"
+    incr failures
+  }
+}
 write_def $out/hold_cells.def
 
 # delays of the hold cells at TT with the routed loads
@@ -188,18 +228,10 @@ foreach inst [$block getInsts] {
 }
 close $delays
 
-# verdict, with a non-zero exit on a failure
-set verdict 1
-if {$pins == 0 || $absent > 0} {
-  puts "CHECK FAIL hold cells: $absent of [llength $variants] hold cell variants not placed in both orientations"
-} elseif {$missing > 0} {
-  puts "CHECK FAIL hold cells: $missing of $pins signal pins without an access point"
-} elseif {$markers != 0} {
-  puts "CHECK FAIL hold cells: $markers DRC markers after detailed routing"
-} else {
-  puts "FIGURE hold_cell_pins $pins"
-  puts "FIGURE hold_cell_drc $markers"
-  puts "CHECK PASS hold cells: every one of $pins signal pins has an access point, 0 DRC markers"
-  set verdict 0
+if {$failures > 0} {
+  exit 1
 }
-exit $verdict
+puts "FIGURE hold_cell_pins $pins"
+puts "FIGURE hold_cell_drc $markers"
+puts "CHECK PASS hold cells: every one of $pins signal pins has an access point, 0 DRC markers"
+exit 0
