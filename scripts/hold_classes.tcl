@@ -213,7 +213,7 @@ if {$step eq "remove"} {
 # hold buffers
 set hold_cells {}
 foreach cell [get_cells -quiet hold*] {
-  if {[string match BUF* [get_property $cell ref_name]]} {
+  if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} {
     dict set hold_cells [get_full_name $cell] $cell
   }
 }
