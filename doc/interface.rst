@@ -780,7 +780,7 @@ Normal operation
    * - AXI read of the ``ACC`` window of an open bank while the partition writes it
      - The order is free. Each half holds the sum before or after any one PRB's update, and the
        two halves can differ in that. A closed bank reads consistently.
-     - not covered by a bench run
+     - ``full_scale``, section ``acc_open_bank``
    * - AXI write and read of one address in progress together
      - The order is free. The read returns the old or the new value.
      - not covered by a bench run
@@ -795,7 +795,7 @@ Normal operation
    * - ``REF_SEL`` written again before a change has completed
      - The order of the intermediate steps is free. The capture ends with the last written
        selection active.
-     - not covered by a bench run
+     - ``ref_order``, section ``ref_sel_rewrite``
 
 Resets and errors
 -----------------

@@ -745,6 +745,7 @@ def run_ref_order():
     sc.read(dm.ADDR_REF_SEL)
     sc.check_counters(streams=streams)
     sc.check_sums(streams=streams, extra_groups=0)
+    ref_sel_rewrite(sc)
     sc.end()
     return sc
 
@@ -966,6 +967,7 @@ def run_full_scale():
     sc.check_sums(extra_groups=0)
     sink_stalls(sc)
     reopened_bank(sc)
+    acc_open_bank(sc)
     sc.end()
     return sc
 
@@ -1086,6 +1088,194 @@ def run_coef_write():
     sc.check_counters(panels=(0, 1), streams=(0, 1))
     sc.end()
     return sc
+
+
+# ordering rules: accumulator window of an open bank, REF_SEL written again
+
+OP_ACC_SEQUENCE = 0x20
+OP_ACC_POLL = 0x21
+OP_ACC_POLL_STOP = 0x22
+OP_ACC_CLOSED = 0x23
+OP_SEL_WRITE = 0x24
+OP_SEL_CASE = 0x25
+OP_SEL_SLOT = 0x26
+OP_SEL_READ = 0x27
+OP_SEL_CASE_END = 0x28
+OP_SEL_SECTION_END = 0x29
+
+SEL_NONE = 3
+
+
+def acc_open_bank(sc, panel=1, stream=3, group=40, slot=8):
+    """ACC window reads of one group of an open bank while the partition accumulates it.
+
+    Slot 8 writes the group into one bank of the stream, so that the other bank, which slot 9
+    accumulates, would give a value outside the sequence if a read took it. In slot 9 the group's
+    six PRBs come one per section, each followed by five PRBs of stream 4, over two symbols, so
+    that its twelve updates lie about 70 cycles apart while the bench reads both halves of the
+    word back to back. Slot 10 closes the bank, which must then read the final sum.
+    """
+    partition = sc.model.partitions[panel]
+    first = 6 * group
+    offsets = {panel: 40}
+    sc.step({0: [sc.section(0, 0, slot, 0, first, 6)],
+             panel: [sc.section(panel, stream, slot, 0, first, 6)]}, offsets=offsets)
+    assert partition.acc_word(partition.parity[stream], stream, group) != 0
+    bank = 1 - partition.parity[stream]
+    assert not (partition.masks[bank][stream] >> group) & 1
+    addr = dm.acc_addr(panel, bank, stream, group, 0)
+
+    # partial sums in the model's order, from the unwritten word on
+    sequence = [0]
+    model_prb = partition.prb
+
+    def traced_prb(hdr, prb, exponent, mant, fetch):
+        output = model_prb(hdr, prb, exponent, mant, fetch)
+        if output['stream'] == stream and prb // 6 == group and output['hit']:
+            sequence.append(partition.acc_word(bank, stream, group))
+        return output
+
+    position = len(sc.commands)
+    sc.command(OP_ACC_POLL, addr)
+    partition.prb = traced_prb
+    for symbol in (0, 1):
+        sections = []
+        for n in range(6):
+            sections.append(sc.section(panel, stream, slot + 1, symbol, first + n, 1))
+            sections.append(sc.section(panel, 4, slot + 1, symbol, 0, 5))
+        sc.step({0: [sc.section(0, 0, slot + 1, symbol, first, 6)], panel: sections},
+                offsets=offsets)
+    del partition.prb
+    sc.barrier()
+    sc.command(OP_ACC_POLL_STOP)
+    sc.budget += 200
+
+    assert len(sequence) == 13, len(sequence)
+    for half in (0, 1):
+        values = [(word >> (32 * half)) & 0xFFFFFFFF for word in sequence]
+        assert len(set(values)) == len(values), 'half %d repeats a value' % half
+    sc.commands[position:position] = [
+        (OP_ACC_SEQUENCE, n, word & 0xFFFFFFFF, word >> 32, 0) for n, word in enumerate(sequence)]
+
+    sc.step({0: [sc.section(0, 0, slot + 2, 0, 0, 1)], panel: [sc.section(panel, stream, slot + 2, 0, 0, 1)]},
+            offsets=offsets)
+    assert partition.acc_word(bank, stream, group) == sequence[-1]
+    sc.barrier()
+    sc.command(OP_ACC_CLOSED, addr)
+    sc.budget += 200
+
+
+def ref_sel_rewrite(sc, slot=120):
+    """REF_SEL written again before the previous change has completed, in three cases.
+
+    Panels 0, 1 and 2 send level, each its candidate reference stream first and then stream 0,
+    three PRBs of group 9 each, two symbols per slot. A step takes 96 cycles of PRBs and beats,
+    and the bench waits for the sources before a write and for the sinks before the reads. Every slot of a case is judged on its own: the sums of both streams on
+    each panel must equal those of a capture of one candidate for the whole slot, or be zero (no
+    capture). The generator lists, per case, the sequences of slot outcomes that the ordering
+    rules allow, and the bench keeps the sequences that every read agrees with. The candidate
+    sums come from copies of the partitions whose fetches hit the candidate's PRBs.
+    """
+    import copy
+
+    streams = {0: (5, 0), 1: (2, 0), 2: (1, 0)}
+    first_prb = 54
+    group = first_prb // 6
+    select = {panel: panel | streams[panel][0] << 2 for panel in streams}
+    capture = sc.model.capture
+    assert (capture.active_panel, capture.active_stream, capture.phase) == (1, 2, 'capture')
+    assert capture.pending_sel is None
+    ideal = {panel: copy.deepcopy(sc.model.partitions) for panel in streams}
+
+    def ideal_fetch(reference, plan):
+        store = {}
+        parser = dm.SectionParser()
+        parser.aligned = True
+        for section in plan[reference]:
+            for data, last in section:
+                for event in parser.feed(data, last):
+                    if event[0] == 'prb' and event[1]['stream'] == streams[reference][0]:
+                        _, hdr, prb, _, mant = event
+                        store[(hdr['slot'], hdr['symbol'], prb)] = mant
+
+        def fetch(slot_number, symbol, prb):
+            mant = store.get((slot_number, symbol, prb))
+            return (mant is not None, mant or 0)
+        return fetch
+
+    def slot_words(partitions, number):
+        words = {}
+        for panel, panel_streams in streams.items():
+            partition = partitions[panel]
+            for stream in panel_streams:
+                assert partition.slot[stream] == number
+                bank = partition.parity[stream]
+                word = partition.acc_word(bank, stream, group)
+                for half in (0, 1):
+                    words[dm.acc_addr(panel, bank, stream, group, half)] = (word >> (32 * half)) & 0xFFFFFFFF
+        return words
+
+    def write(value, target):
+        sc.barrier(settle=16)
+        sc.model.write(dm.ADDR_REF_SEL, value)
+        sc.command(OP_SEL_WRITE, value, target)
+        sc.budget += 120
+
+    def run_case(case, number, references, writes, paths):
+        last = writes[-1][2]
+        sc.command(OP_SEL_CASE, case, len(paths))
+        seen = []
+        for n in range(len(paths[0])):
+            for symbol in (0, 1):
+                plan = {panel: [sc.section(panel, s, number + n, symbol, first_prb, 3) for s in panel_streams]
+                        for panel, panel_streams in streams.items()}
+                sc.step(plan, period=216)
+                for reference, partitions in ideal.items():
+                    fetch = ideal_fetch(reference, plan)
+                    for panel, sections in plan.items():
+                        for section in sections:
+                            for data, last_beat in section:
+                                partitions[panel].feed(data, last_beat, fetch)
+                for after_slot, after_symbol, value, target in writes:
+                    if (after_slot, after_symbol) == (n, symbol):
+                        write(value, target)
+            sc.barrier(settle=16)
+            outcomes = sum(path[n] << (2 * index) for index, path in enumerate(paths))
+            sc.command(OP_SEL_SLOT, outcomes, number + n)
+            candidates = [slot_words(ideal[reference & 3], number + n) for reference in references]
+            model_words = slot_words(sc.model.partitions, number + n)
+            matches = set()
+            for addr, value in model_words.items():
+                values = [words[addr] for words in candidates] + [0] * (3 - len(references))
+                assert len(set(values[:len(references)] + [0])) == len(references) + 1
+                sc.command(OP_SEL_READ, addr, *values)
+                sc.budget += 60
+                matches.add(tuple(k for k in range(len(references)) if values[k] == value) +
+                            ((SEL_NONE,) if value == 0 else ()))
+            assert len(matches) == 1 and len(next(iter(matches))) == 1, matches
+            seen.append(next(iter(matches))[0])
+        assert tuple(seen) in [tuple(path) for path in paths], (case, seen)
+        assert sc.model.status() >> 4 & 0x1F == last and sc.model.capture.active
+        sc.command(OP_SEL_CASE_END, case, last)
+        sc.budget += 120
+
+    # Case 1: a second selection written after the switch, while the capture waits for the
+    # first full slot of the first one. The switch to it is made at once or at the first
+    # stream's next slot boundary, after that stream has captured one slot.
+    run_case(1, slot, (select[1], select[0], select[2]),
+             [(0, 0, select[0], select[1]), (1, 1, select[2], select[0])],
+             [(0, SEL_NONE, 1, SEL_NONE, 2), (0, SEL_NONE, SEL_NONE, 2, 2)])
+    # Case 2: the old selection written again before the switch. Nothing changes, or the
+    # change is made and undone at once or after the other stream's first full slot.
+    run_case(2, slot + 5, (select[2], select[0]),
+             [(0, 0, select[0], select[2]), (0, 1, select[2], select[0])],
+             [(0, 0, 0, 0, 0), (0, SEL_NONE, 0, 0, 0), (0, SEL_NONE, 1, SEL_NONE, 0)])
+    # Case 3: after the switch, the selection that STATUS shows as active written again.
+    # Nothing changes, and the new stream is captured from its first full slot.
+    run_case(3, slot + 10, (select[2], select[1]),
+             [(0, 0, select[1], select[2]), (1, 0, select[1], select[1])],
+             [(0, SEL_NONE, 1, 1)])
+    sc.command(OP_SEL_SECTION_END)
 
 
 def overrun_train(sc):

@@ -817,6 +817,149 @@ module dpa_tb;
     checked_read(addr, data, 32'hFFFF_FFFF, OKAY);
   endtask
 
+  // ordering rule sections: ACC window of an open bank, REF_SEL written again
+  localparam logic [7:0] OP_ACC_SEQUENCE = 8'h20;
+  localparam logic [7:0] OP_ACC_POLL = 8'h21;
+  localparam logic [7:0] OP_ACC_POLL_STOP = 8'h22;
+  localparam logic [7:0] OP_ACC_CLOSED = 8'h23;
+  localparam logic [7:0] OP_SEL_WRITE = 8'h24;
+  localparam logic [7:0] OP_SEL_CASE = 8'h25;
+  localparam logic [7:0] OP_SEL_SLOT = 8'h26;
+  localparam logic [7:0] OP_SEL_READ = 8'h27;
+  localparam logic [7:0] OP_SEL_CASE_END = 8'h28;
+  localparam logic [7:0] OP_SEL_SECTION_END = 8'h29;
+  localparam int ACC_SEQUENCE_DEPTH = 64;
+  localparam logic [15:0] ADDR_REF_SEL = 16'h0008;
+
+  // Partial sums of one group in the model's order, element 0 being the unwritten word. Every
+  // half read while the partition accumulates the group must equal the same half of one element,
+  // and a read that matches only an element other than the first and the last has met an update.
+  logic [31:0] acc_sequence [ACC_SEQUENCE_DEPTH][2];
+  int acc_elements = 0;
+  logic acc_poll_stop = 1'b0;
+  logic acc_poll_running = 1'b0;
+  int acc_reads = 0;
+  int acc_outside = 0;
+  int acc_collisions = 0;
+  int acc_closed_errors = 0;
+
+  task automatic acc_poll(input logic [15:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic found;
+    int half;
+    acc_poll_running = 1'b1;
+    half = 0;
+    while (!acc_poll_stop) begin
+      axi_read(addr | 16'(4 * half), data, resp, done);
+      acc_reads++;
+      found = 1'b0;
+      for (int k = 0; k < acc_elements; k++)
+        if (acc_sequence[k][half] === data)
+          found = 1'b1;
+      if (!done || resp !== OKAY || !found) begin
+        acc_outside++;
+        report($sformatf("acc_open_bank: %04h read %08h response %0d, not a partial sum of the group",
+                         addr | 16'(4 * half), data, resp));
+      end else if (data !== acc_sequence[0][half] && data !== acc_sequence[acc_elements - 1][half])
+        acc_collisions++;
+      half = 1 - half;
+    end
+    acc_poll_running = 1'b0;
+  endtask
+
+  task automatic acc_closed(input logic [15:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    for (int half = 0; half < 2; half++) begin
+      axi_read(addr | 16'(4 * half), data, resp, done);
+      if (!done || resp !== OKAY || data !== acc_sequence[acc_elements - 1][half]) begin
+        acc_closed_errors++;
+        report($sformatf("acc_open_bank: closed bank %04h read %08h response %0d, final sum %08h",
+                         addr | 16'(4 * half), data, resp, acc_sequence[acc_elements - 1][half]));
+      end
+    end
+    if (acc_collisions == 0)
+      report("acc_open_bank: no window read met an update of the group");
+    if (acc_collisions == 0 || acc_outside != 0 || acc_closed_errors != 0)
+      $display("SECTION acc_open_bank FAIL collisions=%0d outside=%0d closed=%0d reads=%0d",
+               acc_collisions, acc_outside, acc_closed_errors, acc_reads);
+    else
+      $display("SECTION acc_open_bank PASS collisions=%0d reads=%0d elements=%0d",
+               acc_collisions, acc_reads, acc_elements);
+  endtask
+
+  // REF_SEL rewrites. Each case carries up to eight allowed sequences of slot outcomes (2 bits
+  // each: candidate 0 to 2, or 3 for no capture). A read removes the sequences whose outcome for
+  // the current slot does not give the value read, and at least one must remain.
+  int sel_collisions = 0;
+  int sel_errors = 0;
+  int sel_case = 0;
+  int sel_slot = 0;
+  logic [7:0] sel_paths = '0;
+  logic [15:0] sel_outcomes = '0;
+
+  task automatic sel_write(input logic [4:0] value, input logic [4:0] target);
+    logic [31:0] status;
+    logic [1:0] resp;
+    logic done;
+    axi_read(ADDR_STATUS, status, resp, done);
+    if (!done || resp !== OKAY) begin
+      sel_errors++;
+      report("ref_sel_rewrite: STATUS read failed before a REF_SEL write");
+    end else if (!(status[2] && status[8:4] == target)) begin
+      sel_collisions++;
+      $display("%0d: REF_SEL <= %02h with STATUS %03h, change to %02h not completed", cycle, value, status[8:0],
+               target);
+    end
+    axi_write(ADDR_REF_SEL, 32'(value), 4'hF, resp, done);
+    if (!done || resp !== OKAY) begin
+      sel_errors++;
+      report($sformatf("ref_sel_rewrite: REF_SEL write %02h response %0d", value, resp));
+    end
+  endtask
+
+  task automatic sel_read(input logic [15:0] addr, input logic [31:0] value0, input logic [31:0] value1,
+                          input logic [31:0] value2);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic [3:0] matched;
+    logic [7:0] kept;
+    axi_read(addr, data, resp, done);
+    matched = {data === 32'h0, data === value2, data === value1, data === value0};
+    kept = '0;
+    for (int path = 0; path < 8; path++)
+      if (sel_paths[path] && matched[sel_outcomes[2 * path +: 2]])
+        kept[path] = 1'b1;
+    if (!done || resp !== OKAY || kept == 0) begin
+      sel_errors++;
+      report($sformatf("ref_sel_rewrite: case %0d slot %0d: %04h read %08h response %0d fits no allowed sequence (%08h %08h %08h or zero, sequences %b)",
+                       sel_case, sel_slot, addr, data, resp, value0, value1, value2, sel_paths));
+    end else
+      sel_paths = kept;
+  endtask
+
+  task automatic sel_case_end(input logic [4:0] selection);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    axi_read(ADDR_STATUS, data, resp, done);
+    if (!done || resp !== OKAY || !data[2] || data[8:4] != selection) begin
+      sel_errors++;
+      report($sformatf("ref_sel_rewrite: case %0d ends with STATUS %03h, expected capture active with selection %02h",
+                       sel_case, data[8:0], selection));
+    end
+    axi_read(ADDR_REF_SEL, data, resp, done);
+    if (!done || resp !== OKAY || data !== 32'(selection)) begin
+      sel_errors++;
+      report($sformatf("ref_sel_rewrite: case %0d: REF_SEL reads %08h, expected %02h", sel_case, data, selection));
+    end
+    $display("ref_sel_rewrite: case %0d, allowed sequences left %b, selection %02h", sel_case, sel_paths, selection);
+  endtask
+
   task automatic fail_now(input string message);
     report(message);
     $display("BENCH FAIL");
@@ -1040,6 +1183,50 @@ module dpa_tb;
             fall();
           if (epoch_prbs[a[1:0]] < int'(b))
             report($sformatf("panel %0d: only %0d of %0d PRBs arrived", a, epoch_prbs[a[1:0]], b));
+        end
+        OP_ACC_SEQUENCE: begin
+          acc_sequence[a[5:0]][0] = b;
+          acc_sequence[a[5:0]][1] = c;
+          acc_elements = int'(a[5:0]) + 1;
+        end
+        OP_ACC_POLL: begin
+          acc_poll_stop = 1'b0;
+          fork
+            automatic logic [31:0] fa = a;
+            acc_poll(fa[15:0]);
+          join_none
+          fall();
+        end
+        OP_ACC_POLL_STOP: begin
+          acc_poll_stop = 1'b1;
+          while (acc_poll_running)
+            fall();
+        end
+        OP_ACC_CLOSED:
+          acc_closed(a[15:0]);
+        OP_SEL_WRITE:
+          sel_write(a[4:0], b[4:0]);
+        OP_SEL_CASE: begin
+          sel_case = int'(a);
+          sel_paths = 8'((1 << b) - 1);
+        end
+        OP_SEL_SLOT: begin
+          sel_outcomes = a[15:0];
+          sel_slot = int'(b);
+        end
+        OP_SEL_READ:
+          sel_read(a[15:0], b, c, d);
+        OP_SEL_CASE_END:
+          sel_case_end(b[4:0]);
+        OP_SEL_SECTION_END: begin
+          if (sel_collisions == 0) begin
+            sel_errors++;
+            report("ref_sel_rewrite: no REF_SEL write met a change in progress");
+          end
+          if (sel_errors == 0)
+            $display("SECTION ref_sel_rewrite PASS collisions=%0d", sel_collisions);
+          else
+            $display("SECTION ref_sel_rewrite FAIL collisions=%0d errors=%0d", sel_collisions, sel_errors);
         end
         OP_END: begin
           for (int j = 0; j < PANELS; j++) begin
