@@ -783,7 +783,7 @@ Normal operation
      - ``full_scale``, section ``acc_open_bank``
    * - AXI write and read of one address in progress together
      - The order is free. The read returns the old or the new value.
-     - not covered by a bench run
+     - ``reset_round_trip`` (``eco_round_trip`` in the ECO build), section ``axi_same_address``
    * - ``REF_SEL`` written with a new value while traffic runs
      - The old stream is captured to its slot end, and the new stream from its first full slot
        after the switch. No slot mixes two references. Between the two nothing is captured and

@@ -35,7 +35,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Runs
  ====
  
-@@ -140,6 +158,39 @@
+@@ -153,6 +171,41 @@
                         group and one with two groups apart are skipped. A lag sum below its
                         minimum, found while the third pass reads, followed at once by another
                         stream's estimate on the same partition.
@@ -71,11 +71,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                       after the reset, returns the old or the new value, and the next slot's
 +                       skips and a later read follow the value that it returned.
 +``eco_round_trip``     ECO build only. ``reset_round_trip`` with the ECO model, in which word    Late
-+                       0x40 reads back the four bits written to it.                              change
++                       0x40 reads back the four bits written to it. Section                      change
++                       ``axi_same_address`` also takes ``THRESHOLD`` of partition 1, whose
++                       write leaves only bits [3:0] of the inverted value.
  =====================  ========================================================================  ==========
  
  Review items R8 and R9 concern routing and IR drop and are not covered here, and neither is the
-@@ -156,7 +207,8 @@
+@@ -169,7 +222,8 @@
  * Whether one of the repeated writes actually falls between the tracker's read and write of
    ``COEF``. The start times are spread over one write and read-back period, but the bench
    cannot see the window.
@@ -138,7 +140,7 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
    // write address without data, with an optional core reset meanwhile
    task automatic address_only(input logic [15:0] addr, input logic [31:0] data, input int hold,
                                input logic with_reset);
-@@ -887,6 +923,16 @@
+@@ -983,6 +1019,16 @@
            checked_write(a[15:0], b, c[3:0], c[9:8]);
          OP_AXI_RD:
            checked_read(a[15:0], b, c, d[1:0]);
@@ -155,7 +157,7 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
          OP_AXI_WR_NB: begin
            pending_nb++;
            fork
-@@ -960,7 +1006,26 @@
+@@ -1056,7 +1102,26 @@
            core_reset_pulse(int'(a));
          end
          OP_AXI_RESET: begin

@@ -278,7 +278,16 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      top_reg = dm.ADDR_TRK_GAIN
      window = dm.panel_addr(1, dm.CB_COEF + 3)
      accesses = [(0, top_reg, 0xA5C3_5252), (1, top_reg, 0x3C5A_0101), (0, window, 0x8765_4321),
-@@ -1205,6 +1263,454 @@
+@@ -672,7 +730,7 @@
+         sc.step(plan)
+     sc.check_counters(streams=(0, 3, 6))
+     same_address(sc, (dm.panel_addr(2, dm.CB_COEF + 5), dm.ADDR_REF_SEL, dm.ADDR_TRK_GAIN,
+-                      dm.panel_addr(1, dm.CB_PRBS + 3)))
++                      dm.panel_addr(1, dm.CB_PRBS + 3), dm.panel_addr(1, dm.CB_THRESHOLD)))
+     sc.end()
+     return sc
+ 
+@@ -1207,6 +1265,454 @@
      sc.end()
      return sc
  
@@ -731,9 +740,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +
 +
  
- RUNS = {
-     'workload': run_workload,
-@@ -1218,12 +1724,18 @@
+ # write and read of one address in progress together
+ 
+@@ -1241,12 +1747,18 @@
      'coef_write': run_coef_write,
      'backpressure': run_backpressure,
      'silent_slot': run_silent_slot,

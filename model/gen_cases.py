@@ -671,6 +671,8 @@ def run_reset_round_trip():
         plan = {panel: symbol_plan(sc, panel, 90, n, 0, 6, order=range(0, 8, 3)) for panel in range(dm.PANELS)}
         sc.step(plan)
     sc.check_counters(streams=(0, 3, 6))
+    same_address(sc, (dm.panel_addr(2, dm.CB_COEF + 5), dm.ADDR_REF_SEL, dm.ADDR_TRK_GAIN,
+                      dm.panel_addr(1, dm.CB_PRBS + 3)))
     sc.end()
     return sc
 
@@ -1394,6 +1396,27 @@ def run_silent_slot():
     small_lag(sc)
     sc.end()
     return sc
+
+
+# write and read of one address in progress together
+
+OP_SAME_ADDRESS = 0x30
+OP_SAME_ADDRESS_END = 0x31
+
+
+def same_address(sc, addresses):
+    """Each address written with its value inverted while a read of it is in progress, with the
+    read's address handshake one AXI cycle before, with and one after the write's."""
+    sc.sync()
+    for addr in addresses:
+        for offset in (-1, 0, 1):
+            old = sc.model.read(addr)[1]
+            data = old ^ 0xFFFF_FFFF
+            assert sc.model.write(addr, data) == dm.RESP_OKAY
+            new = sc.model.read(addr)[1]
+            sc.command(OP_SAME_ADDRESS, addr | (offset & 0xFF) << 16, data, old, new)
+            sc.budget += 120
+    sc.command(OP_SAME_ADDRESS_END)
 
 
 RUNS = {

@@ -78,6 +78,83 @@ check-fetch: check-tools
 	@$(CHECK_RUN) "check-fetch" $(CHECKS_BUILD)/fetch/sim.log \
 	  -- $(call CHECK_SIMULATE,$(CHECKS_BUILD)/fetch/files.f,fetch_tb)
 
+# Bad inputs of the testbench's sections, listed in tests/cases/bench_bad_inputs.txt. Each
+# line's patch goes onto a copy of rtl/, or of the ECO build's rtl/ for an eco: line, and its
+# run must end in BENCH FAIL and print the line's text. Then every run named there must end in
+# BENCH PASS on the sources as they are. own-checks takes the frozen lines, own-checks-eco the
+# eco: lines, and the target on its own takes both.
+BENCH_RULES_TABLE = tests/cases/bench_bad_inputs.txt
+BENCH_RULES_ECO_SOURCE = $(abspath $(or $(ECO_COPY),build/eco/src))
+BENCH_RULES_DIR = $(CHECKS_BUILD)/bench_rules
+
+.PHONY: check-bench-rules
+own-checks: check-bench-rules
+own-checks: BENCH_RULES_LINES ?= frozen
+own-checks-eco: export BENCH_RULES_LINES = eco
+
+# $(call bench_rules_files,FOLDER,RTL_ROOT,BENCH_ROOT): package first, macro models last
+bench_rules_files = { echo $(2)/rtl/common/dpa_pkg.sv; \
+  ls $(2)/rtl/common/*.sv $(2)/rtl/panel/*.sv $(2)/rtl/top/*.sv | grep -v '/dpa_pkg\.sv$$' | sort; \
+  ls $(2)/rtl/models/*.v | sort; echo $(3)/tb/dpa_tb.sv; } > $(1)/files.f
+
+# The bench prints BENCH PASS or BENCH FAIL as its last line, which becomes CHECK PASS or
+# CHECK FAIL here. Any other ending prints neither, so a bad input that crashes does not count
+# as caught. Arguments: the file list and the run.
+BENCH_RULES_SIM = log=$${1%/*}/sim.log; \
+  $(call CHECK_SIMULATE,$$1,dpa_tb) +test=$$2 > $$log 2>&1; status=$$?; cat $$log; \
+  last=$$(grep -v "^[[:space:]]*$$" $$log | tail -n 1); \
+  if [ "$$last" = "BENCH PASS" ] && [ $$status -eq 0 ]; then echo "CHECK PASS"; \
+  elif [ "$$last" = "BENCH FAIL" ]; then echo "CHECK FAIL: run $$2 ended in BENCH FAIL"; exit 1; \
+  else echo "run $$2 ended in neither BENCH PASS nor BENCH FAIL (simulator exit $$status)"; exit 2; fi
+
+check-bench-rules: check-tools
+	@test -f $(BENCH_RULES_TABLE) || { echo "FAIL  check-bench-rules: missing $(BENCH_RULES_TABLE)"; exit 1; }
+	@rm -rf $(BENCH_RULES_DIR)
+	@mkdir -p $(BENCH_RULES_DIR)
+	@if [ "$(or $(BENCH_RULES_LINES),all)" != frozen ] && grep -q '^[^#]*[[:space:]]eco:' $(BENCH_RULES_TABLE); then \
+	  $(MAKE) --no-print-directory eco-src || { echo "FAIL  check-bench-rules: make eco-src failed"; exit 1; }; fi
+	@status=0; count=0; number=0; : > $(BENCH_RULES_DIR)/runs.txt; \
+	while IFS= read -r line || [ -n "$$line" ]; do \
+	  number=$$((number + 1)); \
+	  case "$$line" in ''|'#'*) continue;; esac; \
+	  patch_file=$$(echo "$$line" | awk '{print $$1}'); \
+	  run=$$(echo "$$line" | awk '{print $$2}'); \
+	  text=$$(echo "$$line" | sed -E 's/^[[:space:]]*[^[:space:]]+[[:space:]]+[^[:space:]]+[[:space:]]*//; s/[[:space:]]+$$//'); \
+	  if [ -z "$$run" ] || [ -z "$$text" ]; then \
+	    echo "FAIL  check-bench-rules: line $$number of $(BENCH_RULES_TABLE) does not read PATCH_FILE RUN EXPECTED_TEXT"; \
+	    status=1; continue; fi; \
+	  case "$$run" in \
+	    eco:*) build=eco; run=$${run#eco:}; source=$(BENCH_RULES_ECO_SOURCE);; \
+	    *) build=frozen; source=$(CURDIR);; \
+	  esac; \
+	  case "$(or $(BENCH_RULES_LINES),all)" in all|$$build) ;; *) continue;; esac; \
+	  count=$$((count + 1)); \
+	  if [ ! -f tests/cases/$$patch_file ] || [ ! -f tests/cases/$$run/commands.hex ]; then \
+	    echo "FAIL  check-bench-rules: line $$number names a missing patch or run ($$patch_file, $$run)"; \
+	    status=1; continue; fi; \
+	  folder=$(BENCH_RULES_DIR)/bad_$$number; \
+	  mkdir -p $$folder; \
+	  cp -r $$source/rtl $$folder/rtl; \
+	  if ! patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --quiet -d $$folder \
+	      -i $(CURDIR)/tests/cases/$$patch_file; then \
+	    echo "FAIL  check-bench-rules: tests/cases/$$patch_file does not apply to $$source/rtl"; \
+	    status=1; continue; fi; \
+	  $(call bench_rules_files,$$folder,$$folder,$$source); \
+	  $(CHECK_RUN) "check-bench-rules, bad input $$patch_file ($$build run $$run)" $$folder/bench.log \
+	    --bad "$$text" -- sh -c '$(BENCH_RULES_SIM)' sh $$folder/files.f $$run || status=1; \
+	  echo "$$build $$run $$source" >> $(BENCH_RULES_DIR)/runs.txt; \
+	done < $(BENCH_RULES_TABLE); \
+	if [ $$count -eq 0 ]; then \
+	  echo "FAIL  check-bench-rules: no $(or $(BENCH_RULES_LINES),all) line in $(BENCH_RULES_TABLE)"; exit 1; fi; \
+	sort -u $(BENCH_RULES_DIR)/runs.txt | { failed=0; while read -r build run source; do \
+	  folder=$(BENCH_RULES_DIR)/$${build}_$$run; \
+	  mkdir -p $$folder; \
+	  $(call bench_rules_files,$$folder,$$source,$$source); \
+	  $(CHECK_RUN) "check-bench-rules ($$build run $$run)" $$folder/bench.log \
+	    -- sh -c '$(BENCH_RULES_SIM)' sh $$folder/files.f $$run || failed=1; \
+	done; exit $$failed; } || status=1; \
+	exit $$status
+
 # Cell models for the netlist simulations: the kit's models, as they are for RVT and renamed
 # for LVT and SLVT, written outside the repository.
 CELL_MODEL_SOURCES = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))

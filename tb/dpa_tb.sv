@@ -960,6 +960,102 @@ module dpa_tb;
     $display("ref_sel_rewrite: case %0d, allowed sequences left %b, selection %02h", sel_case, sel_paths, selection);
   endtask
 
+  // write and read of one address in progress together
+  localparam logic [7:0] OP_SAME_ADDRESS = 8'h30;
+  localparam logic [7:0] OP_SAME_ADDRESS_END = 8'h31;
+
+  // handshakes at the ports, in AXI cycles
+  longint unsigned axi_cycle = 0;
+  longint unsigned aw_handshake = 0;
+  longint unsigned b_handshake = 0;
+  longint unsigned ar_handshake = 0;
+  longint unsigned r_handshake = 0;
+
+  always @(posedge axi_sample) begin
+    axi_cycle++;
+    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid)
+      aw_handshake = axi_cycle;
+    if (s_axi_bvalid && s_axi_bready)
+      b_handshake = axi_cycle;
+    if (s_axi_arvalid && s_axi_arready)
+      ar_handshake = axi_cycle;
+    if (s_axi_rvalid && s_axi_rready)
+      r_handshake = axi_cycle;
+  end
+
+  int same_collisions = 0;
+  int same_old = 0;
+  int same_new = 0;
+  int same_errors = 0;
+
+  task automatic same_error(input string message);
+    same_errors++;
+    report(message);
+  endtask
+
+  // Offset is the read's address handshake minus the write's, in AXI cycles. Both channels
+  // are idle at the start, so each ready follows its valid by one AXI cycle and presenting the
+  // later request that many AXI cycles later gives the offset.
+  task automatic same_address(input logic [15:0] addr, input logic [31:0] wdata, input logic [31:0] old_value,
+                              input logic [31:0] new_value, input int offset);
+    logic [31:0] data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    logic write_done;
+    logic read_done;
+    longint seen_offset;
+    logic together;
+    while (write_busy || read_busy)
+      fall();
+    to_axi_slot();
+    fork
+      begin
+        if (offset < 0)
+          repeat (-2 * offset) fall();
+        axi_write(addr, wdata, 4'hF, write_resp, write_done);
+      end
+      begin
+        if (offset > 0)
+          repeat (2 * offset) fall();
+        axi_read(addr, data, read_resp, read_done);
+      end
+    join
+    reads_checked++;
+    writes_checked++;
+    if (!write_done || !read_done) begin
+      same_error($sformatf("same address %04h: write or read never completed", addr));
+      return;
+    end
+    if (write_resp !== OKAY || read_resp !== OKAY)
+      same_error($sformatf("same address %04h: write response %0d, read response %0d", addr, write_resp, read_resp));
+
+    seen_offset = longint'(ar_handshake) - longint'(aw_handshake);
+    together = (ar_handshake >= aw_handshake && ar_handshake < b_handshake)
+               || (aw_handshake > ar_handshake && aw_handshake < r_handshake);
+    if (seen_offset != offset)
+      same_error($sformatf("same address %04h: read address handshake %0d AXI cycles after the write's, expected %0d",
+                           addr, seen_offset, offset));
+    if (together)
+      same_collisions++;
+
+    if (data === old_value)
+      same_old++;
+    else if (data === new_value)
+      same_new++;
+    else
+      same_error($sformatf("same address %04h: read gave %08h with a write of %08h in progress, expected the old %08h or the new %08h",
+                           addr, data, wdata, old_value, new_value));
+    $display("%0d: same address %04h, read %0d AXI cycles after the write, %s, read %08h (old %08h, new %08h)",
+             cycle, addr, seen_offset, together ? "together" : "apart", data, old_value, new_value);
+  endtask
+
+  task automatic same_address_end();
+    if (same_collisions == 0)
+      same_error("no write and read of one address were in progress together");
+    $display("SECTION axi_same_address %s collisions=%0d old=%0d new=%0d", same_errors == 0 ? "PASS" : "FAIL",
+             same_collisions, same_old, same_new);
+  endtask
+
   task automatic fail_now(input string message);
     report(message);
     $display("BENCH FAIL");
@@ -1228,6 +1324,10 @@ module dpa_tb;
           else
             $display("SECTION ref_sel_rewrite FAIL collisions=%0d errors=%0d", sel_collisions, sel_errors);
         end
+        OP_SAME_ADDRESS:
+          same_address(a[15:0], b, c, d, int'($signed(a[23:16])));
+        OP_SAME_ADDRESS_END:
+          same_address_end();
         OP_END: begin
           for (int j = 0; j < PANELS; j++) begin
             if (!source_done[j])
