@@ -10,6 +10,7 @@ include flow/eco/eco.mk
 -include scripts/checks.mk
 include flow/handoff.mk
 include tools/equiv_rtl.mk
+include tests/equiv/mutants.mk
 
 # the landing test, as the README names it
 test:
@@ -19,8 +20,9 @@ test:
 # the sign-off command on each level, the project's own checks and flat timing
 # on both builds, the hold cells' pin access, and the proof of the product
 # registers that stands beside the sign-off's comparison of them over random
-# cycles. Every step runs, and the target fails if any of them failed. The
-# hand-off set is make handoff. The two partitions are signed off side by side
+# cycles, and the proof that the partition's surviving mutant is unobservable.
+# Every step runs, and the target fails if any of them failed. The hand-off set
+# is make handoff. The two partitions are signed off side by side
 # and the tops one after the other, so 7 jobs a run keep the 15 cores busy.
 SIGNOFF_JOBS ?= 7
 
@@ -36,4 +38,5 @@ signoff:
 	$(MAKE) -k check-panel own-checks check-flat check-hold-cells $(SIGNOFF_PANEL_CHECKS) || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
 	$(MAKE) equiv-products || status=1; \
+	$(MAKE) equiv-mutants || status=1; \
 	exit $$status
