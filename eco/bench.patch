@@ -35,7 +35,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Runs
  ====
  
-@@ -153,6 +171,41 @@
+@@ -169,6 +187,49 @@
                         group and one with two groups apart are skipped. A lag sum below its
                         minimum, found while the third pass reads, followed at once by another
                         stream's estimate on the same partition.
@@ -70,6 +70,14 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +                       AXI cycle before an AXI reset, twice. The first read, in the first cycle
 +                       after the reset, returns the old or the new value, and the next slot's
 +                       skips and a later read follow the value that it returned.
++                       Section ``stream_thresholds``, at the end: all eight streams of every
++                       partition open slot 70 at ``THRESHOLD`` 6, with PRB 0 at exactly 6 and
++                       a later PRB at 7 (PRB 1 + stream, so group 0 or group 1). ``THRESHOLD``
++                       9 is then written in mid-slot, which the slot must ignore, so PRB 9 at
++                       8 in the next symbol still skips group 1. Both halves of groups 0 and 1
++                       of every stream are read, and the section prints
++                       ``SECTION stream_thresholds PASS reads=N samples=M errors=0``, or FAIL
++                       with any mismatch of its own reads and samples or a short read count.
 +``eco_round_trip``     ECO build only. ``reset_round_trip`` with the ECO model, in which word    Late
 +                       0x40 reads back the four bits written to it. Section                      change
 +                       ``axi_same_address`` also takes ``THRESHOLD`` of partition 1, whose
@@ -77,7 +85,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =====================  ========================================================================  ==========
  
  Review items R8 and R9 concern routing and IR drop and are not covered here, and neither is the
-@@ -169,7 +222,8 @@
+@@ -188,7 +249,8 @@
  * Whether one of the repeated writes actually falls between the tracker's read and write of
    ``COEF``. The start times are spread over one write and read-back period, but the bench
    cannot see the window.
@@ -140,7 +148,35 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
    // write address without data, with an optional core reset meanwhile
    task automatic address_only(input logic [15:0] addr, input logic [31:0] data, input int hold,
                                input logic with_reset);
-@@ -983,6 +1019,16 @@
+@@ -1056,6 +1092,27 @@
+              same_collisions, same_old, same_new);
+   endtask
+ 
++  // thresholds of every stream, judged from the slot's opening
++  localparam logic [7:0] OP_STREAM_THRESHOLDS = 8'h32;
++  localparam logic [7:0] OP_STREAM_THRESHOLDS_END = 8'h33;
++
++  int thr_errors_before = 0;
++  int thr_reads_before = 0;
++  int thr_samples_before = 0;
++
++  // The section's own reads are counted against the generator's number, so that a section cut
++  // short cannot pass.
++  task automatic stream_thresholds_end(input int expected_reads);
++    int section_errors;
++    int section_reads;
++    section_reads = reads_checked - thr_reads_before;
++    if (section_reads != expected_reads)
++      report($sformatf("stream_thresholds: %0d reads checked, expected %0d", section_reads, expected_reads));
++    section_errors = errors - thr_errors_before;
++    $display("SECTION stream_thresholds %s reads=%0d samples=%0d errors=%0d", section_errors == 0 ? "PASS" : "FAIL",
++             section_reads, samples_checked - thr_samples_before, section_errors);
++  endtask
++
+   task automatic fail_now(input string message);
+     report(message);
+     $display("BENCH FAIL");
+@@ -1126,6 +1183,16 @@
            checked_write(a[15:0], b, c[3:0], c[9:8]);
          OP_AXI_RD:
            checked_read(a[15:0], b, c, d[1:0]);
@@ -157,7 +193,7 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
          OP_AXI_WR_NB: begin
            pending_nb++;
            fork
-@@ -1056,7 +1102,26 @@
+@@ -1199,7 +1266,26 @@
            core_reset_pulse(int'(a));
          end
          OP_AXI_RESET: begin
@@ -185,3 +221,17 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
              fork
                automatic logic [31:0] fc = c;
                begin
+@@ -1328,6 +1414,13 @@
+           same_address(a[15:0], b, c, d, int'($signed(a[23:16])));
+         OP_SAME_ADDRESS_END:
+           same_address_end();
++        OP_STREAM_THRESHOLDS: begin
++          thr_errors_before = errors;
++          thr_reads_before = reads_checked;
++          thr_samples_before = samples_checked;
++        end
++        OP_STREAM_THRESHOLDS_END:
++          stream_thresholds_end(int'(a));
+         OP_END: begin
+           for (int j = 0; j < PANELS; j++) begin
+             if (!source_done[j])

@@ -287,7 +287,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      sc.end()
      return sc
  
-@@ -1207,6 +1265,454 @@
+@@ -1397,6 +1455,503 @@
      sc.end()
      return sc
  
@@ -323,7 +323,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    Stream 7 follows with group 2 across PRB 16, a group continued from two slots
 +    earlier in a reopened bank after a slot of misses, a late skip over a stale SRAM word and a
 +    section going back within a group. With the tracker off, the run closes with the review
-+    cases L8 (slots 40 to 49), L5 (slot 50) and L10 (slots 60 to 64).
++    cases L8 (slots 40 to 49), L5 (slot 50) and L10 (slots 60 to 64), and with a mid-slot skip
++    on all eight streams of every partition (slot 70).
 +    """
 +    sc = Scenario('eco_skip', seed=111)
 +    rng = random.Random(111)
@@ -546,6 +547,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    section_thr_window(sc)
 +    section_split_group(sc)
 +    section_thr_axi_reset(sc)
++    section_stream_thresholds(sc)
 +    sc.end()
 +    return sc
 +
@@ -739,10 +741,57 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 +    sc.check_counters(panels=(panel,), streams=(stream,))
 +
 +
++
++OP_STREAM_THRESHOLDS = 0x32
++OP_STREAM_THRESHOLDS_END = 0x33
++
++
++def section_stream_thresholds(sc):
++    """Every stream of every partition keeps the threshold of its slot's opening.
++
++    Slot 70 opens at THRESHOLD 6 with an exponent of exactly 6 in PRB 0 and 7 in PRB 1 + stream,
++    so group 0 skips late for streams 0 to 4 and group 1 for streams 5 to 7. THRESHOLD 9 is
++    written after the slot opened, and PRB 9 at 8 in the next symbol must still skip group 1.
++    On panel 0 stream 0 is the reference and carries the same exponents.
++    """
++    panels = range(dm.PANELS)
++    streams = range(dm.STREAMS)
++    offsets = {panel: 60 for panel in panels if panel}
++    sc.sync()
++    sc.command(OP_STREAM_THRESHOLDS)
++    start = len(sc.commands)
++
++    def slot_step(symbol, first, count, exponents):
++        plan = {panel: [exponent_section(sc, panel, stream, 70, symbol, first, count, exponents(stream))
++                        for stream in streams] for panel in panels}
++        sc.step(plan, offsets=offsets)
++
++    for panel in panels:
++        sc.write(dm.panel_addr(panel, dm.CB_THRESHOLD), 6)
++    slot_step(0, 0, 12, lambda stream: {0: 6, 1 + stream: 7})
++    sc.barrier()
++    for panel in panels:
++        sc.write(dm.panel_addr(panel, dm.CB_THRESHOLD), 9)
++    slot_step(1, 6, 6, lambda stream: {9: 8})
++
++    sc.sync()
++    for panel in panels:
++        partition = sc.model.partitions[panel]
++        for stream in streams:
++            bank = partition.parity[stream]
++            expected = {0: 6, 1: 6} if stream < 5 else {0: 0, 1: 12}
++            assert skip_counts(sc, panel, stream, bank) == expected, (panel, stream)
++            for group in (0, 1):
++                for half in (0, 1):
++                    sc.read(dm.acc_addr(panel, bank, stream, group, half))
++
++    reads = sum(1 for command in sc.commands[start:] if command[0] == OP_AXI_RD)
++    sc.command(OP_STREAM_THRESHOLDS_END, reads)
++
  
  # write and read of one address in progress together
  
-@@ -1241,12 +1747,18 @@
+@@ -1431,12 +1986,18 @@
      'coef_write': run_coef_write,
      'backpressure': run_backpressure,
      'silent_slot': run_silent_slot,
