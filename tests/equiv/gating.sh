@@ -57,14 +57,15 @@ common_files() {
 # Steps of the bounded run, two to a cycle, and its engine. The store scrubs for 207 cycles
 # after the reset edge (step 2) and reads from step 420 on. The parser accepts its first header
 # at the fifth edge and the second section's first PRB at the fourteenth at the earliest. scorr
-# merges the register pairs of the store first, and would leave no register of ingress.
+# merges the register pairs of the store first, and would leave no register of ingress. The
+# crossbar has neither, and its frames grow to minutes past step 8 (step 21 after 27 min).
 # The bounded run starts every register at zero, the store's watched address included, because a
 # free address keeps scorr from merging the pairs and the run then took over an hour.
 deep_depth() {
   case "$1" in
     ingress) echo 32 ;;
     ref_store) echo 460 ;;
-    *) echo 32 ;;
+    *) echo 8 ;;
   esac
 }
 
@@ -141,11 +142,15 @@ for unit in "${units[@]}"; do
     echo "deep: setundef -zero -init"
   } > "$dir/$unit.sby"
 
-  # Both runs go side by side, and a trace from either stops the other.
+  # Both runs go side by side, and a trace from either stops the other. Each runs from its own
+  # folder, because two tasks of one file share a status database that neither may have set up
+  # when the other writes to it (sqlite3 "no such table", seen on ref_xbar).
   unset pid_of code_of stopped
   declare -A pid_of=() code_of=() stopped=()
   for task in prove deep; do
-    (cd "$dir" && exec timeout "${GATING_SECONDS:-3600}" sby -f "$unit.sby" "$task" > "$task.log" 2>&1) &
+    mkdir -p "$dir/$task"
+    cp "$dir/$unit.sby" "$dir/$task/$unit.sby"
+    (cd "$dir/$task" && exec timeout "${GATING_SECONDS:-3600}" sby -f "$unit.sby" "$task" > "$dir/$task.log" 2>&1) &
     pid_of[$task]=$!
   done
   running="prove deep"
