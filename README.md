@@ -10,24 +10,31 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.2 at commit e5c7e74.** Release 1.2 sizes the partition outline again at the
-specified 54% utilization of release 1.1's recovered design. The partition is 8.64 um shorter,
-103.14 x 171.72 um (17,711 um2, 54.1% as routed), and the die 471.204 x 287.01 um (135,240 um2,
-1.64:1, channels of 10.044 um), with pins, SRAM places relative to the core, power grid rules,
-clock structure and the release 1.1 measures kept (floorplan document, Partition outline of
-release 1.2, with its review cases O1 to O17 in doc/design_review.rst). In the shorter die the
-clock trees bound their leaf clusters (32 sinks in the partition, 64 at the top), the top's tree
-keeps to LVT buffers, the late change passes over scan peers on near-critical paths, and the
-top's port buffers are held through repair (runs/outline-1.rst). The floorplan checks hold 54 +- 2%
-again, `make signoff` reads the frozen partition's final netlist for its scan and SLVT checks and
-runs the hold cells' check, and the gating proofs of `ingress` and `ref_store` fail on bad inputs
-with both corners closed (runs/equiv-gating-2.rst). `make signoff` from a clean checkout of
-e5c7e74, laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the
-release bars on all four levels and passed every own check of both builds, flat timing on both
-builds and the product proofs (runs/make-signoff-7.rst); `make handoff` then ran in that clone,
-and the landing test passed in a clean clone of d8c65ea, which states the release. The candidate run of 38d271f had
-given the same layouts but stopped at a bad input of the patched build's floorplan check
-(runs/make-signoff-6.rst). Commits after e5c7e74 change the records only.
+**Status: release 1.2.1 at commit fca083b.** Release 1.2.1 keeps the layouts of release 1.2 and
+closes its verification holes. The three ordering rules of the interface document that had no
+bench run are sections of existing runs, each counting the collisions it made and failing on an
+RTL bad input in `make check-bench-rules` (runs/bench-rules-1.rst). Of release 1.2's two
+surviving mutants, `ingress.sv:428` is proved unobservable at the partition's ports by `make
+equiv-mutants`, and `accum.sv:85` turned out to be observable and is caught by the new section
+`stream_thresholds` of the late change's `eco_skip` (runs/mutant-proofs-1.rst). The gating
+proofs run a bounded check past the store's scrub and the parser's first sections, so late
+faults fail with a trace (runs/equiv-gating-3.rst). The floorplan checks' below-band bad input
+is an outline sized at 50%, the hold cells' check runs in the team's layout tool with a bad
+input for each of its verdicts (runs/hold-cells-1.rst), and the rise of the top's hold buffers
+is traced to its paths (runs/hold-buffers-1.rst). The RTL did not change. `make signoff` from a
+clean checkout of fca083b, laid out as CI lays it with the locked limits beside it, gave SIGNOFF
+PASS with the release bars on all four levels, with all four DEFs byte-equal to release 1.2's,
+and passed every own check of both builds, flat timing on both builds, the product proofs and
+the mutant proof (runs/make-signoff-8.rst). `make handoff` was not run again, since the layouts
+are those of release 1.2. The landing test follows in a clean clone of the commit that states the
+release (runs/make-signoff-8.rst). Commits after fca083b change the records, but for one commit
+to the gating proofs' script (995b64c), which `make signoff` does not run.
+
+Release 1.2 stays at commit e5c7e74 (runs/make-signoff-7.rst), with the same layouts. Release
+1.2 sized the partition outline again at the specified 54% utilization of release 1.1's
+recovered design: 103.14 x 171.72 um (17,711 um2, 54.1% as routed), and the die 471.204 x
+287.01 um (135,240 um2, 1.64:1, channels of 10.044 um), with the floorplan document's Partition
+outline of release 1.2 and review cases O1 to O17 (runs/outline-1.rst).
 
 Release 1.1 stays at commit bc39d5a (runs/make-signoff-5.rst), release 1.0.1 at e68a4df
 (runs/make-signoff-3.rst) and release 1.0 at b67c322. Each is rebuilt by `make signoff` in a clean
@@ -58,12 +65,15 @@ is rebuilt unchanged by `make`.
 ## Targets and results
 
 Release 1.2 figures are from the release run of commit e5c7e74 (runs/make-signoff-7.rst), whose
-layouts are byte-equal to those of the candidate run of 38d271f (runs/make-signoff-6.rst); release 1.1
+layouts are byte-equal to those of the candidate run of 38d271f (runs/make-signoff-6.rst). The
+release run of 1.2.1 (fca083b, runs/make-signoff-8.rst) gave byte-equal layouts and every figure
+of its four reports the same, but for the mutants, the branch coverage of the tops and the
+bench's simulation time, so its figures stand in the last column beside release 1.2's; release 1.1
 figures are from the second run of commit bc39d5a (runs/make-signoff-5.rst). Where a cell gives
 two values, the first is the frozen design and the second the late change (ECO). Power is the
 sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
 
-| target | specification | release 1.1 | release 1.2 (e5c7e74) |
+| target | specification | release 1.1 | release 1.2 (e5c7e74) and 1.2.1 (fca083b) |
 | --- | --- | --- | --- |
 | core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +26.2 / +14.7 ps; hold +3.4 / +3.6 ps | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps |
 | core clock, partition, shift | 10 ns | setup +2,537.9 / +2,535.2 ps | setup +2,537.3 / +2,536.0 ps |
@@ -85,18 +95,22 @@ sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views
 | IR drop | 0.5% in the partition, 2.5% at the top | partition 0.28% / 0.36%, top 2.20% / 2.20% | partition 0.21% / 0.21%, top 2.14% / 2.14% |
 | SLVT share | at most 25% of cells per level | partition 3.53% (placed netlist) / 3.93%, top 1.10% | partition 3.81% / 4.19% (final netlists), top 1.45% |
 | reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 cycles, 11 with all four and a capture write |
-| mutants | bars of the sign-off command | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 / 30/30, 20/20 |
-| coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.1% | partition 100%, 99.5% / 100%, 99.5%; top 97.4%, 96.1% / 97.5%, 96.3% |
+| mutants | bars of the sign-off command | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both | release 1.2: partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 / 30/30, 20/20. Release 1.2.1: partition 30/30, 19/20 / 30/30, 19/20 (the survivor proved unobservable); top 30/30, 20/20 / 30/30, 20/20 |
+| coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.1% | partition 100%, 99.5% / 100%, 99.5%; top 97.4%, 96.1% / 97.5%, 96.3%; release 1.2.1 top branches 96.2% / 96.4% |
 | drc | no violation | drc passed on all four levels | drc passed on all four levels |
 
 Open and noticed (tb/pending is empty):
 
-* Two mutants survive, each with its reason in the sign-off runs. In the frozen partition
-  `ingress.sv:428` (`prb_valid` stuck at 1, at line 360 before the clock gates) is not observable at the ports: its only reader also
-  needs a held reference response, which implies a non-empty queue. In the patched partition
-  `accum.sv:85` (the reset of the per-stream threshold copies) is not observable either, since
-  after a core reset every stream's first PRB carries `slot_open` and loads its copy before it
-  is used.
+* One mutant survives in the control draw of both partitions, `ingress.sv:428` (`prb_valid`
+  stuck at 1). `make equiv-mutants` proves it unobservable at the partition's ports by
+  k-induction on a miter of the start cluster (ingress, reference buffer, start logic) with the
+  invariant that every held reference response has its queue entry, and the same proof fails
+  with a trace on `prb_valid` stuck at 0 (runs/mutant-proofs-1.rst). The proof assumes at
+  power-up that a held response implies a queued PRB, as the sign-off's start of zeros does.
+  Before any reset the mutant can differ from another power-up state, which the interface
+  leaves undefined. Release 1.2's other survivor, `accum.sv:85` in the patched partition, was
+  not a lost reset but stream 5's threshold copy never loaded, which is observable. The late
+  change's `eco_skip` now ends with section `stream_thresholds`, which catches it.
 * The sign-off's RTL comparison of each partition is not a full proof. It leaves 50 register
   bits of the frozen partition and 53 of the patched one to 64 random runs of 20,000 cycles
   (`not a full proof: 50 of 33738 compare points rest on 20000 random cycles`): the middle bits
@@ -108,31 +122,40 @@ Open and noticed (tb/pending is empty):
   thus proved. The sign-off's note stays, the scan path of these registers rests on the scan
   shift simulation, and the check runs in `make signoff` but not in `make test`.
 * The floorplan margins are small. The die's ratio of 1.642 is 0.008 under the 1.65 that the
-  top's floorplan check allows, and in that check the bad input with release 1.1's outline fails
-  by 0.35 points only (51.7% against 52%), so about 65 um2 more cells would let it pass and the
-  check would then fail on its own bad input. The partition's global route leaves one overflow
-  edge (none in release 1.1); the router ends with no marker.
+  top's floorplan check allows. The floorplan checks' below-band bad input is now one outline of
+  103.14 x 191.16 um, sized at 50% for the patched partition at its cell area goal, which gives
+  48.6% and 49.3% on the release 1.2 layouts and 47.6% placed, in place of release 1.1's outline
+  that failed by 0.35 points. The partition's global route leaves one overflow edge (none in
+  release 1.1); the router ends with no marker.
 * The tree builder's response to the bound on its leaf clusters is not monotonic, and we did not
   find why: in the partition 26, 40 and 48 sinks gave 690 to 750 leaves and 32 and 64 gave about
   500, and at the top 32 gave 826 leaves. The bounds of 32 and 64 were taken from those trials
   (runs/outline-1.rst).
 * Hold at sign-off is thinner than in release 1.0.1: +4.1 ps in the partition (7.5) and +7.0 ps
   at the top (9.1), since hold repair stops where each end meets the flow's margin. The margins
-  themselves are unchanged.
-* The gating proofs of `ingress` and `ref_store` (`tests/equiv/gating.sh`) reach only the reset
-  edge and two edges after it in their base case. A fault that shows later, on the store's read
-  path after its 207-cycle scrub or in the parser once beats flow, ends as an undecided proof,
-  which the script reports as a failure without a trace. The SRAM model's clock pin is not
-  compared as a signal, and the equivalence checker of `tools/equiv_gating.sh` leaves both units
-  undecided (runs/equiv-gating-2.rst). Two of the top's mutants fell in gate enables and were
-  proved equivalent by the sign-off command.
+  themselves are unchanged. The top's hold buffers rose from 1,162 to 1,543 in the shorter die,
+  at FF: 156 more on the reference store's SRAM write data, whose 50 ps library hold follows an
+  SRAM clock about 45 ps behind the capture's write registers, with fewer setup repair buffers
+  on those wires than in release 1.1, and 81, 69 and 65 more on partition outputs, partition
+  inputs and the AXI register file. Nothing was changed for it (runs/hold-buffers-1.rst).
+* The gating proofs (`tests/equiv/gating.sh`) now run a bounded check from an all-zero
+  power-up beside each induction: 460 steps for `ref_store`, past its 207-cycle scrub, 32 for
+  `ingress`, to the second section's first PRB, and 8 for `ref_xbar`. Two new bad inputs fail
+  there with traces at steps 420 and 20, where the induction alone ended undecided
+  (runs/equiv-gating-3.rst). The bounded check starts from one power-up state and watches SRAM
+  word 0 only, so a late fault that needs another start or another word, or a parser fault that
+  first shows after 16 cycles, still ends undecided. Two changes to the script, the crossbar's
+  depth and a race between its two tasks, came after the release commit. The SRAM model's clock
+  pin is not compared as a signal, and the equivalence checker leaves these units undecided
+  (runs/equiv-gating-2.rst). make signoff does not run these proofs.
 * The first release run of bc39d5a failed because an RTL read inside the sign-off command's
   mutants check of `dpa_top_eco` stalled for 45 minutes; the same read took under a minute
   alone and in every other run, and the cause is not known (runs/make-signoff-5.rst).
-* The hold cells' pin access check (`make check-hold-cells`) runs in `make signoff`. Its bad
-  input fails only through the router's markers, so its checks of access points and of both
-  orientations were not seen to fail, and it routes its block in OpenROAD; the team's layout
-  tool was not tried for it.
+* The hold cells' pin access check (`make check-hold-cells`) runs in `make signoff`, now in the
+  team's layout tool, with a bad input for each verdict: blocked pins (router markers), a row
+  without M2 tracks (no access point) and an LVT variant placed N only (runs/hold-cells-1.rst).
+  Obstructions over a pin did not remove its access points in that tool, hence the row without
+  tracks. The new bad inputs were not run in OpenROAD.
 * The breakdown gives logic no unit, because synthesis flattens it, and its power figures rest
   on the workload of release 1.0.1 at TT.
 * The late change's review cases L5, L8 and L10 are sections at the end of the run `eco_skip`,
@@ -144,9 +167,13 @@ Open and noticed (tb/pending is empty):
   partition, 279 of 1,392 at the top, runs/make-signoff-7.rst).
 * Power and IR drop rest on typical-only SRAM views and are estimates; so are all paths through
   the SRAMs (integration notes).
-* Three ordering rules of the interface document have no bench run (an `ACC` read of an open
-  bank while it is written, an AXI write and read of one address together, `REF_SEL` written
-  again before a change completes).
+* The three ordering rules of the interface document that had no bench run are sections of
+  existing runs: `acc_open_bank` in `full_scale`, `axi_same_address` in `reset_round_trip`
+  (`eco_round_trip` in the late change, with the threshold word) and `ref_sel_rewrite` in
+  `ref_order`. Each counts the collisions it made, fails without one, and fails on an RTL bad
+  input in `make check-bench-rules` (runs/bench-rules-1.rst). The `REF_SEL` rewrites are made
+  with the sources idle, not while beats pass, `MISSES` and `PRBS` are not read in that
+  section, and the same-address reads run with the tracker off.
 
 ## Building and testing
 
@@ -166,7 +193,9 @@ describes. `make signoff` builds everything, runs `signoff run` on all four leve
 (`scripts/signoff_levels.sh`, with `--release` when tb/pending is empty), and the project's
 own checks and flat timing on both builds (`make own-checks check-flat own-checks-eco`, the
 frozen partition's scan and SLVT checks on its final netlist), the hold cells' pin access
-(`make check-hold-cells`) and the product proof (`make equiv-products`), with 7 sign-off jobs a run by default. `make equiv-products` proves the product registers of both
+(`make check-hold-cells`), the product proof (`make equiv-products`) and the proof of the
+surviving mutant (`make equiv-mutants`), with 7 sign-off jobs a run by default. The own checks
+include `make check-bench-rules`, which runs the bench sections' bad inputs. `make equiv-products` proves the product registers of both
 final netlists, and `make equiv-top-rtl` proves the top RTL of release 1.0 and of the checkout
 equal (tools/README.rst).
 
