@@ -67,4 +67,12 @@ sections add about 1.5 s.
 Landing test
 ------------
 
-The landing test runs in a clean clone of the commit that states the release, as in release 1.2.
+The landing test (``bash .ci/run``, with CI=true, no standard input and an environment of PATH
+alone, so with no HOME) ran in a clean clone of commit 5cb4e01, which states the release, beside
+a copy of the locked limits, with the machine otherwise idle, from 00:04 to 00:15. It passed its
+12 steps in 11 min 8 s (668 s), the top's mutants taking all of it::
+
+  PASS  function_panel (472 s)
+  PASS  function_panel_eco (632 s)
+  PASS  mutants_top (668 s)
+  12 passed, 0 failed

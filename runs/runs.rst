@@ -398,7 +398,7 @@ core.
      - 54.1% and 55.0% in the partitions; DEFs byte-equal to make-signoff-6
    * - make-signoff-8, release 1.2.1 run in a clean clone of fca083b
      - all four levels
-     - SIGNOFF PASS with --release on each; own checks of both builds, flat timing, product proofs and the mutant proof passed (86 PASS lines); make handoff not rerun, layouts unchanged; landing test in the record
+     - SIGNOFF PASS with --release on each; own checks of both builds, flat timing, product proofs and the mutant proof passed (86 PASS lines); make handoff not rerun, layouts unchanged; landing test passed in a clean clone of 5cb4e01 (12 steps, 11 min 8 s)
      - sign-off +24.8, +13.3, +41.0, +41.0
      - 0
      - sign-off +4.1, +4.2, +7.0, +7.0

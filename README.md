@@ -26,7 +26,7 @@ clean checkout of fca083b, laid out as CI lays it with the locked limits beside 
 PASS with the release bars on all four levels, with all four DEFs byte-equal to release 1.2's,
 and passed every own check of both builds, flat timing on both builds, the product proofs and
 the mutant proof (runs/make-signoff-8.rst). `make handoff` was not run again, since the layouts
-are those of release 1.2. The landing test follows in a clean clone of the commit that states the
+are those of release 1.2. The landing test passed in a clean clone of 5cb4e01, which states the
 release (runs/make-signoff-8.rst). Commits after fca083b change the records, but for one commit
 to the gating proofs' script (995b64c), which `make signoff` does not run.
 
@@ -173,7 +173,13 @@ Open and noticed (tb/pending is empty):
   `ref_order`. Each counts the collisions it made, fails without one, and fails on an RTL bad
   input in `make check-bench-rules` (runs/bench-rules-1.rst). The `REF_SEL` rewrites are made
   with the sources idle, not while beats pass, `MISSES` and `PRBS` are not read in that
-  section, and the same-address reads run with the tracker off.
+  section, and the same-address reads run with the tracker off. The sign-off command notes that
+  the patched partition's bench runs took 49 s and the patched top's 40 s in the release run,
+  beside other jobs, and that over 40 s makes its gate-level and mutant checks slow.
+* The hold classes' script (`scripts/hold_classes.tcl`) counted only BUF hold buffers and now
+  counts the HB ones too. Its partition step stops at an undefined procedure after writing its
+  chains, before the partition's clock figure that only its budgets step reads
+  (runs/hold-buffers-1.rst).
 
 ## Building and testing
 
@@ -181,8 +187,8 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit d8c65ea
-with no HOME it passed its 12 steps in 11 min 27 s (runs/make-signoff-7.rst).
+CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit 5cb4e01
+with no HOME it passed its 12 steps in 11 min 8 s (runs/make-signoff-8.rst).
 
 `make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
 SDC) into `build/`, which should be a link to a folder outside the checkout, and the two layout
