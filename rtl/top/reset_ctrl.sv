@@ -49,7 +49,10 @@ module reset_ctrl (
   // leaves the core reset no earlier than any unit it can reach.
   always_ff @(posedge s_axi_aclk) begin
     axi_core_rst_n <= regs_rst_n;
-    axi_rst_n <= axi_sync_n;
   end
+
+  // The AXI reset clears the slave straight from the synchronizer, so every AXI output is low
+  // from the first rising edge of s_axi_aclk inside an AXI reset.
+  assign axi_rst_n = axi_sync_n;
 
 endmodule
