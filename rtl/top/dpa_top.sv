@@ -146,7 +146,7 @@ module dpa_top (
   logic [35:0]   fetch_prb;
   logic [3:0]    fetch_rsp_valid;
   logic [3:0]    fetch_rsp_hit;
-  logic [1023:0] fetch_rsp_data;
+  logic [863:0]  fetch_rsp_data;
   logic [3:0]    event_valid;
   logic [11:0]   event_stream;
   logic [3:0]    event_bank;
@@ -240,7 +240,7 @@ module dpa_top (
       .fetch_prb       (fetch_prb[9*j +: 9]),
       .fetch_rsp_valid (fetch_rsp_valid[j]),
       .fetch_rsp_hit   (fetch_rsp_hit[j]),
-      .fetch_rsp_data  (fetch_rsp_data[256*j +: 256]),
+      .fetch_rsp_data  (fetch_rsp_data[216*j +: 216]),
       .event_valid     (event_valid[j]),
       .event_stream    (event_stream[3*j +: 3]),
       .event_bank      (event_bank[j]),

@@ -70,7 +70,7 @@ module panel_station (
   output logic [8:0]   fetch_prb,
   input  logic         fetch_rsp_valid,
   input  logic         fetch_rsp_hit,
-  input  logic [255:0] fetch_rsp_data,
+  input  logic [215:0] fetch_rsp_data,
 
   // tracker side
   output logic         event_valid,
@@ -264,10 +264,15 @@ module panel_station (
     end
   end
 
+  // The partition reads bits [215:0] of the reference word; its pins [255:216] are tied low.
+  logic [215:0] rsp_word;
+
   always_ff @(posedge clk) begin
     ref_rsp_hit <= fetch_rsp_hit;
-    ref_rsp_data <= fetch_rsp_data;
+    rsp_word <= fetch_rsp_data;
   end
+
+  assign ref_rsp_data = {40'd0, rsp_word};
 
   // slot events
   always_ff @(posedge clk) begin

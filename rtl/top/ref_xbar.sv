@@ -1,5 +1,7 @@
 // Reference crossbar: registers each bank's read data at the SRAM, with the check of the word's
 // tag against the fetch, and selects the bank for the requesting partition into a second register.
+// The tag is checked on the SRAM output, so both registers carry the word's sample bits [215:0]
+// and the hit bit only.
 module ref_xbar (
   input  logic          clk,
   input  logic          rst_n,
@@ -14,7 +16,7 @@ module ref_xbar (
   // per partition, to the panel stations
   output logic [3:0]    rsp_valid,
   output logic [3:0]    rsp_hit,
-  output logic [1023:0] rsp_data
+  output logic [863:0]  rsp_data
 );
 
   // tag check at the SRAM output: valid bit, then {slot, symbol, prb}
@@ -30,7 +32,7 @@ module ref_xbar (
   end
 
   // SRAM output registers
-  logic [1023:0] bank_data;
+  logic [863:0]  bank_data;
   logic [15:0]   bank_select;
   logic [3:0]    bank_hit;
 
@@ -55,15 +57,15 @@ module ref_xbar (
       .gated_clk   (bank_clk)
     );
 
-    logic [255:0] data;
+    logic [215:0] data;
     logic         hit;
 
     always_ff @(posedge bank_clk) begin
-      data <= read_data[256*b +: 256];
+      data <= read_data[256*b +: 216];
       hit <= read_hit[b];
     end
 
-    assign bank_data[256*b +: 256] = data;
+    assign bank_data[216*b +: 216] = data;
     assign bank_hit[b] = hit;
   end
 
@@ -89,16 +91,16 @@ module ref_xbar (
   end
 
   logic [3:0]    select_hit;
-  logic [1023:0] select_data;
+  logic [863:0]  select_data;
 
   always_comb begin
     select_hit = 4'b0;
-    select_data = 1024'b0;
+    select_data = 864'b0;
     for (int j = 0; j < 4; j++) begin
       for (int b = 0; b < 4; b++) begin
         select_hit[j] = select_hit[j] | (pick[4*j + b] & bank_hit[b]);
-        select_data[256*j +: 256] = select_data[256*j +: 256]
-                                    | ({256{pick[4*j + b]}} & bank_data[256*b +: 256]);
+        select_data[216*j +: 216] = select_data[216*j +: 216]
+                                    | ({216{pick[4*j + b]}} & bank_data[216*b +: 216]);
       end
     end
   end
@@ -122,15 +124,15 @@ module ref_xbar (
       .gated_clk   (response_clk)
     );
 
-    logic [255:0] data;
+    logic [215:0] data;
     logic         hit;
 
     always_ff @(posedge response_clk) begin
-      data <= select_data[256*j +: 256];
+      data <= select_data[216*j +: 216];
       hit <= select_hit[j];
     end
 
-    assign rsp_data[256*j +: 256] = data;
+    assign rsp_data[216*j +: 216] = data;
     assign rsp_hit[j] = hit;
   end
 
