@@ -350,9 +350,9 @@ tree in each partition and in the band.
 Power grid
 ==========
 
-The partition grid has M1 and M2 rails on the 0.27 um rows, M5 straps 0.12 um wide and M6 straps
-0.288 um wide, both on a 5.4 um pitch per pair. The M5 straps cross the SRAMs' M4 supply pins and
-connect to them. The M6 straps are the partition's power pins.
+The partition grid has M1 and M2 rails on the 0.27 um rows, M5 straps 0.12 um wide on a 2.7 um
+pitch per pair and M6 straps 0.288 um wide on a 5.4 um pitch per pair. The M5 straps cross the
+SRAMs' M4 supply pins and connect to them. The M6 straps are the partition's power pins.
 
 The top carries power on M8 (horizontal) and M9 (vertical) over the whole die. Over the partition
 row its M8 straps follow the partition's M6 strap pitch, or a multiple of it, so that each one

@@ -134,11 +134,12 @@ Resets
 ======
 
 ``rst_n`` and ``s_axi_aresetn`` are active low and may be asserted asynchronously. They are
-synchronized inside, so their release needs no relation to either clock. A core reset alone clears
-the datapath, the reference store, the tracker and the register file, and holds all ``pnlJ_ready``
-outputs low until the reset and a 207-cycle scrub have ended. An AXI reset alone clears only the
-AXI slave. The detailed outcomes are in Zwickau-DPA interface, section Where requests meet. In
-``shift``, ``test_mode`` holds both synchronized resets inactive.
+synchronized inside, so their release needs no relation to either clock. ``s_axi_aresetn`` must be
+low at one rising edge of ``s_axi_aclk`` at least. A core reset alone clears the datapath, the
+reference store, the tracker and the register file, and holds all ``pnlJ_ready`` outputs low until
+the reset and a 207-cycle scrub have ended. An AXI reset alone clears only the AXI slave. The
+detailed outcomes are in Zwickau-DPA interface, section Where requests meet. In ``shift``,
+``test_mode`` holds both synchronized resets inactive.
 
 The partition's ``rst_n`` is a synchronous input, driven from a reset station of the top.
 

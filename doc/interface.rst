@@ -447,7 +447,7 @@ access. ``awprot`` and ``arprot`` are ignored.
      - OKAY with the data
    * - write with ``wstrb = 4'hF`` to a mapped address
      - OKAY, after the write has taken effect
-   * - write with any other ``wstrb``
+   * - write with any other ``wstrb``, to any address
      - SLVERR, no effect
    * - write to a read-only register or the accumulator window
      - OKAY, no effect
@@ -466,15 +466,21 @@ accumulator port.
 Resets
 ------
 
-During a core reset, and until the reference store's scrub has ended, all ``pnlJ_ready`` outputs
-are low. The scrub takes 207 cycles after the reset has been released inside the block. During a
-core reset ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low, and they stay low
-until the core reset has ended as seen in the AXI domain. ``bfJ_valid`` is low during a core
-reset.
+``rst_n`` reaches the ports through the synchronizer and the reset stations. ``pnlJ_ready`` is
+low from the third ``clk`` edge after ``rst_n`` falls until the reference store's scrub has ended,
+which takes 207 cycles after the reset has been released inside the block. ``bfJ_valid`` is low
+from the fourth ``clk`` edge. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
+from the third ``s_axi_aclk`` edge until the core reset has ended as seen in the AXI domain. Beats
+taken up to then are lost with the reset, and a transaction accepted up to then is answered with
+SLVERR, even when ``rst_n`` has risen again by then. A pulse of any length resets the core in
+full. With ``rst_n`` low for at least six ``clk`` cycles every ready is low before ``rst_n``
+rises, so an access in the first cycle after it waits for its ready and completes normally.
 
-During an AXI reset all AXI outputs are low. The AXI outputs are defined once ``s_axi_aresetn`` has
-been asserted since power-up, and every other control output once ``rst_n`` has. A core reset alone
-therefore leaves the AXI outputs as they were, unknown if the AXI reset has never been applied.
+``s_axi_aresetn`` must be low at one rising edge of ``s_axi_aclk`` at least. All AXI outputs are
+low from the first rising edge of ``s_axi_aclk`` inside an AXI reset. The AXI outputs are defined
+once ``s_axi_aresetn`` has been asserted since power-up, and every other control output once
+``rst_n`` has. A core reset alone therefore leaves the AXI outputs as they were, unknown if the
+AXI reset has never been applied.
 
 Protocols at the partition ports
 ================================
@@ -601,7 +607,9 @@ core reset only. Bits not listed read as zero and ignore writes.
      - ``STATUS``
      - RO
      - bit 0 tracker busy (event pending or in progress), bit 1 scrub done, bit 2 reference capture
-       active, [5:4] active reference panel, [8:6] active reference stream
+       active (low after a core reset until the first header of the reference stream is taken, and
+       from step 2 to step 3 of a selection change), [5:4] active reference panel, [8:6] active
+       reference stream
    * - 0x0014
      - ``REF_ORDER_ERRORS``
      - RO
@@ -632,6 +640,8 @@ core reset only. Bits not listed read as zero and ignore writes.
 
 ``REF_ORDER_ERRORS`` counts a symbol when the first header on the reference panel whose
 ``{slot, symbol}`` differs from that of the previous header there is not of the reference stream.
+Headers that fail a check are ignored, and the first header after a core reset or after the
+capture has switched to a new selection is not counted.
 
 All other addresses are unmapped, including the accumulator window's groups 46 to 63. As an
 example, the upper half of group 10 of stream 5 in bank B of partition 2 is at 0xDA54. Word 0x40
@@ -787,7 +797,8 @@ Normal operation
    * - ``REF_SEL`` written with a new value while traffic runs
      - The old stream is captured to its slot end, and the new stream from its first full slot
        after the switch. No slot mixes two references. Between the two nothing is captured and
-       ``STATUS`` bit 2 is low. ``STATUS`` [8:4] shows the new selection once it is active.
+       ``STATUS`` bit 2 is low. ``STATUS`` [8:4] shows the panel and stream that the capture
+       follows, the new selection from step 2 on, while bit 2 is still low.
      - ``ref_order``
    * - ``REF_SEL`` written with the active value
      - Nothing changes.
@@ -809,9 +820,10 @@ Resets and errors
      - Bench run
    * - Core reset alone, in mid-traffic (rule 8)
      - Partitions, reference store, capture, tracker, register file and ``coef_bus`` are
-       cleared. ``pnlJ_ready`` is low until the reset and the scrub have ended, and samples in
-       flight are lost. The AXI slave answers each accepted, unanswered transaction with SLVERR
-       (read data zero) and holds its ready outputs low until the core reset ends.
+       cleared. ``pnlJ_ready`` is low from the third ``clk`` edge until the reset and the scrub
+       have ended, and samples in flight are lost. The AXI slave answers each accepted, unanswered
+       transaction with SLVERR (read data zero) and holds its ready outputs low until the core
+       reset ends.
      - ``core_reset``, ``reset_round_trip``
    * - Core reset at any cycle of an AXI access to a partition window or a top register
      - The access completes with its data or with SLVERR. It does not hang.
@@ -826,12 +838,13 @@ Resets and errors
        that would decode as a new slot or as PRB 400 has no effect.
      - ``core_reset``
    * - Core reset in mid-slot with sums in both banks
-     - No coefficient write follows the first slot event after the reset, and the loop state reads
-       as zero until the stream's first update.
+     - The sums from before the reset give no slot event and are never read. ``CTRL`` is cleared,
+       so no coefficient write follows until software sets it again, and the loop state reads as
+       zero until the stream's first update.
      - ``partial_band``
    * - Access in the first cycle after a core reset ends
-     - An AXI access waits for its ready and completes normally. A panel beat waits for
-       ``pnlJ_ready`` and is then taken.
+     - With ``rst_n`` low for at least six ``clk`` cycles, an AXI access waits for its ready and
+       completes normally, and a panel beat waits for ``pnlJ_ready`` and is then taken.
      - ``core_reset``
    * - AXI reset alone, in mid-traffic (rule 8)
      - Only the AXI slave is cleared. A transaction in flight gets no response, and a write that
@@ -849,7 +862,8 @@ Resets and errors
      - ``bad_header``
    * - ``last`` earlier or later than the PRB count implies (rule 9)
      - The section ends at ``last``. PRBs completed before it are processed, an incomplete PRB is
-       dropped, and ``HDR_ERRORS`` counts the section once.
+       dropped, and ``HDR_ERRORS`` counts the section once. Data after the header's count of PRBs
+       is dropped.
      - ``bad_header``
    * - Panel three symbols late for one slot
      - All fetches of that slot miss, its streams' slot events carry zero groups, and their

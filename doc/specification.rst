@@ -218,9 +218,9 @@ in the sample record, so the reference buffer frees its entry as soon as a PRB i
 PRB sums arrive at least 12 cycles apart and the read-add-write takes three, so two updates of
 one group never overlap and no bypass is needed.
 
-``egress`` holds at least the pipeline's samples in flight plus one PRB, which is
-``2 + 3 + (CORDIC_STAGES + 2) + 12 = 35`` entries with 16 stages. It pushes a sample towards the top
-only when the top's station gave permission in the cycle before.
+``egress`` holds at least the pipeline's samples in flight, the write cycle and one PRB, which is
+``2 + 3 + (CORDIC_STAGES + 2) + 1 + 12 = 33`` entries with 13 stages. It pushes a sample towards
+the top only when the top's station gave permission in the cycle before.
 
 Arithmetic
 ==========
@@ -262,7 +262,7 @@ word, both parities see the same updates, and a write does not disturb a slot in
 CORDIC
 ------
 
-``CORDIC_STAGES`` (``N``) is 16. It is a package constant that trial synthesis may set between 13
+``CORDIC_STAGES`` (``N``) is 13. It is a package constant that trial synthesis may set between 13
 and 18, and the throughput does not depend on it.
 
 1. ``x0`` and ``y0`` are I and Q sign-extended to 18 bits.
@@ -277,7 +277,7 @@ and 18, and the throughput does not depend on it.
 6. ``out = (x_N * G) >>> 16``, saturated to 16 bits signed, and the same for ``y_N``. I is
    ``out(x)`` and Q is ``out(y)``.
 
-.. list-table:: Angle table for N = 16
+.. list-table:: Angle table
    :header-rows: 1
 
    * - i
@@ -315,8 +315,9 @@ and 18, and the throughput does not depend on it.
      - 3
      - 1
 
-For 17 and 18 stages the table continues with 1 and 0. The gain is ``K = prod(sqrt(1 + 2^-2i))``
-over the stages, about 1.64676, and ``G = round(2^16 / K) = 39,797`` for all ``N`` from 13 to 18.
+The 13 stages use A[0] to A[12]. For 17 and 18 stages the table continues with 1 and 0. The gain is
+``K = prod(sqrt(1 + 2^-2i))`` over the stages, about 1.64676, and ``G = round(2^16 / K) = 39,797``
+for all ``N`` from 13 to 18.
 
 The stages carry two guard bits. The largest input vector, magnitude ``32768 * sqrt(2)``, grows
 by ``K`` to about 76,300, which fits in 18 signed bits. A rotated sample can exceed the 16-bit
@@ -362,6 +363,9 @@ For each stream the ingress keeps a seen bit, the current slot number and the pa
   sends a slot event: the stream, the old bank, the old slot number and the number of groups
   written in that bank.
 * A header with the stream's current slot number continues the slot.
+* A section with a new slot number that ends after its header but before its first PRB is
+  complete still takes the stream into the new slot and flips its parity. The stream's slot
+  events and estimates are then free until its next slot that holds a complete PRB.
 
 Because the parity travels with each PRB, the new slot's PRBs follow the old ones without a gap.
 The ramp picks the coefficient set and the accumulator the bank by parity. Note that the copy of
