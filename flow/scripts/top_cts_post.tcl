@@ -98,10 +98,11 @@ set ::clock_tree_built 1
 source $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
-# Sign-off holds scan_en constant in both modes, so its setup is never timed
-# there. The flow leaves it free for the hold repair of the shift paths and
+# The flow times only the 904 ps functional clock, in which sign-off holds
+# scan_en at 0. Shift leaves scan_en free, and sign-off times its tree there at
+# 10 ns. The flow leaves it free for the hold repair of the shift paths and
 # drops only its setup, so that repair does not size the enable tree of
-# 11,600 pins for a budget that no mode uses.
+# some 11,000 pins for a 904 ps budget that no mode uses.
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 

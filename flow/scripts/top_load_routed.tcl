@@ -14,6 +14,7 @@ proc load_routed_top {odb spef} {
   read_sdc $::env(TOP_CONSTRAINTS)
   set_propagated_clock [all_clocks]
 
-  # scan_en is held constant in every sign-off mode, as after the tree
+  # only the functional clock is timed here, in which sign-off holds scan_en at
+  # 0; its setup is dropped as after the tree
   set_false_path -setup -from [get_ports scan_en]
 }
