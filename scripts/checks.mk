@@ -1,5 +1,5 @@
-# The project's own checks beside sign-off: four-state reset, reference fetch latency, scan
-# shift, SLVT share, the top's floorplan, the partition port budgets and the hold buffer count.
+# The project's own checks beside sign-off: four-state reset, reference fetch latency and words,
+# scan shift, SLVT share, the top's floorplan, the partition port budgets and the hold buffer count.
 # Each target runs its bad input first, which must fail, then the design.
 
 include tools/checks.mk
@@ -61,19 +61,29 @@ check-xprop: check-tools
 	@$(CHECK_RUN) "check-xprop" $(CHECKS_BUILD)/xprop/sim.log \
 	  -- $(call CHECK_SIMULATE,$(CHECKS_BUILD)/xprop/files.f,xcheck_tb)
 
-# reference fetch latency of the RTL; the bad copy has four more crossbar register stages
+# Reference fetch of the RTL, its latency and the words at the partition pins. One bad copy has
+# four more crossbar register stages, the other drives the station's partition pins 255:216
+# from the response word.
 FETCH_BENCH = tests/fetch/fetch_tb.sv
 FETCH_BAD_FILE = rtl/top/ref_xbar.sv
 FETCH_BAD_PATCH = tests/cases/fetch_xbar_stages.patch
+FETCH_PINS_BAD_FILE = rtl/top/panel_station.sv
+FETCH_PINS_BAD_PATCH = tests/cases/fetch_station_upper_pins.patch
 
 check-fetch: check-tools
-	@rm -rf $(CHECKS_BUILD)/fetch $(CHECKS_BUILD)/fetch_bad
+	@rm -rf $(CHECKS_BUILD)/fetch $(CHECKS_BUILD)/fetch_bad $(CHECKS_BUILD)/fetch_pins_bad
 	@$(call check_rtl_list,$(CHECKS_BUILD)/fetch_bad,$(FETCH_BENCH),$(FETCH_BAD_FILE))
 	@cp $(FETCH_BAD_FILE) $(CHECKS_BUILD)/fetch_bad/
-	@patch --quiet --force --no-backup-if-mismatch $(CHECKS_BUILD)/fetch_bad/$(notdir $(FETCH_BAD_FILE)) < $(FETCH_BAD_PATCH) \
+	@patch --quiet --force --no-backup-if-mismatch --fuzz=0 $(CHECKS_BUILD)/fetch_bad/$(notdir $(FETCH_BAD_FILE)) < $(FETCH_BAD_PATCH) \
 	  || { echo "FAIL  check-fetch: $(FETCH_BAD_PATCH) does not apply"; exit 1; }
 	@$(CHECK_RUN) "check-fetch, bad input $(notdir $(FETCH_BAD_PATCH))" $(CHECKS_BUILD)/fetch_bad/sim.log \
 	  --bad "above the limit of 9" -- $(call CHECK_SIMULATE,$(CHECKS_BUILD)/fetch_bad/files.f,fetch_tb)
+	@$(call check_rtl_list,$(CHECKS_BUILD)/fetch_pins_bad,$(FETCH_BENCH),$(FETCH_PINS_BAD_FILE))
+	@cp $(FETCH_PINS_BAD_FILE) $(CHECKS_BUILD)/fetch_pins_bad/
+	@patch --quiet --force --no-backup-if-mismatch --fuzz=0 $(CHECKS_BUILD)/fetch_pins_bad/$(notdir $(FETCH_PINS_BAD_FILE)) < $(FETCH_PINS_BAD_PATCH) \
+	  || { echo "FAIL  check-fetch: $(FETCH_PINS_BAD_PATCH) does not apply"; exit 1; }
+	@$(CHECK_RUN) "check-fetch, bad input $(notdir $(FETCH_PINS_BAD_PATCH))" $(CHECKS_BUILD)/fetch_pins_bad/sim.log \
+	  --bad "ref_rsp_data[255:216] not 0" -- $(call CHECK_SIMULATE,$(CHECKS_BUILD)/fetch_pins_bad/files.f,fetch_tb)
 	@$(call check_rtl_list,$(CHECKS_BUILD)/fetch,$(FETCH_BENCH),)
 	@$(CHECK_RUN) "check-fetch" $(CHECKS_BUILD)/fetch/sim.log \
 	  -- $(call CHECK_SIMULATE,$(CHECKS_BUILD)/fetch/files.f,fetch_tb)

@@ -146,6 +146,7 @@ top-eco-views:
 ECO_CHECK_VARS = CHECKS_BUILD=$(abspath build)/checks_eco CHECK_MODEL_SOURCE=$(ECO_SRC) \
   CHECK_RTL="$(addprefix $(ECO_SRC)/,$(CHECK_RTL))" \
   XPROP_BAD_FILE=$(ECO_SRC)/$(XPROP_BAD_FILE) FETCH_BAD_FILE=$(ECO_SRC)/$(FETCH_BAD_FILE) \
+  FETCH_PINS_BAD_FILE=$(ECO_SRC)/$(FETCH_PINS_BAD_FILE) \
   SCAN_PANEL_NETLIST=$(ECO_PANEL_FINAL)/dpa_panel.v SLVT_PANEL_DESIGN=$(ECO_PANEL_FINAL)/dpa_panel.v \
   SLVT_TOP_DESIGN=$(ECO_TOP_BUILD)/final/dpa_top.v \
   FLOORPLAN_TOP_DEF=$(ECO_TOP_BUILD)/final/dpa_top.def FLOORPLAN_PANEL_DEF=$(ECO_PANEL_FINAL)/dpa_panel.def \

@@ -1,6 +1,7 @@
 // Reference fetch latency of dpa_top, from a partition's request to the response at its port.
 // The partitions' request registers are forced, so every partition can fetch from every bank
-// on its own, and all four together with a capture write on the same bank.
+// on its own, and all four together with a capture write on the same bank. Every response at
+// the partition pins must carry the word written for its fetch, with pins [255:216] at 0.
 module fetch_tb;
 
   localparam real PERIOD_NS = 0.904;
@@ -9,6 +10,7 @@ module fetch_tb;
   localparam int LIMIT_CYCLES = 9;
   localparam int WAIT_CYCLES = 40;
   localparam int CYCLE_LIMIT = 20000;
+  localparam int WORDS = 256;
 
   logic clk = 1'b0;
   logic s_axi_aclk = 1'b0;
@@ -174,11 +176,15 @@ module fetch_tb;
   logic [1:0] pair_valid;
   logic [1:0] pair_bank;
 
+  // the words in the store as the bench wrote them
+  logic [255:0] stored_word [BANKS][WORDS];
+
   task automatic force_write(int bank);
     pair_valid = '0;
     pair_bank = '0;
     pair_valid[bank / 2] = 1'b1;
     pair_bank[bank / 2] = 1'(bank % 2);
+    stored_word[bank][255] = '0;
     force dut.write_valid = pair_valid;
     force dut.write_bank = pair_bank;
     force dut.write_addr = {8'd255, 8'd255};
@@ -190,6 +196,41 @@ module fetch_tb;
     release dut.write_bank;
     release dut.write_addr;
     release dut.write_data;
+  endtask
+
+  // a word of its own for every bank and address, the upper bits included
+  function automatic logic [255:0] word_pattern(int bank, int address);
+    logic [31:0] lane;
+    lane = 32'(1 + WORDS * bank + address) * 32'h9e3779b1;
+    for (int k = 0; k < 8; k++) begin
+      lane = lane * 32'd1664525 + 32'd1013904223;
+      word_pattern[32*k +: 32] = lane;
+    end
+  endfunction
+
+  // every word of every bank after the scrub, one bank of each pair per cycle
+  logic [15:0]  fill_addr;
+  logic [511:0] fill_data;
+
+  task automatic fill_store();
+    for (int address = 0; address < WORDS; address++) begin
+      for (int half = 0; half < 2; half++) begin
+        @(negedge clk);
+        for (int pair = 0; pair < 2; pair++) begin
+          stored_word[2*pair + half][address] = word_pattern(2*pair + half, address);
+          fill_data[256*pair +: 256] = stored_word[2*pair + half][address];
+        end
+        pair_valid = 2'b11;
+        pair_bank = {1'(half), 1'(half)};
+        fill_addr = {8'(address), 8'(address)};
+        force dut.write_valid = pair_valid;
+        force dut.write_bank = pair_bank;
+        force dut.write_addr = fill_addr;
+        force dut.write_data = fill_data;
+      end
+    end
+    @(negedge clk);
+    release_write();
   endtask
 
   // One fetch round: the partitions in mask request in the same cycle (cycle 0), and a capture
@@ -284,6 +325,54 @@ module fetch_tb;
     repeat (8) @(negedge clk);
   endtask
 
+  // words at the partition pins, checked at every cycle
+  // With no region set, a fetch reads word PRB / 4 of bank PRB mod 4.
+  logic [255:0] response_data [PANELS];
+  logic [255:0] expected_word;
+  int unsigned compared = 0;
+  int unsigned different = 0;
+  int unsigned pin_cycles = 0;
+  int unsigned upper_set [PANELS];
+  int unsigned upper_unknown [PANELS];
+  int unsigned upper_first [PANELS];
+  logic [39:0] upper_first_value [PANELS];
+
+  assign response_data[0] = dut.u_panel0.ref_rsp_data;
+  assign response_data[1] = dut.u_panel1.ref_rsp_data;
+  assign response_data[2] = dut.u_panel2.ref_rsp_data;
+  assign response_data[3] = dut.u_panel3.ref_rsp_data;
+
+  initial begin
+    for (int j = 0; j < PANELS; j++) begin
+      upper_set[j] = 0;
+      upper_unknown[j] = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int j = 0; j < PANELS; j++) begin
+      pin_cycles = pin_cycles + 1;
+      if ($isunknown(response_data[j][255:216])) begin
+        upper_unknown[j] = upper_unknown[j] + 1;
+      end else if (response_data[j][255:216] != '0) begin
+        if (upper_set[j] == 0) begin
+          upper_first[j] = cycle;
+          upper_first_value[j] = response_data[j][255:216];
+        end
+        upper_set[j] = upper_set[j] + 1;
+      end
+      if (response_port[j] === 1'b1) begin
+        expected_word = stored_word[request_prb[j][1:0]][request_prb[j][8:2]];
+        compared = compared + 1;
+        if (response_data[j][215:0] !== expected_word[215:0]) begin
+          different = different + 1;
+          fail($sformatf("partition %0d: PRB %0d word %h at cycle %0d, %h written",
+                         j, request_prb[j], response_data[j][215:0], cycle, expected_word[215:0]));
+        end
+      end
+    end
+  end
+
   int worst;
   int worst_contended;
   int worst_panel;
@@ -302,6 +391,8 @@ module fetch_tb;
     if (dut.scrub_done !== 1'b1) begin
       fail("the reference store's scrub never ended (time-out)");
     end
+    repeat (8) @(negedge clk);
+    fill_store();
     repeat (8) @(negedge clk);
 
     // every partition and bank alone
@@ -355,11 +446,28 @@ module fetch_tb;
              worst_contended, worst_panel, worst_bank,
              worst_offset < 0 ? "none" : $sformatf("%0d cycles after the requests reach the store", worst_offset));
 
+    // words and upper pins
+    for (int j = 0; j < PANELS; j++) begin
+      if (upper_unknown[j] != 0) begin
+        fail($sformatf("partition %0d: ref_rsp_data[255:216] unknown in %0d cycles", j, upper_unknown[j]));
+      end
+      if (upper_set[j] != 0) begin
+        fail($sformatf("partition %0d: ref_rsp_data[255:216] not 0 in %0d cycles, first at cycle %0d (%h)",
+                       j, upper_set[j], upper_first[j], upper_first_value[j]));
+      end
+    end
+    if (compared == 0) begin
+      fail("no response compared with the word written for its fetch");
+    end
+    $display("FIGURE fetch_words %0d compared, %0d different, ref_rsp_data[255:216] not 0 in %0d of %0d partition cycles",
+             compared, different, upper_set[0] + upper_set[1] + upper_set[2] + upper_set[3]
+             + upper_unknown[0] + upper_unknown[1] + upper_unknown[2] + upper_unknown[3], pin_cycles);
+
     if (failures == 0) begin
-      $display("CHECK PASS fetch latency: %0d cycles alone (limit %0d), %0d with three other partitions and a capture write",
-               worst, LIMIT_CYCLES, worst_contended);
+      $display("CHECK PASS fetch latency and words: %0d cycles alone (limit %0d), %0d with three other partitions and a capture write, %0d words as written",
+               worst, LIMIT_CYCLES, worst_contended, compared);
     end else begin
-      $error("CHECK FAIL fetch latency: %0d findings", failures);
+      $error("CHECK FAIL fetch latency and words: %0d findings", failures);
     end
     $finish;
   end
@@ -367,7 +475,7 @@ module fetch_tb;
   // watchdog
   initial begin
     wait (cycle >= CYCLE_LIMIT + 4000);
-    $error("CHECK FAIL fetch latency: time-out after %0d cycles", cycle);
+    $error("CHECK FAIL fetch latency and words: time-out after %0d cycles", cycle);
     $finish;
   end
 
