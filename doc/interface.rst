@@ -850,11 +850,15 @@ Resets and errors
      - Only the AXI slave is cleared. A transaction in flight gets no response, and a write that
        was already accepted may or may not have taken effect. Registers keep their values and
        traffic continues.
-     - ``axi_reset``
+     - ``axi_reset``, and section ``axi_reset_edge`` for a reset at one edge of ``s_axi_aclk``
    * - Access in the first cycle after an AXI reset ends
      - It completes normally with its own data. A response still owed to a dropped transaction is
        discarded and not given to a new one.
-     - ``axi_reset``
+     - ``axi_reset``, section ``axi_reset_edge``
+   * - AXI reset while a read and a write response wait for their ready inputs
+     - Every AXI output is low from the first rising edge of ``s_axi_aclk`` inside the reset, and
+       both responses are dropped.
+     - ``axi_reset``, section ``axi_reset_outputs``
    * - Header with bits [7:3] set, symbol above 13, count 0, or first PRB plus count above 273
        (rule 9)
      - The section is discarded through ``last`` and ``HDR_ERRORS`` counts it. A header with first

@@ -35,7 +35,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  Runs
  ====
  
-@@ -169,6 +187,49 @@
+@@ -190,6 +208,49 @@
                         group and one with two groups apart are skipped. A lag sum below its
                         minimum, found while the third pass reads, followed at once by another
                         stream's estimate on the same partition.
@@ -85,16 +85,18 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  =====================  ========================================================================  ==========
  
  Review items R8 and R9 concern routing and IR drop and are not covered here, and neither is the
-@@ -188,7 +249,8 @@
- * Whether one of the repeated writes actually falls between the tracker's read and write of
+@@ -210,8 +271,9 @@
    ``COEF``. The start times are spread over one write and read-back period, but the bench
    cannot see the window.
--* A write in flight at an AXI reset, whose effect the interface leaves open. Only reads are in
-+* A write in flight at an AXI reset, whose effect the interface leaves open, other than the
-+  ``THRESHOLD`` writes of ``eco_skip``'s case L10. Otherwise only reads are in
-   flight at those resets.
+ * A write in flight at an AXI reset, whose effect the interface leaves open, other than the
+-  writes of ``axi_reset_edge``, whose word must read as before or as written. Otherwise only
+-  reads are in flight at those resets.
++  writes of ``axi_reset_edge``, whose word must read as before or as written, and the
++  ``THRESHOLD`` writes of ``eco_skip``'s case L10. Otherwise only reads are in flight at those
++  resets.
  * ``s_axi_awprot`` and ``s_axi_arprot`` are held at zero.
  * ``MISSES`` up to its saturation at 65,535, which needs 32,768 misses or more before the top
+   bit is even set.
 diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
 --- a/tb/dpa_tb.sv
 +++ b/tb/dpa_tb.sv
@@ -148,7 +150,7 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
    // write address without data, with an optional core reset meanwhile
    task automatic address_only(input logic [15:0] addr, input logic [31:0] data, input int hold,
                                input logic with_reset);
-@@ -1056,6 +1092,27 @@
+@@ -1413,6 +1449,27 @@
               same_collisions, same_old, same_new);
    endtask
  
@@ -176,7 +178,7 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
    task automatic fail_now(input string message);
      report(message);
      $display("BENCH FAIL");
-@@ -1126,6 +1183,16 @@
+@@ -1483,6 +1540,16 @@
            checked_write(a[15:0], b, c[3:0], c[9:8]);
          OP_AXI_RD:
            checked_read(a[15:0], b, c, d[1:0]);
@@ -193,7 +195,7 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
          OP_AXI_WR_NB: begin
            pending_nb++;
            fork
-@@ -1199,7 +1266,26 @@
+@@ -1556,7 +1623,26 @@
            core_reset_pulse(int'(a));
          end
          OP_AXI_RESET: begin
@@ -221,7 +223,7 @@ diff -ruN a/tb/dpa_tb.sv b/tb/dpa_tb.sv
              fork
                automatic logic [31:0] fc = c;
                begin
-@@ -1328,6 +1414,13 @@
+@@ -1693,6 +1779,13 @@
            same_address(a[15:0], b, c, d, int'($signed(a[23:16])));
          OP_SAME_ADDRESS_END:
            same_address_end();

@@ -267,7 +267,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
          for panel in range(dm.PANELS):
              self.beats[panel].append((MARK_END, 0))
              self.expect[panel].append((EXP_END, 0, None))
-@@ -619,8 +677,8 @@
+@@ -621,8 +679,8 @@
      return sc
  
  
@@ -278,7 +278,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      top_reg = dm.ADDR_TRK_GAIN
      window = dm.panel_addr(1, dm.CB_COEF + 3)
      accesses = [(0, top_reg, 0xA5C3_5252), (1, top_reg, 0x3C5A_0101), (0, window, 0x8765_4321),
-@@ -672,7 +730,7 @@
+@@ -674,7 +732,7 @@
          sc.step(plan)
      sc.check_counters(streams=(0, 3, 6))
      same_address(sc, (dm.panel_addr(2, dm.CB_COEF + 5), dm.ADDR_REF_SEL, dm.ADDR_TRK_GAIN,
@@ -287,7 +287,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      sc.end()
      return sc
  
-@@ -1397,6 +1455,503 @@
+@@ -1399,6 +1457,503 @@
      sc.end()
      return sc
  
@@ -791,7 +791,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
  # write and read of one address in progress together
  
-@@ -1431,12 +1986,18 @@
+@@ -1497,12 +2052,18 @@
      'coef_write': run_coef_write,
      'backpressure': run_backpressure,
      'silent_slot': run_silent_slot,

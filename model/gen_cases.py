@@ -615,6 +615,8 @@ def run_axi_reset():
     sc.read(dm.ADDR_TRK_GAIN)
     sc.check_coefficients(streams=(0, 1, 4, 6))
     sc.check_counters(streams=(0, 1, 4, 6))
+    axi_reset_edge(sc)
+    axi_reset_outputs(sc)
     sc.end()
     return sc
 
@@ -1417,6 +1419,70 @@ def same_address(sc, addresses):
             sc.command(OP_SAME_ADDRESS, addr | (offset & 0xFF) << 16, data, old, new)
             sc.budget += 120
     sc.command(OP_SAME_ADDRESS_END)
+
+
+# AXI reset at one edge of s_axi_aclk, and the AXI outputs through a longer one
+
+OP_EDGE_TRIAL = 0x34
+OP_EDGE_END = 0x35
+OP_OUTPUTS_TRIAL = 0x36
+OP_OUTPUTS_END = 0x37
+EDGE_NO_RESET = 0xFF
+# clk cycles from presenting the access to the reset, past the response of every kind
+EDGE_OFFSETS = range(0, 28)
+
+
+def axi_reset_edge(sc):
+    """An AXI reset low at exactly one edge of s_axi_aclk while an access is in flight.
+
+    For each kind (partition read, partition write, ACC window read) the bench first measures
+    the response's latency without a reset, then asserts the reset one clk cycle later in each
+    trial, from the cycle the access is presented until after its response. A second access of
+    the same kind to another word follows in the first cycle after each release and must get
+    its own answer. The dropped write's word holds the inverse of its data before each trial,
+    which the bench reads back as either value.
+    """
+    sc.sync()
+    partition = sc.model.partitions[1]
+    window = [dm.acc_addr(1, partition.parity[4], 4, group, half) for group, half in ((5, 0), (6, 1))]
+    pairs = [(dm.panel_addr(0, dm.CB_COEF + 2), dm.panel_addr(3, dm.CB_COEF + 5)), tuple(window)]
+    for first, second in pairs:
+        first_data = sc.model.read(first)[1]
+        second_data = sc.model.read(second)[1]
+        assert first_data and second_data and first_data != second_data
+        for offset in (EDGE_NO_RESET,) + tuple(EDGE_OFFSETS):
+            sc.command(OP_EDGE_TRIAL, first | offset << 16, second, first_data, second_data)
+            sc.budget += 120
+    first, second = dm.panel_addr(1, dm.CB_COEF + 6), dm.panel_addr(2, dm.CB_COEF + 1)
+    for n, offset in enumerate((EDGE_NO_RESET,) + tuple(EDGE_OFFSETS)):
+        old = 0x0101_0000 * n + 0x2D5A
+        sc.write(first, old)
+        next_value = 0x3C00_0000 + 0x0001_0011 * n
+        assert sc.model.write(second, next_value) == dm.RESP_OKAY
+        sc.command(OP_EDGE_TRIAL, first | offset << 16 | 1 << 24, second, old ^ 0xFFFF_FFFF, next_value)
+        sc.budget += 200
+    # the model cannot tell whether the last dropped write took effect, so the word is set again
+    sc.write(first, 0x0101_2D5A)
+    sc.command(OP_EDGE_END)
+
+
+def axi_reset_outputs(sc):
+    """A read and a write answered and held, then an AXI reset of 8 clk cycles, asserted just
+    before an edge of s_axi_aclk and one clk cycle later. The write took effect before its
+    response, which a read after the reset shows."""
+    sc.sync()
+    trials = [(dm.ADDR_ID, dm.ADDR_TRK_GAIN, 0x5A5A_0F0F),
+              (dm.panel_addr(2, dm.CB_COEF + 4), dm.panel_addr(0, dm.CB_COEF + 7), 0x7E00_1234),
+              (dm.acc_addr(1, sc.model.partitions[1].parity[4], 4, 5, 1), dm.panel_addr(3, dm.CB_COEF + 0),
+               0x0042_8001)]
+    for read_addr, write_addr, value in trials:
+        for late in (0, 1):
+            data = sc.model.read(read_addr)[1]
+            assert data and sc.model.write(write_addr, value + late) == dm.RESP_OKAY
+            sc.command(OP_OUTPUTS_TRIAL, read_addr | late << 16, data, write_addr, value + late)
+            sc.budget += 150
+            sc.read(write_addr)
+    sc.command(OP_OUTPUTS_END)
 
 
 RUNS = {

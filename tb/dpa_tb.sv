@@ -960,6 +960,363 @@ module dpa_tb;
     $display("ref_sel_rewrite: case %0d, allowed sequences left %b, selection %02h", sel_case, sel_paths, selection);
   endtask
 
+  // AXI reset sections: a reset at one edge of s_axi_aclk, and the outputs through a longer one
+  localparam logic [7:0] OP_EDGE_TRIAL = 8'h34;
+  localparam logic [7:0] OP_EDGE_END = 8'h35;
+  localparam logic [7:0] OP_OUTPUTS_TRIAL = 8'h36;
+  localparam logic [7:0] OP_OUTPUTS_END = 8'h37;
+  localparam int EDGE_NO_RESET = 255;
+  localparam int EDGE_STROBE_LIMIT = 400;
+
+  // Responses owed at the ports. A response is owed from its address handshake until its own
+  // handshake, and an AXI reset at a rising edge of s_axi_aclk drops whatever is owed, so any
+  // response seen after that edge belongs to no transaction.
+  int read_owed = 0;
+  int write_owed = 0;
+  int unowed_responses = 0;
+
+  always @(posedge axi_sample) begin
+    if (started && s_axi_rvalid && read_owed == 0) begin
+      unowed_responses++;
+      report($sformatf("s_axi_rvalid high with data %08h while no read is owed", s_axi_rdata));
+    end
+    if (started && s_axi_bvalid && write_owed == 0) begin
+      unowed_responses++;
+      report($sformatf("s_axi_bvalid high with response %0d while no write is owed", s_axi_bresp));
+    end
+    if (!s_axi_aresetn) begin
+      read_owed = 0;
+      write_owed = 0;
+    end else begin
+      if (s_axi_rvalid && s_axi_rready && read_owed > 0)
+        read_owed--;
+      if (s_axi_bvalid && s_axi_bready && write_owed > 0)
+        write_owed--;
+      if (s_axi_arvalid && s_axi_arready)
+        read_owed++;
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid)
+        write_owed++;
+    end
+  end
+
+  task automatic present_access(input logic write, input logic [15:0] addr, input logic [31:0] data);
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+  endtask
+
+  task automatic withdraw_requests();
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+  endtask
+
+  // kinds: partition read, partition write, ACC window read
+  int edge_accept [3] = '{0, 0, 0};
+  int edge_latency [3] = '{0, 0, 0};
+  int edge_finished [3] = '{0, 0, 0};
+  int edge_trials = 0;
+  int edge_accepted = 0;
+  int edge_answered = 0;
+  int edge_errors_before = 0;
+  int edge_unowed_before = 0;
+  longint unsigned edge_release_cycle = 0;
+
+  function automatic string edge_kind_name(input int kind);
+    return kind == 0 ? "partition read" : kind == 1 ? "partition write" : "ACC window read";
+  endfunction
+
+  // An access with an AXI reset that is low at exactly one rising edge of s_axi_aclk, asserted
+  // offset clk cycles after the access was presented, and a second access of the same kind
+  // presented together with the release. Strobe n is the sample before the n-th rising edge of
+  // clk after presenting, so odd strobes precede a rising edge of s_axi_aclk. A trial with offset
+  // EDGE_NO_RESET has no reset and gives the strobes of the address handshake and of the
+  // response, against which the other trials are placed.
+  //
+  // The master keeps both ready inputs high and, like a simple master, takes the first response
+  // after presenting as the answer to its access, so a response left over from the dropped
+  // access would be taken for the second one.
+  task automatic edge_trial(input logic write, input logic [15:0] addr, input logic [31:0] data, input int offset,
+                            input logic [15:0] next_addr, input logic [31:0] next_data);
+    int kind;
+    int strobe;
+    int reset_strobe;
+    int accept_strobe;
+    int shown;
+    int taken;
+    logic accepted;
+    logic [31:0] seen_data;
+    logic [1:0] seen_resp;
+    logic next_accepted;
+    logic next_taken;
+    logic [31:0] next_seen;
+    logic [1:0] next_resp;
+    logic [31:0] check_data;
+    logic [1:0] check_resp;
+    logic check_done;
+    string outcome;
+
+    kind = write ? 1 : addr[15] ? 2 : 0;
+    if (edge_trials == 0) begin
+      edge_errors_before = errors;
+      edge_unowed_before = unowed_responses;
+    end
+    while (read_busy || write_busy || pending_nb != 0)
+      fall();
+    read_busy = 1'b1;
+    write_busy = 1'b1;
+
+    // The slave leaves the reset two edges of s_axi_aclk after the release. Waiting longer keeps
+    // a trial whose second access took a stale response from moving the next trial's timing.
+    while (cycle < edge_release_cycle + 8)
+      fall();
+
+    // dropped access
+    to_axi_slot();
+    s_axi_rready = 1'b1;
+    s_axi_bready = 1'b1;
+    present_access(write, addr, data);
+    strobe = 0;
+    reset_strobe = 0;
+    accept_strobe = 0;
+    shown = 0;
+    taken = 0;
+    accepted = 1'b0;
+    seen_data = '0;
+    seen_resp = 2'b11;
+    forever begin
+      if (strobe == offset) begin
+        s_axi_aresetn = 1'b0;
+        withdraw_requests();
+      end
+      @(posedge clk_sample);
+      strobe++;
+      if (shown == 0 && taken == 0 && (write ? s_axi_bvalid : s_axi_rvalid))
+        shown = strobe;
+      if (!s_axi_aclk && !s_axi_aresetn)
+        reset_strobe = strobe;
+      else if (!s_axi_aclk && taken == 0) begin
+        if (write ? s_axi_awvalid && s_axi_awready && s_axi_wvalid : s_axi_arvalid && s_axi_arready) begin
+          accepted = 1'b1;
+          accept_strobe = strobe;
+        end
+        if (write ? s_axi_bvalid : s_axi_rvalid) begin
+          taken = strobe;
+          seen_data = s_axi_rdata;
+          seen_resp = write ? s_axi_bresp : s_axi_rresp;
+        end
+      end
+      fall();
+      if (accepted || taken != 0)
+        withdraw_requests();
+      if (reset_strobe != 0 || (offset == EDGE_NO_RESET && taken != 0) || strobe >= EDGE_STROBE_LIMIT)
+        break;
+    end
+
+    // second access, presented with the release
+    s_axi_aresetn = 1'b1;
+    edge_release_cycle = cycle;
+    present_access(write, next_addr, next_data);
+    next_accepted = 1'b0;
+    next_taken = 1'b0;
+    next_seen = '0;
+    next_resp = 2'b11;
+    for (int count = 0; count < 2 * AXI_TIMEOUT && !next_taken; count++) begin
+      @(posedge clk_sample);
+      if (!s_axi_aclk) begin
+        if (write ? s_axi_awvalid && s_axi_awready && s_axi_wvalid : s_axi_arvalid && s_axi_arready)
+          next_accepted = 1'b1;
+        if (write ? s_axi_bvalid : s_axi_rvalid) begin
+          next_taken = 1'b1;
+          next_seen = s_axi_rdata;
+          next_resp = write ? s_axi_bresp : s_axi_rresp;
+        end
+      end
+      fall();
+      if (next_accepted || next_taken)
+        withdraw_requests();
+    end
+    withdraw_requests();
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    read_busy = 1'b0;
+    write_busy = 1'b0;
+
+    // dropped access
+    edge_trials++;
+    if (accepted)
+      edge_accepted++;
+    if (offset == EDGE_NO_RESET) begin
+      edge_accept[kind] = accept_strobe;
+      edge_latency[kind] = shown;
+      outcome = $sformatf("no reset, accepted at strobe %0d, response at strobe %0d", accept_strobe, shown);
+      if (taken == 0 || shown % 2 != 0)
+        report($sformatf("axi_reset_edge: %s %04h without a reset: response at strobe %0d, taken at %0d",
+                         edge_kind_name(kind), addr, shown, taken));
+    end else if (edge_latency[kind] == 0) begin
+      outcome = "not placed";
+      report($sformatf("axi_reset_edge: no %s measured without a reset before the trials", edge_kind_name(kind)));
+    end else if ((accepted && accept_strobe != edge_accept[kind]) || (shown != 0 && shown != edge_latency[kind])) begin
+      outcome = "not placed";
+      report($sformatf("axi_reset_edge: %s %04h accepted at strobe %0d and answered at %0d, against %0d and %0d without a reset, so the trial cannot be placed",
+                       edge_kind_name(kind), addr, accept_strobe, shown, edge_accept[kind], edge_latency[kind]));
+    end else if (taken != 0) begin
+      edge_answered++;
+      outcome = "answered before the reset";
+    end else if (!accepted)
+      outcome = "not accepted";
+    else if (reset_strobe >= edge_latency[kind] - 1) begin
+      edge_finished[kind]++;
+      outcome = "clk side finished";
+    end else
+      outcome = "clk side running";
+    if (taken != 0 && (seen_resp !== OKAY || (!write && seen_data !== data)))
+      report($sformatf("axi_reset_edge: %s %04h answered before the reset with %08h response %0d, expected %08h",
+                       edge_kind_name(kind), addr, seen_data, seen_resp, data));
+    if (offset == EDGE_NO_RESET)
+      $display("%0d: axi_reset_edge %s %04h, %s", cycle, edge_kind_name(kind), addr, outcome);
+    else
+      $display("%0d: axi_reset_edge %s %04h, reset asserted %0d cycles after presenting, edge after strobe %0d, %s",
+               cycle, edge_kind_name(kind), addr, offset, reset_strobe, outcome);
+
+    // second access
+    if (!next_taken)
+      report($sformatf("axi_reset_edge: %s %04h after the AXI reset got no response", edge_kind_name(kind), next_addr));
+    else if (next_resp !== OKAY || (!write && next_seen !== next_data))
+      report($sformatf("axi_reset_edge: %s %04h after the AXI reset gave %08h response %0d, expected %08h (dropped access %04h, %08h)",
+                       edge_kind_name(kind), next_addr, next_seen, next_resp, next_data, addr, data));
+    if (!write)
+      reads_checked++;
+    else begin
+      writes_checked++;
+      checked_read(next_addr, next_data, 32'hFFFF_FFFF, OKAY);
+
+      // The word held the inverse of the data before. A write that was accepted may have taken
+      // effect, one that was answered must have, and one never accepted must not.
+      axi_read(addr, check_data, check_resp, check_done);
+      reads_checked++;
+      if (!check_done || check_resp !== OKAY
+          || !((check_data === data && accepted) || (check_data === ~data && taken == 0)))
+        report($sformatf("axi_reset_edge: %04h reads %08h response %0d after a write of %08h, %s",
+                         addr, check_data, check_resp, data, outcome));
+    end
+  endtask
+
+  task automatic edge_end();
+    for (int kind = 0; kind < 3; kind++)
+      if (edge_finished[kind] == 0)
+        report($sformatf("axi_reset_edge: no %s met the reset after its clk side had finished", edge_kind_name(kind)));
+    $display("SECTION axi_reset_edge %s trials=%0d accepted=%0d finished=%0d answered=%0d unowed=%0d",
+             errors == edge_errors_before ? "PASS" : "FAIL", edge_trials, edge_accepted,
+             edge_finished[0] + edge_finished[1] + edge_finished[2], edge_answered,
+             unowed_responses - edge_unowed_before);
+  endtask
+
+  int outputs_trials = 0;
+  int outputs_held = 0;
+  int outputs_samples = 0;
+  int outputs_errors_before = 0;
+
+  // A read and a write answered and held (both ready inputs low), then an AXI reset of 8 cycles
+  // asserted just before a rising edge of s_axi_aclk, or one clk cycle later when late is set.
+  // Every AXI output must be low at each sample after the first edge of s_axi_aclk inside it.
+  task automatic outputs_trial(input logic [15:0] read_addr, input logic [31:0] read_data,
+                               input logic [15:0] write_addr, input logic [31:0] write_data, input logic late);
+    logic read_accepted;
+    logic write_accepted;
+    logic held;
+    logic after_edge;
+    string high;
+
+    if (outputs_trials == 0)
+      outputs_errors_before = errors;
+    while (read_busy || write_busy || pending_nb != 0)
+      fall();
+    read_busy = 1'b1;
+    write_busy = 1'b1;
+
+    // responses held
+    to_axi_slot();
+    s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
+    present_access(1'b0, read_addr, '0);
+    present_access(1'b1, write_addr, write_data);
+    read_accepted = 1'b0;
+    write_accepted = 1'b0;
+    held = 1'b0;
+    for (int count = 0; count < 2 * AXI_TIMEOUT && !held; count++) begin
+      @(posedge clk_sample);
+      if (!s_axi_aclk) begin
+        read_accepted |= s_axi_arvalid && s_axi_arready;
+        write_accepted |= s_axi_awvalid && s_axi_awready && s_axi_wvalid;
+      end
+      held = s_axi_rvalid && s_axi_bvalid;
+      if (held && (s_axi_rdata !== read_data || s_axi_rresp !== OKAY || s_axi_bresp !== OKAY))
+        report($sformatf("axi_reset_outputs: held read of %04h gave %08h response %0d, write of %04h response %0d, expected %08h",
+                         read_addr, s_axi_rdata, s_axi_rresp, write_addr, s_axi_bresp, read_data));
+      fall();
+      if (read_accepted)
+        s_axi_arvalid = 1'b0;
+      if (write_accepted) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+      end
+    end
+    withdraw_requests();
+    if (!held)
+      report($sformatf("axi_reset_outputs: read of %04h and write of %04h not both answered", read_addr, write_addr));
+
+    // AXI reset
+    to_axi_slot();
+    if (late)
+      fall();
+    s_axi_aresetn = 1'b0;
+    after_edge = 1'b0;
+    for (int count = 1; count <= 8; count++) begin
+      @(posedge clk_sample);
+      if (after_edge) begin
+        outputs_samples++;
+        high = "";
+        if (s_axi_awready !== 1'b0) high = {high, $sformatf(" awready=%b", s_axi_awready)};
+        if (s_axi_wready !== 1'b0) high = {high, $sformatf(" wready=%b", s_axi_wready)};
+        if (s_axi_arready !== 1'b0) high = {high, $sformatf(" arready=%b", s_axi_arready)};
+        if (s_axi_bvalid !== 1'b0) high = {high, $sformatf(" bvalid=%b", s_axi_bvalid)};
+        if (s_axi_bresp !== 2'b00) high = {high, $sformatf(" bresp=%b", s_axi_bresp)};
+        if (s_axi_rvalid !== 1'b0) high = {high, $sformatf(" rvalid=%b", s_axi_rvalid)};
+        if (s_axi_rdata !== 32'h0) high = {high, $sformatf(" rdata=%08h", s_axi_rdata)};
+        if (s_axi_rresp !== 2'b00) high = {high, $sformatf(" rresp=%b", s_axi_rresp)};
+        if (high != "")
+          report($sformatf("axi_reset_outputs: %0d cycles into the AXI reset, after its first edge of s_axi_aclk:%s",
+                           count, high));
+      end
+      if (!s_axi_aclk)
+        after_edge = 1'b1;
+      fall();
+    end
+    s_axi_aresetn = 1'b1;
+    read_busy = 1'b0;
+    write_busy = 1'b0;
+    outputs_trials++;
+    if (held)
+      outputs_held++;
+    reads_checked++;
+    writes_checked++;
+  endtask
+
+  task automatic outputs_end();
+    if (outputs_held == 0)
+      report("axi_reset_outputs: no AXI reset met held responses");
+    $display("SECTION axi_reset_outputs %s trials=%0d held=%0d samples=%0d",
+             errors == outputs_errors_before ? "PASS" : "FAIL", outputs_trials, outputs_held, outputs_samples);
+  endtask
+
   // write and read of one address in progress together
   localparam logic [7:0] OP_SAME_ADDRESS = 8'h30;
   localparam logic [7:0] OP_SAME_ADDRESS_END = 8'h31;
@@ -1324,6 +1681,14 @@ module dpa_tb;
           else
             $display("SECTION ref_sel_rewrite FAIL collisions=%0d errors=%0d", sel_collisions, sel_errors);
         end
+        OP_EDGE_TRIAL:
+          edge_trial(a[24], a[15:0], c, int'(a[23:16]), b[15:0], d);
+        OP_EDGE_END:
+          edge_end();
+        OP_OUTPUTS_TRIAL:
+          outputs_trial(a[15:0], b, c[15:0], d, a[16]);
+        OP_OUTPUTS_END:
+          outputs_end();
         OP_SAME_ADDRESS:
           same_address(a[15:0], b, c, d, int'($signed(a[23:16])));
         OP_SAME_ADDRESS_END:
