@@ -5,6 +5,7 @@ all: views-panel views-top image-panel image-top
 
 include flow/flow.mk
 include flow/top.mk
+include flow/axi_phase.mk
 include flow/eco/eco.mk
 -include eco/eco.mk
 -include scripts/checks.mk
@@ -20,7 +21,8 @@ test:
 # the sign-off command on each level, the project's own checks and flat timing
 # on both builds, the hold cells' pin access, and the proof of the product
 # registers that stands beside the sign-off's comparison of them over random
-# cycles, and the proof that the partition's surviving mutant is unobservable.
+# cycles, the proof that the partition's surviving mutant is unobservable, and
+# the register paths between the two clocks that bound the phase of s_axi_aclk.
 # Every step runs, and the target fails if any of them failed. The hand-off set
 # is make handoff. The two partitions are signed off side by side
 # and the tops one after the other, so 7 jobs a run keep the 15 cores busy.
@@ -39,4 +41,5 @@ signoff:
 	$(MAKE) -k own-checks-eco || status=1; \
 	$(MAKE) equiv-products || status=1; \
 	$(MAKE) equiv-mutants || status=1; \
+	$(MAKE) report-axi-phase FLOW_THREADS=$(FLOW_THREADS) || status=1; \
 	exit $$status

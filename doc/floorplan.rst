@@ -339,10 +339,14 @@ partition's insertion delay from the partition's timing model. The insertion del
 measured. The skew that matters most is at the port registers, the partition's pin registers and
 the top's stations, because each partition port is a one-cycle path across the boundary.
 
-``s_axi_aclk`` enters on the west edge beside the AXI pins and clocks only the AXI slave. Its
-rising edge coincides with every other rising edge of ``clk`` at the ports, and both trees are
-built to the same insertion delay at the registers where the two domains meet, because those
-crossings are timed as ordinary single-cycle paths of 904 ps.
+``s_axi_aclk`` enters on the west edge beside the AXI pins and clocks only the AXI slave. Its rising
+edge coincides with every other rising edge of ``clk`` at the ports. The crossings are timed as
+ordinary single-cycle paths of 904 ps, so the small AXI tree gets a chain of delay buffers at its
+root until the mean arrival at its registers reaches that of the core's registers at the slow
+corner. The chain and the core's tree do not scale alike over the corners. In the routed top of
+release 1.3 (runs/make-signoff-9.rst) the AXI registers are clocked 7.8 ps after the core's mean at
+SS and 26.7 ps before it at FF. The integration notes give the offset of ``s_axi_aclk`` that the
+crossings allow at each corner.
 
 In scan shift both clocks run at 100 MHz through the same pins. ``scan_en`` gets its own buffer
 tree in each partition and in the band.

@@ -126,6 +126,29 @@ ordinary path of one ``clk`` period, and the integrator must deliver ``s_axi_acl
 at the macro pins. The partition has ``clk`` only. The uncertainty is 30 ps for setup and 8 ps
 for hold in both modes. Cells and nets are derated by 5% early and late.
 
+The Liberty views do not contain the register paths between the two clocks inside the macro, so
+the offset of ``s_axi_aclk`` against ``clk`` at the pins that these paths allow is given here,
+from the layout of release 1.3 (runs/make-signoff-9.rst), with the setup and hold uncertainty
+kept. A positive offset is a later ``s_axi_aclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Worst slack, ``clk`` to ``axi_clk``, setup and hold
+     - Worst slack, ``axi_clk`` to ``clk``, setup and hold
+   * - SS
+     - 318.5 ps, 21.0 ps
+     - 129.7 ps, 121.8 ps
+   * - FF
+     - 580.3 ps, 34.0 ps
+     - 525.4 ps, 16.9 ps
+
+The offset may therefore lie between -121.8 and +21.0 ps at SS and between -16.9 and +34.0 ps at
+FF, so between -16.9 and +21.0 ps at both. The divider and the clock route to the two pins must
+keep their skew within that range.
+
 The Liberty views are written with the clocks propagated and no source latency, so their arcs
 include the insertion delay inside the macro. They model ``func`` as the layout flow times it,
 with ``test_mode`` and ``scan_en`` free. There is no Liberty view of ``shift``.
