@@ -405,3 +405,21 @@ core.
      - frozen
      - 0
      - DEFs byte-equal to make-signoff-7; mutants 30/30 on all four levels
+   * - make-signoff-9, release 1.3 candidate in a clean clone of b93b4c3
+     - all four levels
+     - SIGNOFF PASS with --release on both partitions; both tops failed only record, their figures having moved with the new layout; own checks of both builds, flat timing, product proofs, mutant proof and phase report passed
+     - sign-off +24.8, +13.3, +17.3, +17.3
+     - 0
+     - sign-off +4.1, +4.2, +6.0, +6.0
+     - 1,442 at the top's global route
+     - 0
+     - top cell area 6,787.0 um2 (7,073.4); 1,689 and 1,690 top hold buffers
+   * - make-signoff-9, release 1.3 run in a clean clone of c20708f
+     - all four levels
+     - SIGNOFF PASS with --release on each; own checks of both builds, flat timing, product proofs, mutant proof and phase report passed (91 PASS lines); make handoff passed on the candidate's byte-equal layouts; landing test passed in a clean clone of c20708f (12 steps, 13 min 28 s)
+     - sign-off +24.8, +13.3, +17.3, +17.3
+     - 0
+     - sign-off +4.1, +4.2, +6.0, +6.0
+     - 1,442 at the top's global route
+     - 0
+     - DEFs byte-equal to the candidate's

@@ -10,25 +10,31 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.2.1 at commit fca083b.** Release 1.2.1 keeps the layouts of release 1.2 and
-closes its verification holes. The three ordering rules of the interface document that had no
-bench run are sections of existing runs, each counting the collisions it made and failing on an
-RTL bad input in `make check-bench-rules` (runs/bench-rules-1.rst). Of release 1.2's two
-surviving mutants, `ingress.sv:428` is proved unobservable at the partition's ports by `make
-equiv-mutants`, and `accum.sv:85` turned out to be observable and is caught by the new section
-`stream_thresholds` of the late change's `eco_skip` (runs/mutant-proofs-1.rst). The gating
-proofs run a bounded check past the store's scrub and the parser's first sections, so late
-faults fail with a trace (runs/equiv-gating-3.rst). The floorplan checks' below-band bad input
-is an outline sized at 50%, the hold cells' check runs in the team's layout tool with a bad
-input for each of its verdicts (runs/hold-cells-1.rst), and the rise of the top's hold buffers
-is traced to its paths (runs/hold-buffers-1.rst). The RTL did not change. `make signoff` from a
-clean checkout of fca083b, laid out as CI lays it with the locked limits beside it, gave SIGNOFF
-PASS with the release bars on all four levels, with all four DEFs byte-equal to release 1.2's,
-and passed every own check of both builds, flat timing on both builds, the product proofs and
-the mutant proof (runs/make-signoff-8.rst). `make handoff` was not run again, since the layouts
-are those of release 1.2. The landing test passed in a clean clone of 5cb4e01, which states the
-release (runs/make-signoff-8.rst). Commits after fca083b change the records, but for one commit
-to the gating proofs' script (995b64c), which `make signoff` does not run.
+**Status: release 1.3 at commit c20708f.** Release 1.3 lays the top out again, in both builds,
+with two mends of the top's RTL and corrected reasons in the flow. The AXI slave is now cleared
+straight from the AXI reset's synchronizer, so every AXI output is low from the first rising
+edge of `s_axi_aclk` inside an AXI reset, and no stale response outlives a reset that spans one
+AXI edge (sections `axi_reset_edge` and `axi_reset_outputs` of bench run `axi_reset`, which fail
+on the old reset stage in `make check-bench-rules`). The reference crossbar and the panel
+stations carry only the word's bits 215:0 and the hit, and partition pins `ref_rsp_data[255:216]`
+are tied low (`make check-fetch` compares the words at the partition pins and fails on pins that
+are not 0). The written reasons of the partition's `CLOCK_SKEW_LIMIT` and `ECO_HOLD_MARGIN` and
+of the top's false path on the setup of `scan_en` now agree with their values, which did not
+change. `make report-axi-phase` reports the register paths between `clk` and `axi_clk` at SS and
+FF, and the integration notes give the offset of `s_axi_aclk` at the pins that they allow. `make
+signoff` from a clean checkout of c20708f, laid out as CI lays it with the locked limits beside
+it, gave SIGNOFF PASS with the release bars on all four levels and passed every own check of both
+builds, flat timing on both builds, the product proofs, the mutant proof and the phase report
+(runs/make-signoff-9.rst). The partitions' DEFs are those of the candidate run of b93b4c3 and
+their figures those of release 1.2; the tops are new. `make handoff` passed on the candidate's
+layouts, which are byte-equal to the release's, and the landing test passed in a clean clone of
+c20708f (runs/make-signoff-9.rst). Later commits change the README and the records only.
+
+Release 1.2.1 stays at commit fca083b (runs/make-signoff-8.rst), with the layouts of release 1.2.
+It closed release 1.2's verification holes: bench sections for three ordering rules, the proof
+of the surviving mutant `ingress.sv:428`, the section `stream_thresholds` that catches
+`accum.sv:85`, and bounded gating proofs (runs/bench-rules-1.rst, runs/mutant-proofs-1.rst,
+runs/equiv-gating-3.rst).
 
 Release 1.2 stays at commit e5c7e74 (runs/make-signoff-7.rst), with the same layouts. Release
 1.2 sized the partition outline again at the specified 54% utilization of release 1.1's
@@ -44,15 +50,20 @@ reads the limits files of that commit, which for release 1.1 and earlier allow a
 were locked for that release. Open items would stand in tb/pending, which is empty.
 
 **RTL freeze** is declared at commit c9da209: the RTL of both levels is frozen there, and later
-commits change the bench, the constraints, the layout scripts and the records only, but for
-commit bb2a540 of release 1.0.1, which moves the declaration of `request_panel` in
-`ref_capture.sv` ahead of its use and leaves the synthesized top netlist byte for byte as it was
-(`make equiv-top-rtl` proves both RTL versions equal to it), and commit 92d3a30 of release 1.1,
-which puts clock gates in front of storage registers (review cases G1 to G8) and keeps every
-port's function: the sign-off's equivalence and the locked bench pass, and each changed unit is
-proved equal to its release 1.0.1 RTL (`tools/equiv_gating.sh`, `tests/equiv/gating.sh`). The die of
-the top, from 54% partition utilization and the hub band, is 471.204 x 287.01 um (135,240 um2,
-1.64:1) since release 1.2, with the partition at 103.14 x 171.72 um.
+commits change the bench, the constraints, the layout scripts and the records only, but for commit
+bb2a540 of release 1.0.1, which moves the declaration of `request_panel` in `ref_capture.sv` ahead
+of its use and leaves the synthesized top netlist byte for byte as it was (`make equiv-top-rtl`
+proves both RTL versions equal to it), and commit 92d3a30 of release 1.1, which puts clock gates in
+front of storage registers (review cases G1 to G8) and keeps every port's function: the sign-off's
+equivalence and the locked bench pass, and each changed unit is proved equal to its release 1.0.1
+RTL (`tools/equiv_gating.sh`, `tests/equiv/gating.sh`), and the commits of release 1.3 to the top's
+RTL: the AXI slave's reset from the synchronizer (141fa47) and the narrower reference path
+(4e3ebed). The partition's RTL has not changed since release 1.1. `make equiv-top-rtl` compares
+release 1.0's top RTL with the top as synthesized, and the crossbar's gating proof compares it with
+the crossbar of release 1.0.1, so both are run at commit 995b64c, before the top's RTL changed;
+neither was run on the checkout's top. The die of the top, from 54% partition utilization and the
+hub band, is 471.204 x 287.01 um (135,240 um2, 1.64:1) since release 1.2, with the partition at
+103.14 x 171.72 um.
 
 **Late change.** The accumulator skips any group in which a PRB exponent exceeds a programmable
 threshold (coefficient-bus word 0x40) and counts the skipped PRBs in bits 63:56 of each SRAM
@@ -64,42 +75,63 @@ is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-Release 1.2 figures are from the release run of commit e5c7e74 (runs/make-signoff-7.rst), whose
-layouts are byte-equal to those of the candidate run of 38d271f (runs/make-signoff-6.rst). The
+Release 1.3 figures are from the release run of commit c20708f (runs/make-signoff-9.rst).
+Release 1.2 figures are from the release run of commit e5c7e74 (runs/make-signoff-7.rst); the
 release run of 1.2.1 (fca083b, runs/make-signoff-8.rst) gave byte-equal layouts and every figure
 of its four reports the same, but for the mutants, the branch coverage of the tops and the
-bench's simulation time, so its figures stand in the last column beside release 1.2's; release 1.1
-figures are from the second run of commit bc39d5a (runs/make-signoff-5.rst). Where a cell gives
+bench's simulation time. Release 1.1 figures, the base of the power and area goals, are in
+runs/make-signoff-5.rst, and a percentage in a goal's row is against them. Where a cell gives
 two values, the first is the frozen design and the second the late change (ECO). Power is the
 sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
 
-| target | specification | release 1.1 | release 1.2 (e5c7e74) and 1.2.1 (fca083b) |
+| target | specification | release 1.2 (e5c7e74) and 1.2.1 (fca083b) | release 1.3 (c20708f) |
 | --- | --- | --- | --- |
-| core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +26.2 / +14.7 ps; hold +3.4 / +3.6 ps | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps |
-| core clock, partition, shift | 10 ns | setup +2,537.9 / +2,535.2 ps | setup +2,537.3 / +2,536.0 ps |
-| core clock, top | 904 ps, with the partition's views | setup +32.6 / +32.6 ps; hold +5.3 / +5.3 ps (SS; FF +6.3) | setup +41.0 / +41.0 ps; hold +7.0 / +7.0 ps (FF; SS +18.8) |
-| core clock, flat | 904 ps, every path | register paths setup +26.1 ps, hold +3.2 ps; port paths hold +5.3 ps (SS), +6.2 ps (FF), frozen build | register paths setup +23.9 ps, hold +3.7 ps (FF); port paths hold +18.7 ps (SS), +11.6 ps (FF), frozen build; patched build setup +13.1 ps, hold +4.2 ps |
-| port budgets | 55% outside (scan ports 73% in, 70% out) | data in 352.0 of 497.2 ps, out 319.8; scan in 629.8 of 659.9, out 617.4 of 632.8 (frozen build) | data in 375.9 of 497.2 ps, out 354.5; scan in 621.9 of 659.9, out 588.1 of 632.8 (frozen build) |
-| partition input minimum | derived (floorplan document) | 15 ps, scan inputs 400 ps | unchanged, since the stations keep their distance to the pins |
+| core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps |
+| core clock, partition, shift | 10 ns | setup +2,537.3 / +2,536.0 ps | setup +2,537.3 / +2,536.0 ps |
+| core clock, top | 904 ps, with the partition's views | setup +41.0 / +41.0 ps; hold +7.0 / +7.0 ps (FF; SS +18.8) | setup +17.3 / +17.3 ps; hold +6.0 / +6.0 ps (FF; SS +12.5) |
+| core clock, flat | 904 ps, every path | register paths setup +23.9 ps, hold +3.7 ps (FF); port paths hold +18.7 ps (SS), +11.6 ps (FF), frozen build; patched build setup +13.1 ps, hold +4.2 ps | register paths setup +23.9 ps, hold +3.7 ps (FF); port paths hold +12.4 ps (SS), +9.4 ps (FF), frozen build; patched build setup +13.1 ps, hold +4.2 ps |
+| phase of `s_axi_aclk` at the pins | stated for integration (integration notes) | not stated | -121.8 to +21.0 ps at SS, -16.9 to +34.0 ps at FF |
+| port budgets | 55% outside (scan ports 73% in, 70% out) | data in 375.9 of 497.2 ps, out 354.5; scan in 621.9 of 659.9, out 588.1 of 632.8 (frozen build) | data in 449.6 of 497.2 ps, out 311.3; scan in 659.1 of 659.9, out 524.3 of 632.8 (frozen build) |
+| partition input minimum | derived (floorplan document) | unchanged, since the stations keep their distance to the pins | unchanged |
 | throughput | `prb_cycles` at most 12.0 | 12.0 | 12.0 |
-| power outside the macros (goal: at most 2% above release 1.1) | | partition 8.27 / 8.72 mW, top 13.94 / 13.94 mW | partition 8.33 / 8.77 mW (+0.8% / +0.6%), top 13.70 / 13.70 mW (-1.7%) |
-| power | | partition 32.7 / 33.1 mW, top 192.0 / 193.9 mW | partition 32.7 / 33.2 mW, top 192.1 / 193.8 mW |
-| cell area (goal: at most 2% above release 1.1) | | partition 6,360.7 / 6,508.8 um2, top 7,027.7 / 7,027.7 um2 | partition 6,377.9 / 6,522.5 um2 (+0.3% / +0.2%), top 7,073.4 / 7,073.5 um2 (+0.6%) |
-| hold buffers (goal: at most half of release 1.0.1) | `make check-hold-buffers` | partition 532 / 542, top 1,162 / 1,162 | partition 546 / 547, top 1,543 / 1,543 |
+| power outside the macros (goal: at most 2% above release 1.1) |  | partition 8.33 / 8.77 mW (+0.8% / +0.6%), top 13.70 / 13.70 mW (-1.7%) | partition 8.33 / 8.77 mW (+0.8% / +0.6%), top 13.25 / 13.25 mW (-5.0%) |
+| power |  | partition 32.7 / 33.2 mW, top 192.1 / 193.8 mW | partition 32.7 / 33.2 mW, top 191.6 / 193.4 mW |
+| cell area (goal: at most 2% above release 1.1) |  | partition 6,377.9 / 6,522.5 um2 (+0.3% / +0.2%), top 7,073.4 / 7,073.5 um2 (+0.6%) | partition 6,377.9 / 6,522.5 um2 (+0.3% / +0.2%), top 6,787.0 / 6,787.0 um2 (-3.4%) |
+| hold buffers (goal: at most half of release 1.0.1) | `make check-hold-buffers` | partition 546 / 547, top 1,543 / 1,543 | partition 546 / 547, top 1,689 / 1,690 |
 | partition size | about 33,500 cells (corrected plan) | 29,217 / 29,779 cells after synthesis | 29,217 / 29,779 cells after synthesis |
-| late change | `[frozen]` goals | 1,169 cells added, 261 removed, 0 moved; top 0 changed | 1,137 cells added, 261 removed, 0 moved; top 2 cells added, 0 changed |
-| top size | about 33,800 cells, 32,000 locked | 33,800 cells after synthesis | 33,931 cells after synthesis, bound to the new partition views |
-| partition area | 17,850 um2 at most, utilization 54% | 18,602 um2 (103.14 x 180.36 um), 51.4% / 52.3% | 17,711 um2 (103.14 x 171.72 um), 54.1% / 55.0% |
-| top outline | 136,000 um2 at most (139,320 until release 1.1), about 1.6:1 | 139,311 um2 (471.204 x 295.65 um), 1.59:1, channels 10.04 um | 135,240 um2 (471.204 x 287.01 um), 1.64:1, channels 10.04 um |
-| M7 kept free | one third of the tracks | 33.46% | 33.46% (both builds) |
-| IR drop | 0.5% in the partition, 2.5% at the top | partition 0.28% / 0.36%, top 2.20% / 2.20% | partition 0.21% / 0.21%, top 2.14% / 2.14% |
-| SLVT share | at most 25% of cells per level | partition 3.53% (placed netlist) / 3.93%, top 1.10% | partition 3.81% / 4.19% (final netlists), top 1.45% |
+| late change | `[frozen]` goals | 1,137 cells added, 261 removed, 0 moved; top 2 cells added, 0 changed | 1,137 cells added, 261 removed, 0 moved; top 1 cell added, 0 changed |
+| top size | about 33,800 cells, 32,000 locked | 33,931 cells after synthesis, bound to the new partition views | 32,501 cells after synthesis |
+| partition area | 17,850 um2 at most, utilization 54% | 17,711 um2 (103.14 x 171.72 um), 54.1% / 55.0% | 17,711 um2 (103.14 x 171.72 um), 54.1% / 55.0% |
+| top outline | 136,000 um2 at most (139,320 until release 1.1), about 1.6:1 | 135,240 um2 (471.204 x 287.01 um), 1.64:1, channels 10.04 um | 135,240 um2 (471.204 x 287.01 um), 1.64:1, channels 10.04 um |
+| M7 kept free | one third of the tracks | 33.46% (both builds) | 33.46% (both builds) |
+| IR drop | 0.5% in the partition, 2.5% at the top | partition 0.21% / 0.21%, top 2.14% / 2.14% | partition 0.21% / 0.21%, top 2.14% / 2.14% |
+| SLVT share | at most 25% of cells per level | partition 3.81% / 4.19% (final netlists), top 1.45% | partition 3.81% / 4.19% (final netlists), top 1.81% |
 | reference fetch | at most 9 cycles without contention | 7 cycles, 11 with all four and a capture write | 7 cycles, 11 with all four and a capture write |
-| mutants | bars of the sign-off command | partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 both | release 1.2: partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 / 30/30, 20/20. Release 1.2.1: partition 30/30, 19/20 / 30/30, 19/20 (the survivor proved unobservable); top 30/30, 20/20 / 30/30, 20/20 |
-| coverage | bars of the sign-off command | partition 100%, 99.5%; top 97.4%, 96.1% | partition 100%, 99.5% / 100%, 99.5%; top 97.4%, 96.1% / 97.5%, 96.3%; release 1.2.1 top branches 96.2% / 96.4% |
+| mutants | bars of the sign-off command | release 1.2: partition 30/30, 19/20 / 29/30, 19/20; top 30/30, 20/20 / 30/30, 20/20. Release 1.2.1: partition 30/30, 19/20 / 30/30, 19/20 (the survivor proved unobservable); top 30/30, 20/20 / 30/30, 20/20 | partition 30/30, 19/20 / 30/30, 19/20; top 30/30, 20/20 / 30/30, 20/20 |
+| coverage | bars of the sign-off command | partition 100%, 99.5% / 100%, 99.5%; top 97.4%, 96.1% / 97.5%, 96.3%; release 1.2.1 top branches 96.2% / 96.4% | partition 100%, 99.5% / 100%, 99.5%; top 97.4%, 96.6% / 97.5%, 96.7% |
 | drc | no violation | drc passed on all four levels | drc passed on all four levels |
 
 Open and noticed (tb/pending is empty):
+
+* The new layout of the top has less setup slack than release 1.2's (+17.3 ps against +41.0 ps
+  at SS) and 146 more hold buffers (1,689), and its scan input budget is nearly used up: 659.1
+  of 659.9 ps in the frozen build and 657.6 in the patched one. All are within their limits,
+  and we did not look for the cause.
+* The AXI reset sections rest on timing measured without a reset. `axi_reset_edge` infers that
+  a dropped access's clk side had finished from a latency taken on a quiet bus (tracker off, no
+  traffic), with one address pair per kind, and its master takes the first response as its
+  own, as in the fault case. `axi_reset_outputs` checks the outputs inside the 8-cycle reset
+  only; the two edges for which the synchronizer holds the slave after the release are watched
+  by the port monitor alone, and the ready outputs are sampled but never provoked. Resets are
+  asserted only at falling edges of `clk`, never during a core reset, and the bad input runs on
+  the frozen build only. The older check of AXI outputs during an AXI reset still starts at the
+  fourth AXI cycle of a reset.
+* The fetch check compares bits 215:0 at the partition pins but has a bad input only for pins
+  255:216, samples once a cycle, sets no region (so the hit bit is always 0), and runs on the
+  RTL only. Its zero check catches a pass-through only of bits set in the 29 words fetched.
+* The core reset keeps its stations behind the synchronizer (the root, one station a unit, the
+  AXI copy and the egress station), by design: their latency to the ports is what the interface
+  states. Only the AXI reset's extra register was taken out.
 
 * One mutant survives in the control draw of both partitions, `ingress.sv:428` (`prb_valid`
   stuck at 1). `make equiv-mutants` proves it unobservable at the partition's ports by
@@ -131,13 +163,13 @@ Open and noticed (tb/pending is empty):
   find why: in the partition 26, 40 and 48 sinks gave 690 to 750 leaves and 32 and 64 gave about
   500, and at the top 32 gave 826 leaves. The bounds of 32 and 64 were taken from those trials
   (runs/outline-1.rst).
-* Hold at sign-off is thinner than in release 1.0.1: +4.1 ps in the partition (7.5) and +7.0 ps
-  at the top (9.1), since hold repair stops where each end meets the flow's margin. The margins
-  themselves are unchanged. The top's hold buffers rose from 1,162 to 1,543 in the shorter die,
-  at FF: 156 more on the reference store's SRAM write data, whose 50 ps library hold follows an
-  SRAM clock about 45 ps behind the capture's write registers, with fewer setup repair buffers
-  on those wires than in release 1.1, and 81, 69 and 65 more on partition outputs, partition
-  inputs and the AXI register file. Nothing was changed for it (runs/hold-buffers-1.rst).
+* Hold at sign-off is thinner than in release 1.0.1: +4.1 ps in the partition (7.5) and +6.0 ps at
+  the top (9.1), since hold repair stops where each end meets the flow's margin. The margins
+  themselves are unchanged. The top's hold buffers rose from 1,162 to 1,543 in release 1.2's shorter
+  die, at FF: 156 more on the reference store's SRAM write data, whose 50 ps library hold follows an
+  SRAM clock about 45 ps behind the capture's write registers, with fewer setup repair buffers on
+  those wires than in release 1.1, and 81, 69 and 65 more on partition outputs, partition inputs and
+  the AXI register file. Nothing was changed for it (runs/hold-buffers-1.rst).
 * The gating proofs (`tests/equiv/gating.sh`) now run a bounded check from an all-zero
   power-up beside each induction: 460 steps for `ref_store`, past its 207-cycle scrub, 32 for
   `ingress`, to the second section's first PRB, and 8 for `ref_xbar`. Two new bad inputs fail
@@ -167,15 +199,16 @@ Open and noticed (tb/pending is empty):
   partition, 279 of 1,392 at the top, runs/make-signoff-7.rst).
 * Power and IR drop rest on typical-only SRAM views and are estimates; so are all paths through
   the SRAMs (integration notes).
-* The three ordering rules of the interface document that had no bench run are sections of
-  existing runs: `acc_open_bank` in `full_scale`, `axi_same_address` in `reset_round_trip`
-  (`eco_round_trip` in the late change, with the threshold word) and `ref_sel_rewrite` in
-  `ref_order`. Each counts the collisions it made, fails without one, and fails on an RTL bad
-  input in `make check-bench-rules` (runs/bench-rules-1.rst). The `REF_SEL` rewrites are made
-  with the sources idle, not while beats pass, `MISSES` and `PRBS` are not read in that
-  section, and the same-address reads run with the tracker off. The sign-off command notes that
-  the patched partition's bench runs took 49 s and the patched top's 40 s in the release run,
-  beside other jobs, and that over 40 s makes its gate-level and mutant checks slow.
+* The three ordering rules of the interface document that had no bench run are sections of existing
+  runs: `acc_open_bank` in `full_scale`, `axi_same_address` in `reset_round_trip` (`eco_round_trip`
+  in the late change, with the threshold word) and `ref_sel_rewrite` in `ref_order`. Each counts the
+  collisions it made, fails without one, and fails on an RTL bad input in `make check-bench-rules`
+  (runs/bench-rules-1.rst). Release 1.3 adds `axi_reset_edge` and `axi_reset_outputs` in
+  `axi_reset`, with a bad input each. The `REF_SEL` rewrites are made with the sources idle, not
+  while beats pass, `MISSES` and `PRBS` are not read in that section, and the same-address reads run
+  with the tracker off. The sign-off command notes that the patched partition's bench runs took 49 s
+  and the patched top's 40 s in the release run, beside other jobs, and that over 40 s makes its
+  gate-level and mutant checks slow.
 * The hold classes' script (`scripts/hold_classes.tcl`) counted only BUF hold buffers and now
   counts the HB ones too. Its partition step stops at an undefined procedure after writing its
   chains, before the partition's clock figure that only its budgets step reads
@@ -187,23 +220,23 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit 5cb4e01
-with no HOME it passed its 12 steps in 11 min 8 s (runs/make-signoff-8.rst).
+CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit c20708f
+with no HOME it passed its 12 steps in 13 min 28 s, beside the release run (runs/make-signoff-9.rst).
 
-`make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF,
-SDC) into `build/`, which should be a link to a folder outside the checkout, and the two layout
-pictures. `make eco` builds the late change on top of them. `make handoff` writes the hand-off
-set of all four levels into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF at
-three corners, SDC per mode, and the top's DEF with the M7 reservation), as doc/integration.rst
-describes. `make signoff` builds everything, runs `signoff run` on all four levels
-(`scripts/signoff_levels.sh`, with `--release` when tb/pending is empty), and the project's
-own checks and flat timing on both builds (`make own-checks check-flat own-checks-eco`, the
-frozen partition's scan and SLVT checks on its final netlist), the hold cells' pin access
-(`make check-hold-cells`), the product proof (`make equiv-products`) and the proof of the
-surviving mutant (`make equiv-mutants`), with 7 sign-off jobs a run by default. The own checks
-include `make check-bench-rules`, which runs the bench sections' bad inputs. `make equiv-products` proves the product registers of both
-final netlists, and `make equiv-top-rtl` proves the top RTL of release 1.0 and of the checkout
-equal (tools/README.rst).
+`make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
+into `build/`, which should be a link to a folder outside the checkout, and the two layout pictures.
+`make eco` builds the late change on top of them. `make handoff` writes the hand-off set of all four
+levels into `build/handoff` (GDS, LEF, Liberty at three corners, netlist, SPEF at three corners, SDC
+per mode, and the top's DEF with the M7 reservation), as doc/integration.rst describes. `make
+signoff` builds everything, runs `signoff run` on all four levels (`scripts/signoff_levels.sh`, with
+`--release` when tb/pending is empty), and the project's own checks and flat timing on both builds
+(`make own-checks check-flat own-checks-eco`, the frozen partition's scan and SLVT checks on its
+final netlist), the hold cells' pin access (`make check-hold-cells`), the product proof (`make
+equiv-products`), the proof of the surviving mutant (`make equiv-mutants`) and the report of the
+paths between the two clocks (`make report-axi-phase`), with 7 sign-off jobs a run by default. The
+own checks include `make check-bench-rules`, which runs the bench sections' bad inputs. `make
+equiv-products` proves the product registers of both final netlists, and `make equiv-top-rtl` proves
+the top RTL of release 1.0 and of commit 995b64c equal (tools/README.rst).
 
 The project needs these installed tools: the `signoff` command (the project's sign-off), Verilator,
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, the ASAP7 platform, Python 3.11, and the
