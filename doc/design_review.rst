@@ -36,8 +36,9 @@ First review
        ``cb_rvalid`` never comes. The slave, reset only by the AXI reset, waits for ever and
        ``s_axi_arready`` stays low.
      - high
-     - The AXI slave sees the synchronized core reset, answers each accepted transaction with
-       SLVERR (read data zero) and holds its ready outputs low until the core reset ends.
+     - The AXI slave sees the synchronized core reset, answers each accepted, unanswered
+       transaction with SLVERR (read data zero) and holds its ready outputs low until the core
+       reset ends.
      - ``reset_round_trip``
    * - R3
      - A stream sends PRBs 0 to 131 in slot n after all 273 in slot n-2 of the same bank, so

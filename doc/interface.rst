@@ -453,7 +453,7 @@ access. ``awprot`` and ``arprot`` are ignored.
      - OKAY, no effect
    * - read or write of an unmapped address
      - SLVERR, read data zero, no effect
-   * - transaction accepted before a core reset and not yet answered
+   * - transaction not yet answered when a core reset reaches the slave (Resets)
      - SLVERR, read data zero
 
 A write to a partition window is answered after the partition's ``cb_rvalid``, so once its
@@ -472,9 +472,10 @@ which takes 207 cycles after the reset has been released inside the block. ``bfJ
 from the fourth ``clk`` edge. ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low
 from the third ``s_axi_aclk`` edge until the core reset has ended as seen in the AXI domain. Beats
 taken up to then are lost with the reset, and a transaction accepted up to then is answered with
-SLVERR, even when ``rst_n`` has risen again by then. A pulse of any length resets the core in
-full. With ``rst_n`` low for at least six ``clk`` cycles every ready is low before ``rst_n``
-rises, so an access in the first cycle after it waits for its ready and completes normally.
+SLVERR, even when ``rst_n`` has risen again by then. A write to a read-only top register or to
+the accumulator window may get OKAY instead. A pulse of any length resets the core in full. With
+``rst_n`` low for at least six ``clk`` cycles every ready is low before ``rst_n`` rises, so an
+access in the first cycle after it waits for its ready and completes normally.
 
 ``s_axi_aresetn`` must be low at one rising edge of ``s_axi_aclk`` at least. All AXI outputs are
 low from the first rising edge of ``s_axi_aclk`` inside an AXI reset. The AXI outputs are defined

@@ -322,8 +322,8 @@ for all ``N`` from 13 to 18.
 The stages carry two guard bits. The largest input vector, magnitude ``32768 * sqrt(2)``, grows
 by ``K`` to about 76,300, which fits in 18 signed bits. A rotated sample can exceed the 16-bit
 range, so the output saturates after the gain correction. For example ``I = Q = 32,640`` rotated
-by 45 degrees (``phase = 8192``) would give ``Q = 46,160``, and the output is ``I = -1`` and
-``Q = 32,767``. With ``phase = 0`` the same input comes out unchanged.
+by 45 degrees (``phase = 8192``) would give ``Q = 46,160``, and the output is ``I = 3`` and
+``Q = 32,767``. With ``phase = 0`` the same input comes out as ``I = 32,641`` and ``Q = 32,639``.
 
 Correlator
 ----------
@@ -590,7 +590,8 @@ the reference store (tags scrubbed afterwards), the capture, the tracker and its
 register file and ``coef_bus``. The egress stations are emptied, so samples that were in flight
 are lost and ``bfJ_valid`` falls. All ``pnlJ_ready`` outputs stay low until the reset and the
 scrub have ended. The AXI slave takes the core reset through a register in its domain. It answers
-what it had accepted with SLVERR and takes nothing new until the core reset ends.
+what it had accepted and not yet answered with SLVERR and takes nothing new until the core reset
+ends.
 
 An AXI reset alone clears only the AXI slave. A transaction in flight is dropped without a
 response, and the register file, the partitions and the tracker keep running. Both resets
