@@ -423,3 +423,12 @@ core.
      - 1,442 at the top's global route
      - 0
      - DEFs byte-equal to the candidate's
+   * - make-signoff-10, release 1.3.1 run in a clean clone of 96e00ea
+     - all four levels
+     - SIGNOFF PASS with --release on each; own checks of both builds, flat timing, product proofs, mutant proof and phase report passed (91 PASS lines); make handoff not rerun, layouts unchanged; landing test passed in a clean clone of 96e00ea (12 steps, 11 min 7 s)
+     - sign-off +24.8, +13.3, +17.3, +17.3
+     - 0
+     - sign-off +4.1, +4.2, +6.0, +6.0
+     - 1,442 at the top's global route, the same layouts
+     - 0
+     - DEFs byte-equal to make-signoff-9's release run

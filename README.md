@@ -10,25 +10,28 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.3 at commit c20708f.** Release 1.3 lays the top out again, in both builds,
-with two mends of the top's RTL and corrected reasons in the flow. The AXI slave is now cleared
-straight from the AXI reset's synchronizer, so every AXI output is low from the first rising
-edge of `s_axi_aclk` inside an AXI reset, and no stale response outlives a reset that spans one
-AXI edge (sections `axi_reset_edge` and `axi_reset_outputs` of bench run `axi_reset`, which fail
-on the old reset stage in `make check-bench-rules`). The reference crossbar and the panel
-stations carry only the word's bits 215:0 and the hit, and partition pins `ref_rsp_data[255:216]`
-are tied low (`make check-fetch` compares the words at the partition pins and fails on pins that
-are not 0). The written reasons of the partition's `CLOCK_SKEW_LIMIT` and `ECO_HOLD_MARGIN` and
-of the top's false path on the setup of `scan_en` now agree with their values, which did not
-change. `make report-axi-phase` reports the register paths between `clk` and `axi_clk` at SS and
-FF, and the integration notes give the offset of `s_axi_aclk` at the pins that they allow. `make
-signoff` from a clean checkout of c20708f, laid out as CI lays it with the locked limits beside
-it, gave SIGNOFF PASS with the release bars on all four levels and passed every own check of both
-builds, flat timing on both builds, the product proofs, the mutant proof and the phase report
-(runs/make-signoff-9.rst). The partitions' DEFs are those of the candidate run of b93b4c3 and
-their figures those of release 1.2; the tops are new. `make handoff` passed on the candidate's
-layouts, which are byte-equal to the release's, and the landing test passed in a clean clone of
-c20708f (runs/make-signoff-9.rst). Later commits change the README and the records only.
+**Status: release 1.3.1 at commit 96e00ea.** Release 1.3.1 corrects two statements of the
+documents that the design contradicts, and changes nothing else: the specification's CORDIC
+example now gives the outputs of the design's 13 stages (`I = 3`, `Q = 32,767` at phase 8192, and
+`I = 32,641`, `Q = 32,639` at phase 0, as the reference model gives them), and the interface says
+that a write to a read-only top register or to the accumulator window, which the slave answers at
+once, may get OKAY while a core reset starts. `make signoff` from a clean checkout of 96e00ea,
+laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the release bars
+on all four levels and passed every own check of both builds, flat timing on both builds, the
+product proofs, the mutant proof and the phase report, with all four DEFs byte-equal to release
+1.3's (runs/make-signoff-10.rst). The landing test passed in a clean clone of 96e00ea. Later
+commits change the README and the records only.
+
+Release 1.3 stays at commit c20708f (runs/make-signoff-9.rst). It laid the top out again in
+both builds, with two mends of the top's RTL. The AXI slave is cleared straight from the AXI
+reset's synchronizer, so every AXI output is low from the first rising edge of `s_axi_aclk`
+inside an AXI reset (sections `axi_reset_edge` and `axi_reset_outputs` of bench run `axi_reset`).
+The reference crossbar and the panel stations carry only the word's bits 215:0 and the hit, and
+partition pins `ref_rsp_data[255:216]` are tied low (`make check-fetch`). The written reasons of
+the partition's `CLOCK_SKEW_LIMIT` and `ECO_HOLD_MARGIN` and of the top's false path on the setup
+of `scan_en` agree with their values, and `make report-axi-phase` reports the paths between `clk`
+and `axi_clk`, from which the integration notes give the allowed offset of `s_axi_aclk`. `make
+handoff` passed on its layouts.
 
 Release 1.2.1 stays at commit fca083b (runs/make-signoff-8.rst), with the layouts of release 1.2.
 It closed release 1.2's verification holes: bench sections for three ordering rules, the proof
@@ -75,7 +78,9 @@ is rebuilt unchanged by `make`.
 
 ## Targets and results
 
-Release 1.3 figures are from the release run of commit c20708f (runs/make-signoff-9.rst).
+Release 1.3 figures are from the release run of commit c20708f (runs/make-signoff-9.rst); the
+release run of 1.3.1 (96e00ea, runs/make-signoff-10.rst) gave byte-equal layouts and every figure
+of its four reports the same, but for the bench's simulation time.
 Release 1.2 figures are from the release run of commit e5c7e74 (runs/make-signoff-7.rst); the
 release run of 1.2.1 (fca083b, runs/make-signoff-8.rst) gave byte-equal layouts and every figure
 of its four reports the same, but for the mutants, the branch coverage of the tops and the
@@ -84,7 +89,7 @@ runs/make-signoff-5.rst, and a percentage in a goal's row is against them. Where
 two values, the first is the frozen design and the second the late change (ECO). Power is the
 sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
 
-| target | specification | release 1.2 (e5c7e74) and 1.2.1 (fca083b) | release 1.3 (c20708f) |
+| target | specification | release 1.2 (e5c7e74) and 1.2.1 (fca083b) | release 1.3 (c20708f) and 1.3.1 (96e00ea) |
 | --- | --- | --- | --- |
 | core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps |
 | core clock, partition, shift | 10 ns | setup +2,537.3 / +2,536.0 ps | setup +2,537.3 / +2,536.0 ps |
@@ -220,8 +225,9 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit c20708f
-with no HOME it passed its 12 steps in 13 min 28 s, beside the release run (runs/make-signoff-9.rst).
+CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit 96e00ea
+with no HOME it passed its 12 steps in 11 min 7 s, beside the release run
+(runs/make-signoff-10.rst).
 
 `make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
 into `build/`, which should be a link to a folder outside the checkout, and the two layout pictures.
