@@ -58,6 +58,19 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
   "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
 reason = "every register access is a 32-bit word, so address bits 1:0 are ignored, and so are the protection attributes (Zwickau-DPA interface, section AXI4-Lite)"
 
+# Faults of the AXI slave that only a master changing its idle address and data lines shows
+# (the bench's AXI master, tb/README.rst), planted in the frozen sources and copied into the
+# late change's sources
+[[fault]]
+patch = "tests/cases/mutant_axi_read_addr_load.patch"
+build = "make --no-print-directory eco-src"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/mutant_axi_write_addr_load.patch"
+build = "make --no-print-directory eco-src"
+fails = "bench"
+
 # Each bump is the points on every M9 strap of its rail under its 16 um pad,
 # 45 bumps a rail on a 50 um grid, from flow/scripts/top_bumps.tcl (make bumps-top).
 [power]

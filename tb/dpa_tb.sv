@@ -521,6 +521,35 @@ module dpa_tb;
     while (s_axi_aclk);
   endtask
 
+  // Payload of a channel whose valid is low. AXI4-Lite lets the address, data and strobes take
+  // any value while their valid is low, so the master drives them with the next value of a
+  // 32-bit xorshift sequence whenever it drops a valid. A slave that takes them outside the
+  // handshake then sees another word than the one it accepted.
+  logic [31:0] idle_state = 32'h1D87_2B41;
+
+  function automatic logic [31:0] idle_value();
+    idle_state = idle_state ^ (idle_state << 13);
+    idle_state = idle_state ^ (idle_state >> 17);
+    idle_state = idle_state ^ (idle_state << 5);
+    return idle_state;
+  endfunction
+
+  task automatic drop_read_address();
+    s_axi_arvalid = 1'b0;
+    s_axi_araddr = 16'(idle_value());
+  endtask
+
+  task automatic drop_write_data();
+    s_axi_wvalid = 1'b0;
+    s_axi_wdata = idle_value();
+    s_axi_wstrb = 4'(idle_value());
+  endtask
+
+  task automatic drop_write_address();
+    s_axi_awvalid = 1'b0;
+    s_axi_awaddr = 16'(idle_value());
+  endtask
+
   // AXI master; callers are at a falling edge of clk
   logic write_busy = 1'b0;
   logic read_busy = 1'b0;
@@ -549,8 +578,8 @@ module dpa_tb;
     end while (!(s_axi_awready && s_axi_wready) && count < AXI_TIMEOUT && !axi_abort);
     write_accept_cycle = cycle;
     fall();
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
+    drop_write_address();
+    drop_write_data();
     if (axi_abort || count >= AXI_TIMEOUT) begin
       if (!axi_abort)
         report($sformatf("AXI write to %04h not accepted", addr));
@@ -594,7 +623,7 @@ module dpa_tb;
     end while (!s_axi_arready && count < AXI_TIMEOUT && !axi_abort);
     read_accept_cycle = cycle;
     fall();
-    s_axi_arvalid = 1'b0;
+    drop_read_address();
     if (axi_abort || count >= AXI_TIMEOUT) begin
       if (!axi_abort)
         report($sformatf("AXI read of %04h not accepted", addr));
@@ -774,7 +803,7 @@ module dpa_tb;
     write_busy = 1'b1;
     s_axi_awaddr = addr;
     s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b0;
+    drop_write_data();
     repeat (hold) begin
       @(posedge axi_sample);
       if (s_axi_awready)
@@ -799,8 +828,8 @@ module dpa_tb;
       count++;
     end while (!(s_axi_awready && s_axi_wready) && count < AXI_TIMEOUT);
     fall();
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
+    drop_write_address();
+    drop_write_data();
     s_axi_bready = 1'b1;
     count = 0;
     do begin
@@ -1013,9 +1042,9 @@ module dpa_tb;
   endtask
 
   task automatic withdraw_requests();
-    s_axi_arvalid = 1'b0;
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
+    drop_read_address();
+    drop_write_address();
+    drop_write_data();
   endtask
 
   // kinds: partition read, partition write, ACC window read
@@ -1263,10 +1292,10 @@ module dpa_tb;
                          read_addr, s_axi_rdata, s_axi_rresp, write_addr, s_axi_bresp, read_data));
       fall();
       if (read_accepted)
-        s_axi_arvalid = 1'b0;
+        drop_read_address();
       if (write_accepted) begin
-        s_axi_awvalid = 1'b0;
-        s_axi_wvalid = 1'b0;
+        drop_write_address();
+        drop_write_data();
       end
     end
     withdraw_requests();
