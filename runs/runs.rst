@@ -432,3 +432,12 @@ core.
      - 1,442 at the top's global route, the same layouts
      - 0
      - DEFs byte-equal to make-signoff-9's release run
+   * - make-signoff-11, release 1.3.2 run in a clean clone of 3b4836d
+     - all four levels
+     - SIGNOFF PASS with --release on each, the tops' faults check 2 of 2; own checks of both builds, flat timing, product proofs, mutant proof and phase report passed (91 PASS lines); make handoff not rerun, layout inputs unchanged; landing test passed in a clean clone of 3b4836d (12 steps, longest 710 s)
+     - sign-off +24.8, +13.3, +17.3, +17.3
+     - 0
+     - sign-off +4.1, +4.2, +6.0, +6.0
+     - 1,442 at the top's global route, the same layout inputs
+     - 0
+     - DEFs not compared with make-signoff-10's, whose build was not kept; every recorded figure equal but the tops' power (+0.0018 mW)

@@ -10,17 +10,26 @@ hardened partition `dpa_panel`.
 
 ![Routed top: hub band with the reference SRAMs above the four partitions](runs/dpa_top.png)
 
-**Status: release 1.3.1 at commit 96e00ea.** Release 1.3.1 corrects two statements of the
-documents that the design contradicts, and changes nothing else: the specification's CORDIC
-example now gives the outputs of the design's 13 stages (`I = 3`, `Q = 32,767` at phase 8192, and
-`I = 32,641`, `Q = 32,639` at phase 0, as the reference model gives them), and the interface says
-that a write to a read-only top register or to the accumulator window, which the slave answers at
-once, may get OKAY while a core reset starts. `make signoff` from a clean checkout of 96e00ea,
-laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS with the release bars
-on all four levels and passed every own check of both builds, flat timing on both builds, the
-product proofs, the mutant proof and the phase report, with all four DEFs byte-equal to release
-1.3's (runs/make-signoff-10.rst). The landing test passed in a clean clone of 96e00ea. Later
-commits change the README and the records only.
+**Status: release 1.3.2 at commit 3b4836d.** Release 1.3.2 changes the bench and the sign-off
+configurations of the tops, and nothing of the design: the bench's AXI master drives a new value
+of a 32-bit xorshift sequence onto a channel's address, data and strobes each time it drops that
+channel's valid, as AXI4-Lite allows, so that a slave that loads its address or data registers at
+any cycle but that of the handshake fails the bench. Both tops' sign-off plants two such faults of
+the AXI slave, in its read address register and in its write address and data registers, and
+its faults check requires the bench to fail on each (tb/README.rst). `make signoff` from a clean
+checkout of 3b4836d, laid out as CI lays it with the locked limits beside it, gave SIGNOFF PASS
+with the release bars on all four levels, the faults check of both tops included, and passed
+every own check of both builds, flat timing on both builds, the product proofs, the mutant proof
+and the phase report (runs/make-signoff-11.rst). No input of the layouts changed since release
+1.3, and every recorded figure is release 1.3's but the tops' power, 0.0018 mW higher with the
+idle AXI inputs toggling. The landing test passed in a clean clone of 3b4836d. Later commits
+change the README and the records only.
+
+Release 1.3.1 stays at commit 96e00ea (runs/make-signoff-10.rst), with the layouts of release
+1.3. It corrected two statements of the documents that the design contradicts: the
+specification's CORDIC example gives the outputs of the design's 13 stages, and the interface
+says that a write to a read-only top register or to the accumulator window, which the slave
+answers at once, may get OKAY while a core reset starts.
 
 Release 1.3 stays at commit c20708f (runs/make-signoff-9.rst). It laid the top out again in
 both builds, with two mends of the top's RTL. The AXI slave is cleared straight from the AXI
@@ -80,7 +89,8 @@ is rebuilt unchanged by `make`.
 
 Release 1.3 figures are from the release run of commit c20708f (runs/make-signoff-9.rst); the
 release run of 1.3.1 (96e00ea, runs/make-signoff-10.rst) gave byte-equal layouts and every figure
-of its four reports the same, but for the bench's simulation time.
+of its four reports the same, but for the bench's simulation time, and that of 1.3.2 (3b4836d,
+runs/make-signoff-11.rst) every figure the same to the rounding of this table.
 Release 1.2 figures are from the release run of commit e5c7e74 (runs/make-signoff-7.rst); the
 release run of 1.2.1 (fca083b, runs/make-signoff-8.rst) gave byte-equal layouts and every figure
 of its four reports the same, but for the mutants, the branch coverage of the tops and the
@@ -89,7 +99,7 @@ runs/make-signoff-5.rst, and a percentage in a goal's row is against them. Where
 two values, the first is the frozen design and the second the late change (ECO). Power is the
 sign-off's at TT on the bench's workload, an estimate on typical-only SRAM views.
 
-| target | specification | release 1.2 (e5c7e74) and 1.2.1 (fca083b) | release 1.3 (c20708f) and 1.3.1 (96e00ea) |
+| target | specification | release 1.2 (e5c7e74) and 1.2.1 (fca083b) | release 1.3 (c20708f), 1.3.1 (96e00ea) and 1.3.2 (3b4836d) |
 | --- | --- | --- | --- |
 | core clock, partition | 904 ps at SS, 0.63 V, 100 C; hold at FF | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps | setup +24.8 / +13.3 ps; hold +4.1 / +4.2 ps |
 | core clock, partition, shift | 10 ns | setup +2,537.3 / +2,536.0 ps | setup +2,537.3 / +2,536.0 ps |
@@ -131,6 +141,9 @@ Open and noticed (tb/pending is empty):
   asserted only at falling edges of `clk`, never during a core reset, and the bad input runs on
   the frozen build only. The older check of AXI outputs during an AXI reset still starts at the
   fourth AXI cycle of a reset.
+* Beyond the sign-off's mutant draws over the whole top (30, and 20 in control logic) and the two
+  planted faults of the AXI slave's address and data registers, no one-line fault of the slave
+  was searched. The master's idle payload comes from one fixed seed.
 * The fetch check compares bits 215:0 at the partition pins but has a bad input only for pins
   255:216, samples once a cycle, sets no region (so the hit bit is always 0), and runs on the
   RTL only. Its zero check catches a pass-through only of bits set in the 29 words fetched.
@@ -225,9 +238,9 @@ The test command is `make test` (it runs `scripts/ci_test.sh`). It runs, side by
 sign-off function checks of both levels and of the patched partition (lock, design, bench,
 coverage and mutants), the partition's synthesis and placement with its floorplan and scan check,
 equivalence of the placed netlist against the RTL, and the early sign-off of both levels. Run as
-CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit 96e00ea
-with no HOME it passed its 12 steps in 11 min 7 s, beside the release run
-(runs/make-signoff-10.rst).
+CI runs it, and the model's counter check, 12 steps in all. In a clean clone of commit 3b4836d
+with no HOME it passed its 12 steps, the longest in 710 s, beside the release run
+(runs/make-signoff-11.rst).
 
 `make` builds both levels to GDS and their views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC)
 into `build/`, which should be a link to a folder outside the checkout, and the two layout pictures.
